@@ -1,0 +1,201 @@
+=============================
+Phalarope-FFE design review
+=============================
+
+The plan of Phalarope-FFE was reviewed before any design work, from the requirements and
+the plan alone. Each fault below was shown by a concrete case worked through the plan, and
+the plan was changed as stated. No requirement was eased. Severity A means that the block
+fails its function or an exit criterion, B that a target or check fails, and C that a
+margin or cost suffers. Bench runs are named by their test (bench run ``lms``, for
+example). Nothing has run yet, so every check stands as planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 5 30 28 22 8
+
+   * - id
+     - sev
+     - failing case
+     - fix
+     - covered by
+     - state
+   * - DR-01
+     - A
+     - With the error known two symbols late, a line of ``TAPS`` samples no longer holds
+       ``x(n-D-k)`` for the end taps, and ``x(n-k)`` pairs each tap with the wrong error.
+       The LMS does not converge.
+     - Line of ``TAPS+D+1`` samples. Tap ``k`` takes ``x(n-D-k)`` with the sign of
+       ``e(n-D)``, held for the symbol.
+     - Bench run ``lms``, bit-exact against the model on white input through a known
+       channel. A mutant of the sample offset must fail.
+     - planned
+   * - DR-02
+     - A
+     - At the start of a pass the line still holds the last pass's samples, of another
+       pair, so 23 of 256 errors are wrong.
+     - The pass first reads ``TAPS-1`` words back to back into the line, with no update.
+     - Bench run ``lms``, four pairs back to back, each working set equal to the model's.
+     - planned
+   * - DR-03
+     - B
+     - The pass takes about 1,546 cycles against 1,536 at 24 taps, and a one-cycle lane
+       needs about 6.7 ns at the slow corner.
+     - Back-to-back fill saves about 100 cycles. Lanes in two stages. ``TAPS`` a multiple
+       of 4, or 26 at 7 cycles a symbol.
+     - ``lms_pass_cycles`` printed by each bench run against the limit. Lane timing after
+       placement.
+     - planned
+   * - DR-04
+     - A
+     - Flags known only after the readout allow one pruned tap per two windows, so 23
+       taps take 23 to 46 windows and the timeout fires on a short cable. A restored tap is
+       pruned again, in a loop.
+     - Tail counted during the window, decisions at each swap. Batch pruning, halving
+       restore, restored taps ineligible until armed. Settled after one window without
+       change. At most 7 windows.
+     - Bench run ``prune`` (cursor-only channel settles within 7 windows) and bench run
+       ``timeout`` (an oscillating margin must time out).
+     - planned
+   * - DR-05
+     - B
+     - The timeout has no reader in A0, so synthesis removes its counters and A1 has no
+       net to take.
+     - The timeout is a status bit in A0 and blocks new pruning. A1 takes the levels at
+       the register file.
+     - Bench run ``timeout`` reads the bit on RTL and netlist.
+     - planned
+   * - DR-06
+     - A
+     - After reset all coefficients are 0, so outputs, decisions and errors are 0 and the
+       decision-directed LMS never leaves zero. Pruning starts on tied zero energies.
+     - Reset and store initialisation put +1.0 on the main cursor. Pruning waits for
+       ``ARM_PASSES`` accepted passes.
+     - Bench run ``startup``, reset with no register traffic over a channel model, the
+       error histogram must converge.
+     - planned
+   * - DR-07
+     - A
+     - A readout that reads on port B and clears on port A in the same free cycle meets
+       the update's write of two cycles earlier, and a count or a clear is lost.
+     - Read where M1 is free, clear two cycles later where M3 is free.
+     - Bench run ``histogram`` with evenly spread gaps, readout and next window against
+       the model.
+     - planned
+   * - DR-08
+     - A
+     - ``rst_n`` alone during a read makes the management side acknowledge with zeros, and
+       the port stays one transfer out of step. ``mrst_n`` alone makes the core act on
+       cleared address and data.
+     - Core status synchronised into ``mclk``. One acknowledge per request, only while the
+       core is up and the request high. Read data taken as the acknowledge rises. A pending
+       request is carried out once after a core reset.
+     - Bench run ``resets``, each reset and both at minimum length in every ``clk`` cycle
+       of a read and of a write. Bench run ``regs``.
+     - planned
+   * - DR-09
+     - A
+     - Pairing decisions with samples by count lets one lost or extra decision misalign
+       every later capture for good.
+     - Pairing by time, a decision in cycle ``t`` with the output of ``t-L``. Mismatches
+       dropped and counted.
+     - Bench run ``pairing`` (lost, extra, slicer reset) and bench run ``resets``
+       (``rst_n`` in traffic).
+     - planned
+   * - DR-10
+     - B
+     - Spares inserted after the chains are stitched are in no chain, and adding them
+       later unbalances the chains.
+     - Spares inserted after global placement and before stitching.
+     - Our scan check (every spare flop in a chain, chains within 1%) and the scan shift
+       simulation.
+     - planned
+   * - DR-11
+     - B
+     - A cluster grid of 140 um leaves cells 101 to 152 um from a spare beside the macros
+       and the keep-out, because grid points on blocked areas are lost.
+     - Grid of 120 um, blocked points moved to the nearest free row, coverage measured
+       before detailed placement.
+     - Our coverage script on the placed and final A0 databases.
+     - planned
+   * - DR-12
+     - B
+     - One floorplan reads 62.0% with the keep-out excluded, about 58% in sign-off's figure
+       and 64.5% with a default core margin.
+     - The requirement's figure excludes the keep-out. Both figures reported. Core margin
+       fixed in the floorplan script.
+     - Our utilisation script and sign-off's figure on the same database.
+     - planned
+   * - DR-13
+     - C
+     - Data and mask hold of the 64x64 is about 1.1 ns at the slow corner, not 0.85 ns,
+       which needs about 0.9 ns of padding on 128 inputs.
+     - Hold budget per kind of macro input. Mask inputs tied high.
+     - Hold at the slow and fast corners after clock tree synthesis, and sign-off timing.
+     - planned
+   * - DR-14
+     - B
+     - For the A1 cursor override, the margin monitors sit 0.9 to 1.6 mm from the cursor
+       taps, and a metal-only route of that length from a small spare breaks capacitance
+       and clock-gate setup.
+     - The prune controller at the east end keeps a registered copy of each warning, and
+       the change takes it there.
+     - A1 sign-off: slew, capacitance and clock-gate setup at taps 2 and 4 of each pair.
+     - planned
+
+The review also checked these and found them sound: latency of 5 edges at any ``TAPS``,
+one output per valid, the transposed sum order, forwarding over two updates in flight,
+16-bit counts, the store map at 26 taps, the macro area, the die estimate, pins per edge,
+the macros' clock to output (about 0.2 ns left at the slow corner), the broadcast (about
+2.7 ns), the multiplier stage (about 5.1 ns), the port budgets, the clock tree depth, the
+drop on the rails and the register port's crossings.
+
+
+Second review
+=============
+
+Four more cases were worked through the fixed plan. Each is fixed in the specification.
+
+Restore over all batches
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan restored the most recently pruned half of the last batch. Take a pair that
+prunes 14 taps in one window and, because later LMS passes lowered more energies, 5 more in
+the next. A warning then restores 3, 1 and 1 taps of the second batch, and after that
+nothing, even if the tap that costs margin came from the first. The pair stays with a
+warning and 14 taps pruned. Also, a batch is pruned at one edge, so "most recently pruned"
+does not order its taps. The restore now takes the ``ceil(n/2)`` highest-energy taps of
+all ``n`` pruned taps, lower index first on equal energy. It is covered by bench run
+``prune``.
+
+A reset corrupting a crossing transfer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the management-side payload registers on ``mrst_n``, a reset in the middle of a write
+clears address and data while the core may still be taking them. The core then writes 0,
+or writes to address 0, instead of the host's data. A write to ``CTRL`` that turns into 0,
+for example, stops the LMS, pruning and capture. On the other side the plan passed
+``rst_n`` through a reset synchroniser into ``mclk`` and used its output as data. That
+output falls asynchronously, at any point of an ``mclk`` cycle, into the front end's state
+logic. The payload registers now have no reset and are loaded once per transfer, and the
+core's status crosses as ``core_up``, a ``clk`` flop through a two-flop synchroniser, so no
+reset is used as data. It is covered by bench run ``resets``.
+
+A drop leaving a gap in the burst
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Pairing drops an unmatched decision or output, and capture simply wrote the next pair into
+the next word. One drop in the middle of a burst then shifts every later word by one
+symbol against its neighbours, so ``x(n-k)`` in the LMS line is the wrong sample for all of
+them and the pass trains on a shifted response. A drop now discards the burst in
+progress, which restarts at word 0 of the same buffer. It is covered by bench run
+``pairing``.
+
+Timeout stopping restoration after settling
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan counted windows from the first batch, and the timeout froze the pair's pruning,
+restores included. A pair that settles in 3 windows and runs well for 5 more reaches the
+count of 8. When its margin later falls, the warning can restore nothing, and the pair
+keeps its pruned taps with a warning for good. The timeout now counts changing decisions,
+stops when the pair settles and starts again from 0 at the next change. It blocks new
+pruning only, and restores continue. It is covered by bench run ``timeout``.

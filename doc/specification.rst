@@ -1,0 +1,1001 @@
+===========================
+Phalarope-FFE specification
+===========================
+
+Phalarope-FFE is the receive feed-forward equalizer (FFE) of a single-port industrial
+1000BASE-T PHY, together with the controller that prunes its taps. Each of the four pairs
+has a transposed FIR filter, which equalizes 8-bit samples at 125 MS/s and hands the
+result to the decision feedback equalizer (DFE). In the background a shared sign-error LMS
+retrains the coefficients on captured bursts of samples and slicer decisions, and the prune
+controller switches off the taps that carry too little energy to matter for as long as the
+error margin allows. The block is one flat level, ``ffe``, in IHP SG13G2 at 160 MHz, with
+about 110,000 placed cells and 13 SRAM macros.
+
+This document is the plan of the block, with its floorplan and clocking. What is seen at
+the pins and through the register port is specified, fully enough to verify from, in the
+Phalarope-FFE interface specification. Register names in capitals (``CTRL``, ``ARM``) refer
+to its register map.
+
+Two parameters set the size. The figures in this document are for ``TAPS`` = 24 unless
+stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 12 20
+
+   * - parameter
+     - meaning
+     - value
+     - allowed
+   * - ``TAPS``
+     - taps per pair
+     - 24
+     - 12, 16, 20, 24 or 26
+   * - ``MAIN_CURSOR``
+     - index of the main cursor tap (taps 0 to 2 are pre-cursor taps)
+     - 3
+     - fixed
+
+``TAPS`` must be a multiple of 4, or 26, because the LMS handles four taps a cycle.
+
+
+Data flow
+=========
+
+Samples enter at the west edge, one byte per pair, with a valid on 25 of every 32 cycles
+of the 160 MHz clock. Each pair's FIR produces one 10-bit output per valid sample, five
+clock edges later, at the east edge. The slicer outside the block returns a decision and an
+error for each output, also at the east edge, L cycles after the output left (L is the
+register ``SLICER_DELAY``).
+
+Each decision is paired with the sample behind its output. The capture unit writes
+256 consecutive pairs as one burst into a ping-pong buffer. The LMS replays a full burst
+against the pair's working coefficients, updates them, and, if the error over the burst is
+small enough, accepts them. An accepted set is copied into the FIR between two symbols.
+
+The slicer errors also go to the pair's margin monitor, which builds a histogram of them
+over windows of 2,048 symbols. At the end of each window it raises a warning if the error
+tail is too large, or reports that the margin holds. The prune controller then restores
+pruned taps on a warning, or prunes the low-energy taps when the margin holds.
+
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - unit (instance)
+     - function
+   * - ``ffe_in`` (``u_in``)
+     - Pin registers for ``afe_*`` and ``slc_*``. Per pair a delay line that pairs each
+       decision with the sample behind the output of L cycles before, and counts what stays
+       unpaired.
+   * - ``ffe_fir`` (``u_fir0`` to ``u_fir3``)
+     - Transposed FIR of ``TAPS`` taps. Per tap a coefficient register with its shadow, a
+       product register behind a clock gate, and a sum register.
+   * - ``ffe_cap`` (``u_cap0`` to ``u_cap3``)
+     - Capture of 256-symbol bursts of {sample, decision} into two single-port 256x16 SRAMs
+       in turn. Offers a full buffer to the LMS.
+   * - ``ffe_lms`` (``u_lms``)
+     - Shared shadow LMS. Replays one pair's burst, four tap lanes a cycle, decides
+       acceptance and writes the set and the tap energies back.
+   * - ``ffe_store`` (``u_store``)
+     - The 64x64 single-port SRAM of working and accepted coefficients and energies, its
+       arbiter, its initialisation after reset, and the loader that copies an accepted set
+       into a FIR.
+   * - ``ffe_prune`` (``u_prune``)
+     - Per pair a state machine, the prune mask and a registered copy of the margin warning,
+       with one shared ranking engine. Decides at each window swap.
+   * - ``ffe_margin`` (``u_mgn0`` to ``u_mgn3``)
+     - Per pair a 128-bin error histogram in one half of a two-port 256x16 SRAM, the tail
+       count, the margin flags, the readout of the other half and the prune timeout.
+   * - ``ffe_regs`` (``u_regs``)
+     - Register port. Front end on ``mclk``, crossing to ``clk``, register file on ``clk``.
+   * - wrappers
+     - ``ffe_sync`` (two-flop synchroniser), ``ffe_rst_sync`` (reset synchroniser with test
+       bypass), ``ffe_cg`` (clock gate, ``sg13g2_slgcp_1``), ``ffe_mem_sp256x16``,
+       ``ffe_mem_2p256x16`` and ``ffe_mem_sp64x64`` (macro, tie-offs and DOUT register).
+
+
+Data formats
+============
+
+All signed values are two's complement. Samples and decisions are counted in sample LSBs,
+and an output LSB is a quarter of a sample LSB.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 64
+
+   * - quantity
+     - bits
+     - format
+   * - sample ``x``
+     - 8
+     - signed integer, sample LSBs
+   * - coefficient ``c`` (FIR, accepted)
+     - 10
+     - signed, 8 fraction bits, so +1.0 = 256 and the range is -2.0 to +1.996
+   * - product ``x*c``
+     - 18
+     - signed, units of 2^-8 sample
+   * - transposed sum ``s_k``
+     - 23
+     - signed, units of 2^-8 sample, no overflow at 26 taps
+   * - output ``y``
+     - 10
+     - signed, output LSBs (1/4 sample), rounded and saturated
+   * - decision ``d``
+     - 8
+     - signed, the decided level in sample LSBs
+   * - slicer error ``e``
+     - 8
+     - signed, output LSBs, as the slicer computed it
+   * - histogram bin ``b``
+     - 7
+     - ``b = clamp(e, -64, 63) + 64``, 0 to 127
+   * - bin count
+     - 16
+     - unsigned, saturating at 65,535
+   * - working coefficient ``w``
+     - 14
+     - signed, 12 fraction bits, so +1.0 = 4096. The accepted coefficient is ``w[13:4]``
+       (floor, always fits).
+   * - tap energy ``E``
+     - 8
+     - unsigned, ``E = min(255, (a*a) >> 6)`` with ``a`` the magnitude of the accepted
+       coefficient (0 to 512)
+   * - LMS error ``e(n)``
+     - 11
+     - signed, output LSBs, clamped to -1023 to +1023
+   * - pass metric
+     - 18
+     - unsigned sum of LMS error magnitudes, saturating
+
+The widths follow from the ranges. The largest product is 128 x 512 = 2^16, which needs
+18 signed bits. Twenty-six such products sum to less than 2^21, so 23 signed bits never
+overflow. As an example of the energy, a coefficient of +1.0 gives 255, and the default
+energy limit of 2 (``ENERGY_LIMIT``) prunes taps whose accepted magnitude is 11/256 or
+less, because 12 x 12 >> 6 = 2.
+
+
+Main FIR
+========
+
+Tap ``k`` multiplies ``x(n-k)``, so the filter computes
+
+::
+
+   s0(n) = sum over unpruned k of c_k * x(n-k)        (units 2^-8 sample)
+   y(n)  = sat10((s0(n) + 32) >>> 6)                   (round half up, saturate to -512..511)
+
+A pruned tap contributes nothing. After reset only ``c_3`` = +1.0 is set, so
+``y(n) = 4 * x(n-3)``.
+
+The filter is transposed. Each tap keeps the partial sum ``s_k = p_k + s_(k+1)``, so the
+sum moves one tap east per valid sample, and only the sample has to reach all taps. Tap
+``TAPS-1`` lies at the west end of the pair's strip and tap 0 at the east end, beside the
+output pins. Taps count valid samples, not cycles, so any valid pattern gives the same
+outputs.
+
+Pipeline
+~~~~~~~~
+
+Each stage is one register. The latency from the ``afe_`` pins to the ``dfe_`` pins is
+five clock edges at any ``TAPS``, against a limit of seven.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 54 30
+
+   * - edge
+     - stage
+     - register
+     - placed
+   * - 1
+     - S0
+     - sample and valid pin register (``u_in``)
+     - west pins
+   * - 2
+     - S1
+     - broadcast register, one copy of sample and valid for each group of at most 6 taps
+     - at its group
+   * - 3
+     - S2
+     - product register ``p_k = x * c_k`` per tap
+     - at the tap
+   * - 4
+     - S3
+     - sum register ``s_k`` per tap, loaded when the sample's valid reaches it
+     - at the tap
+   * - 5
+     - S4
+     - round, saturate and output register (``dfe_data``, ``dfe_valid``)
+     - east pins
+
+The two long paths are the broadcast, from the pin register to the farthest group
+(about 2.7 ns at the slow corner), and the 8x10 multiplier into the product register
+(about 5.1 ns). Both fit the 6.25 ns period less 0.19 ns of setup
+uncertainty. The sum moves between neighbouring taps only.
+
+Pruned taps and coefficient sets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each tap has a prune register beside its clock gate, loaded from the pair's mask in
+each cycle. When the bit sets, the product register is cleared in the first cycle and its clock
+is then stopped. When it clears, the clock runs again and the tap multiplies from the next
+valid sample with the coefficient it held before it was pruned.
+
+Coefficients change set by set. The loader writes two coefficients a cycle into the per-tap
+shadow registers, then one commit, pipelined equally to all taps, applies the whole set at
+one edge. Each sample is therefore multiplied by one complete set. The prune mask reaches
+the taps through the same pipeline.
+
+
+Pairing and capture
+===================
+
+``u_in`` keeps, per pair, the last 21 pin-register values of sample and valid. A decision
+registered from the ``slc_`` pins is paired with the sample whose output was at the
+``dfe_`` pins L cycles before it. The interface specification gives the rule at the pins.
+A decision without an output, or an output without a decision, is counted in ``DROPS``.
+
+Capture writes each pair {sample, decision} into word 0 to 255 of its free buffer. After
+word 255 the buffer is full and is offered to the LMS, and the next burst goes into the
+other buffer. If that burst completes too while the first is still full, capture pauses
+until the LMS releases the first buffer. Symbols that arrive during the pause are not
+captured and are not counted as drops.
+
+A burst must hold 256 consecutive symbols, since the LMS takes ``x(n-k)`` from neighbouring
+words. A drop during a burst therefore discards it, and the burst restarts at word 0 of the
+same buffer. Clearing ``CTRL.capture_enable`` does the same to a partial burst.
+
+
+Shadow LMS
+==========
+
+The LMS runs one pass at a time, each on one pair's full buffer. Pairs with a full buffer
+are served round robin, starting after the pair served last. A pass starts only while
+``CTRL.lms_enable`` is set and the store is ready, and a pass in progress always completes.
+
+A pass has five steps:
+
+#. Load. Read the pair's ``TAPS/2`` store words into the working coefficients ``w_k``, the
+   accepted coefficients and the energies. The pass also takes the pair's prune mask and
+   keeps it to the end. Pruned taps take no part in the sum and are not updated.
+#. Fill. Read capture words 0 to ``TAPS-2`` back to back, one a cycle, into the sample
+   line, with no output and no update. The cycle count of the pass starts at the first of
+   these reads.
+#. Symbols. For ``n`` = ``TAPS-1`` to 255, read word ``n`` and spend ``G`` lane cycles on
+   it, ``G = TAPS/4`` (7 at 26 taps). Lane ``j`` of cycle ``g`` handles tap ``4g+j``.
+#. Drain. Two more symbol slots of updates only, for the errors of symbols 254 and 255.
+   The count ends at the last tap update.
+#. Accept and write back, described below.
+
+The arithmetic, with ``mu_shift`` from the register ``MU``:
+
+::
+
+   y(n)   = sum over unpruned k of w_k * x(n-k)           (units 2^-12 sample)
+   e(n)   = clamp((y(n) >>> 10) - 4*d(n), -1023, 1023)     (output LSBs)
+   w_k   <- sat14(w_k - sgn(e(n-2)) * (x(n-2-k) >>> mu_shift))
+   metric = sum of |e(n)| for n = TAPS-1 .. 255           (18 bits, saturating)
+
+``y(n)`` uses the values of ``w_k`` from before this symbol's update, and ``sgn`` is +1, 0
+or -1. The update for tap ``k`` is made only when ``n-2`` is at least ``TAPS-1``, so that an
+error exists.
+
+The update is delayed by D = 2 symbols, because the error of symbol ``n`` is known only
+after all ``G`` lane cycles of the symbol and the two stages of each lane (product, then
+sum and accumulate). The sign of ``e(n-2)`` is held for the whole symbol. To keep each
+update paired with the error it belongs to, tap ``k`` takes ``x(n-2-k)``, so the sample line
+holds ``TAPS+3`` samples (27 at 24 taps). Using ``x(n-k)`` instead would pair tap ``k`` with the
+error of another alignment, and the loop would not converge.
+
+The pass is accepted if ``(metric >>> 2) <= ACCEPT_LIMIT``. Write-back then covers all
+tap words of the pair:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - tap
+     - working
+     - accepted
+     - energy
+   * - unpruned, pass accepted
+     - ``w_k``
+     - ``w_k[13:4]``
+     - ``E`` of the new accepted value
+   * - unpruned, pass rejected
+     - ``w_k``
+     - unchanged
+     - unchanged
+   * - pruned
+     - unchanged
+     - unchanged
+     - unchanged
+
+The capture buffer is released once its last word has been read. After an accepted pass
+the LMS asks the loader to copy the pair's set into its FIR. ``PASSES`` counts passes and
+accepted passes, ``METRIC`` holds the last ``metric >>> 2`` and ``PASS_CYCLES`` the length
+of the last pass. As an example, the default ``ACCEPT_LIMIT`` of 1,024 accepts a pass at 24
+taps whose mean error magnitude over the 233 symbols is about 17.6 output LSBs or less.
+
+Pass length
+~~~~~~~~~~~
+
+The pass must fit in ``256 x TAPS / 4`` cycles. It takes ``TAPS-1`` fill cycles, then
+``256-(TAPS-1)`` symbols and two drain slots of ``G`` cycles each, plus the pipeline
+delay ``P`` (capture read latency and lane stages, about 7 cycles).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 40 20 20
+
+   * - ``TAPS``
+     - ``G``
+     - cycles without ``P``
+     - bound
+     - room for ``P``
+   * - 12
+     - 3
+     - 11 + 247 x 3 = 752
+     - 768
+     - 16
+   * - 16
+     - 4
+     - 15 + 243 x 4 = 987
+     - 1,024
+     - 37
+   * - 20
+     - 5
+     - 19 + 239 x 5 = 1,214
+     - 1,280
+     - 66
+   * - 24
+     - 6
+     - 23 + 235 x 6 = 1,433
+     - 1,536
+     - 103
+   * - 26
+     - 7
+     - 25 + 233 x 7 = 1,656
+     - 1,664
+     - 8
+
+At 24 taps a pass takes about 1,440 cycles, 96 cycles (6%) inside the bound. At 26 taps
+the seventh lane cycle leaves only 8 cycles for ``P``, so that size is allowed only while
+``P`` stays at 8 cycles or less. The store reads before the fill and the write-back after
+the drain are outside the count. With the LMS serving four pairs in turn, each pair gets a
+pass once in about 37 us.
+
+Without the back-to-back fill, the line would first have to be filled at one word per
+symbol slot, which costs about 100 cycles more and overruns the bound.
+
+
+Coefficient store
+=================
+
+The 64x64 single-port SRAM holds 16 words per pair. Word ``16p+i``, for ``i`` below
+``TAPS/2``, holds the records of taps ``2i`` (bits 31:0) and ``2i+1`` (bits 63:32). The
+remaining words of a pair (4 at 24 taps, 3 at 26) are reserved. They are written 0 after
+reset and are free for the register port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - record bits
+     - field
+     - format
+   * - 31:18
+     - working
+     - 14 bits, 12 fraction bits
+   * - 17:8
+     - accepted
+     - 10 bits, 8 fraction bits
+   * - 7:0
+     - energy
+     - 8 bits unsigned
+
+After reset the store writes all 64 words, one a cycle, with the record {4096, 256, 0} at
+``MAIN_CURSOR`` of each pair and 0 elsewhere, then reports ready (``STATUS`` bit 12). The
+FIR registers reset to the same set, so the decision-directed loop starts from a filter
+that passes the signal through.
+
+One access is granted a cycle, in fixed priority: initialisation, LMS, loader, prune
+controller, register port. A client may hold its request for back-to-back accesses. Read
+data comes two cycles after the grant, from the DOUT register. All writes are whole words,
+so the mask inputs are tied high.
+
+The loader keeps one pending request per pair, from the LMS after an accepted pass or from
+a write to ``LOAD``. A request for a pair that is already pending merges with it, and a
+request during that pair's load stays pending, so the newer set follows. Pending pairs
+are served lowest first. A load reads the pair's ``TAPS/2`` words, writes each pair of
+accepted coefficients into the FIR's shadow registers and ends with one commit.
+
+
+Margin monitor
+==============
+
+Each pair has a two-port 256x16 SRAM. Address bit 7 selects the half. One half counts the
+slicer errors of the current window while the other, closed at the last swap, is read out
+and cleared.
+
+Histogram pipeline
+~~~~~~~~~~~~~~~~~~
+
+Each ``slc_valid`` of the pair is one symbol, paired or not. While a window is open, each
+symbol adds one to its bin through four stages:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - stage
+     - action
+   * - M0
+     - bin register: ``b = clamp(e, -64, 63) + 64``, and the tail flag
+       ``|clamp(e, -64, 63)| >= TAIL_LEVEL``
+   * - M1
+     - read bin ``b`` of the counting half on port B
+   * - M2
+     - macro access, the DOUT register takes the count
+   * - M3
+     - same-bin forwarding and 16-bit increment, written on port A at the end of the cycle
+
+A count is written two cycles after it was read, so the read of a symbol misses the writes
+of the two symbols before it. M3 therefore takes the count written in either of the two
+previous cycles when the address matches, in preference to the DOUT value, and adds one.
+The compare is made a cycle early, so M3 holds only the select and the 16-bit increment,
+and both stay in one cycle. Each tail flag adds one to the tail count.
+
+Windows and guard
+~~~~~~~~~~~~~~~~~
+
+A window is exactly 2,048 counted symbols. After the 2,048th the window closes and
+further symbols are not counted. The halves swap as soon as the readout of the other half
+has finished, which is normally long done. At the swap:
+
+* ``warn = tail > WARN_LIMIT`` and ``hold = tail <= HOLD_LIMIT``,
+* the tail count goes to ``TAIL`` and ``WINDOWS`` counts up,
+* the prune controller is told, and decides.
+
+The next window starts only after the prune controller has applied its decision and a
+guard of 64 more symbols has passed, so each window is measured under one mask. The guard
+has to cover the mask reaching the taps, the ``TAPS`` samples of the line (26 at most), the
+FIR latency (5 cycles) and the slicer delay (16 cycles at most). That is 47 at most, even
+counting each cycle as a symbol, inside 64.
+
+With the defaults (``TAIL_LEVEL`` 32, ``WARN_LIMIT`` 64, ``HOLD_LIMIT`` 8) an error of at
+least 8 sample LSBs is in the tail, a window warns when more than 64 of its 2,048 symbols
+(3.1%) are in the tail, and the margin holds with 8 or fewer (0.4%).
+
+After reset both halves are cleared, all 256 words in 256 cycles, and the first window
+starts in half 0 without a guard.
+
+Readout
+~~~~~~~
+
+The closed half is read on port B, one bin in each cycle where M1 has no symbol, and each
+bin is cleared on port A two cycles later, where M3 has no symbol either. A free read slot
+therefore always has a free write slot two cycles later, and a clear never meets an
+update. The readout gives the lowest and highest non-empty bins (``SPREAD``) and the
+largest count (``PEAK``).
+
+The readout needs 128 free slots. At 25 valid cycles in 32, a window of 2,048 symbols lasts
+2,621 cycles and leaves 573 free ones, so the readout ends about 585 cycles, 22%, into the
+next window.
+
+
+Prune controller
+================
+
+The controller owns each pair's prune mask. It starts on a pair once the LMS has accepted
+``ARM_PASSES`` passes of it (default 2) since reset or since the pair was last armed, so
+the energies it ranks come from trained coefficients.
+
+Decisions
+~~~~~~~~~
+
+Every swap of a pair gets exactly one decision. Swaps of different pairs queue, one
+pending per pair, and are served in pair order. For each, the controller reads the pair's
+energies from the store and applies the first row that matches:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - condition at the swap
+     - decision
+   * - warning set
+     - Restore the ``ceil(n/2)`` highest-energy taps among all ``n`` pruned taps, whichever
+       batch they came from. Equal energies go to the lower tap index first. With ``n`` = 0
+       there is no change.
+   * - margin holds, ``CTRL.prune_enable`` set, pair ready, not settled, no timeout
+     - Prune, as one batch, every eligible unpruned tap whose energy is below
+       ``ENERGY_LIMIT``.
+   * - otherwise
+     - No change.
+
+A tap is eligible unless it is the main cursor or has been restored since the pair was last
+armed. A restored tap therefore never cycles between pruned and restored. Clearing
+``CTRL.prune_enable`` stops new pruning only, and restores still act.
+
+Each pair is in one of four states, shown in ``PAIR_STATE``: waiting (fewer accepted
+passes than ``ARM_PASSES``), ready, searching and settled. A decision that changes the mask
+starts or continues a search. A decision without change during a search settles the pair.
+A settled pair prunes nothing more, but a restore starts a new search, after which pruning
+may resume. A write to ``ARM`` clears the pair's restored taps, its pass count, its search
+and settled state and its timeout, and keeps the mask.
+
+Timeout
+~~~~~~~
+
+The timeout counts changing decisions. The first change of a search starts the count at 0,
+and each further change adds one. When the count reaches 8 the timeout sets. A decision
+without change ends the search and stops the count, and the next change starts it again at
+0. The timeout thus fires when eight windows after the first change of a search have all
+ended in another change. The timeout level is shown in ``STATUS`` and ``PAIR_STATE``, with
+the count. It blocks new pruning only, so restores continue, and it stays until ``ARM`` or
+``rst_n``.
+
+Timing in windows
+~~~~~~~~~~~~~~~~~
+
+A window step is the 2,048 symbols of the window, the decision (at most a few hundred
+cycles, since the ranking scans the pruned taps once for each tap it restores) and the
+64-symbol guard. At 125 MS/s this is about 17 to 19 us.
+
+A pair settles within one batch window, at most ``ceil(log2(TAPS-1))`` halving windows and
+one window without change, so 7 windows at 24 or 26 taps. The timeout needs 9 changing
+decisions in a row, so a search that only prunes once and then restores does not reach it.
+
+Worked example
+~~~~~~~~~~~~~~
+
+At 24 taps, take a channel close to the main cursor alone, where all 23 other taps end up
+below ``ENERGY_LIMIT``, and let each window after the batch end with a warning. Window 0
+is the first window in which the pair is ready and the margin holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 26 12 14 10 10
+
+   * - window
+     - flags at its end
+     - decision
+     - pruned after
+     - restored since arm
+     - count
+     - state
+   * - 0
+     - hold
+     - prune 23
+     - 23
+     - 0
+     - 0
+     - searching
+   * - 1
+     - warn
+     - restore 12 of 23
+     - 11
+     - 12
+     - 1
+     - searching
+   * - 2
+     - warn
+     - restore 6 of 11
+     - 5
+     - 18
+     - 2
+     - searching
+   * - 3
+     - warn
+     - restore 3 of 5
+     - 2
+     - 21
+     - 3
+     - searching
+   * - 4
+     - warn
+     - restore 1 of 2
+     - 1
+     - 22
+     - 4
+     - searching
+   * - 5
+     - warn
+     - restore 1 of 1
+     - 0
+     - 23
+     - 5
+     - searching
+   * - 6
+     - warn or hold
+     - no change
+     - 0
+     - 23
+     - 5
+     - settled
+
+The pair settles after seven windows with the count at 5, three short of the timeout. In
+each restore the taps with the highest energy come back first. If, for instance, taps 7
+and 9 are the last two pruned with the same energy in window 4, tap 7 is restored.
+
+In the usual case the warning clears sooner. If window 3 ends with the tail between
+``HOLD_LIMIT`` and ``WARN_LIMIT``, its decision makes no change and the pair settles with
+5 taps pruned. If, on the other hand, the margin keeps swinging, so that batches and
+restores alternate for nine decisions, the timeout fires and pruning stops until the pair
+is armed again.
+
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 12 30 30
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``clk``
+     - ``mclk``
+   * - func
+     - 0
+     - 0
+     - 6.25 ns (160 MHz), the PHY's DSP clock
+     - 40 ns (25 MHz), asynchronous to ``clk``
+   * - shift
+     - 1
+     - 1
+     - 40 ns
+     - 40 ns, from the same tester clock
+   * - capture
+     - 1
+     - 0
+     - 40 ns
+     - 40 ns, from the same tester clock
+
+Clock uncertainty is 3% of the period for setup (0.19 ns on ``clk``, 1.2 ns at 40 ns) and
+50 ps for hold. Setup is checked at the slow corner (1.08 V, 125 C) and hold at the slow
+and fast corners. There are no generated or divided clocks and no clock multiplexers.
+Capture mode is a stuck-at capture at the 40 ns test clock.
+
+Only the register port crosses between the clocks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 42
+
+   * - signal
+     - from
+     - to
+     - method
+   * - request level
+     - ``mclk``
+     - ``clk``
+     - ``ffe_sync``
+   * - address, direction, write data
+     - ``mclk``
+     - ``clk``
+     - held by the front end for the whole transfer, taken once the synchronised request
+       is high
+   * - acknowledge level
+     - ``clk``
+     - ``mclk``
+     - ``ffe_sync``
+   * - read data
+     - ``clk``
+     - ``mclk``
+     - held from before the acknowledge until the request falls, taken once the
+       synchronised acknowledge is high
+   * - core status (``core_up``)
+     - ``clk``
+     - ``mclk``
+     - ``ffe_sync``
+
+Each crossing is constrained with ``set_max_delay -ignore_clock_latency`` of one period of
+the destination clock and ``set_false_path -hold``. No reset is used as data across the
+boundary. The management side learns that the core is out of reset from ``core_up``, a
+``clk`` flop that is cleared by the core reset and sets in the first cycle after it.
+
+
+Resets
+======
+
+Both resets are active low and asserted asynchronously. Each is released through an
+``ffe_rst_sync``, two flops in the reset's clock, so the logic leaves reset two edges after
+the pin rises. Both clocks must run while a reset is low and when it is released. In
+``test_mode`` the synchronisers are bypassed and the pins drive the flops directly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - reset
+     - minimum low time
+     - what it clears
+   * - ``rst_n`` alone
+     - 20 ``clk`` cycles and 3 ``mclk`` cycles
+     - All ``clk`` flops: pin registers, FIR (coefficients to +1.0 at ``MAIN_CURSOR``,
+       sums, products and prune bits to 0), capture, LMS, store arbiter, prune controller,
+       margin monitors, the register file with all registers at their reset values, and
+       ``core_up``. After release the store and both histogram halves are initialised
+       again. The ``mclk`` front end is not reset. It holds new requests while the core is
+       in reset and carries a pending one out once afterwards.
+   * - ``mrst_n`` alone
+     - 3 ``mclk`` cycles
+     - All ``mclk`` flops: the ``reg_`` pin registers, the handshake state, ``reg_ack``,
+       ``reg_rdata`` and the acknowledge and core-status synchronisers. The data path and
+       the registers keep running and keep their values. A transfer in progress gets no
+       acknowledge.
+   * - both
+     - as ``rst_n``
+     - Everything. The front end accepts its first request once ``core_up`` has reached
+       it.
+
+The lengths come from the handshake. While ``rst_n`` is low, ``core_up`` is 0, and the
+front end must see that through its two-flop synchroniser before the core comes back, so
+that it can never pair a request with an acknowledge from before the reset. ``core_up``
+must therefore stay low across at least one full ``mclk`` period and the synchroniser's two
+edges. We take 3 ``mclk`` cycles (120 ns). The figure
+of 20 ``clk`` cycles (125 ns) is the same time counted in the other clock, so the rule holds
+whichever clock the reset source counts. For ``mrst_n`` the core side must see the request
+level fall, which it does within two ``clk`` cycles. The 3 ``mclk`` cycles (19.2 ``clk``
+cycles) are set by the front end's pin registers and synchronisers.
+
+Memory contents survive a reset. The store and the histograms are rewritten after each
+core reset before first use, and the capture buffers are only read after a new burst has
+filled them, so no old content is ever used. The behaviour of each reset at the ports, with
+requests that meet it, is in the interface specification, section Resets.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 8 20 34
+
+   * - macro
+     - count
+     - size (um)
+     - use
+   * - ``RM_IHPSG13_1P_256x16_c2_bm_bist``
+     - 8
+     - 236.8 x 118.78
+     - capture, two per pair
+   * - ``RM_IHPSG13_2P_256x16_c2_bm_bist``
+     - 4
+     - 419.95 x 136.97
+     - histogram, one per pair
+   * - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 1
+     - 784.48 x 64.36
+     - coefficient store
+
+The macro area is 8 x 28,127.1 + 4 x 57,520.6 + 50,489.1 = 505,588 um2.
+
+Clock to DOUT is 5.07 to 5.21 ns at the slow corner, 5.3 to 5.5 ns with the 5% derate.
+Of the 6.25 ns period, 0.19 ns goes to uncertainty, which leaves about 0.56 ns for the
+wire and the setup of the next register. Each DOUT therefore goes straight into a register
+beside its macro, one register per macro, and any selection between memories is made a
+cycle later. The clock must not reach a macro later than its DOUT register.
+
+Macro inputs have large hold times at the slow corner: address up to 0.85 ns, data and
+mask of the 64x64 about 1.1 ns, data of the 2P about 0.8 ns. Hold delay is planned on each
+kind of input, and mask inputs are tied high, since all writes are whole words. The
+wrappers tie ``A_DLY`` and ``B_DLY`` to 1 and the BIST inputs to 0. Signal pins are on
+Metal2 along the bottom edge of each macro, and the supply pins are upright Metal4 stripes.
+The macros block Metal1 to Metal4, so only Metal5 crosses them.
+
+
+Floorplan
+=========
+
+The outline is fixed at RTL freeze, from the cell area of that synthesis. The sizes below
+are those of the first floorplan, at ``TAPS`` = 24.
+
+Size
+~~~~
+
+We estimate about 80,000 logic cells and 9,800 flops, 1.5 to 1.7 mm2 of cells with scan
+and spares. The requirement sets the die twice as wide as tall at 62% utilisation with the
+keep-out excluded, and the keep-out takes 0.2 x 0.3 = 6% of the die. At 1.6 mm2 of cells,
+the 2.11 mm2 of cells and macros need 3.40 mm2 outside the keep-out, so 3.62 mm2 in all,
+which gives 2,690 x 1,345 um. We round this to **2,700 x 1,350 um**.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - figure
+     - value
+   * - die
+     - 2,700 x 1,350 um = 3.645 mm2
+   * - core, taken 10 um inside the die on each side (the margin is at most 10 um)
+     - 2,680 x 1,330 um = 3.564 mm2
+   * - keep-out (die corner to 540, 405)
+     - 540 x 405 um, of which 530 x 395 um = 0.209 mm2 in the core
+   * - core outside the keep-out
+     - 3.355 mm2
+   * - cells and macros at 62%
+     - 2.080 mm2
+   * - of which macros
+     - 0.506 mm2 (15% of the usable core)
+   * - standard cells at 62%
+     - 1.575 mm2
+   * - sign-off's ``utilisation_pct`` at 62%
+     - 2.080 / 3.564 = 58.4%
+
+The requirement's utilisation is (standard cells, spares included, fill and decap
+excluded, plus macros) over (core area minus keep-out). Our script measures it.
+Sign-off's ``utilisation_pct`` counts the keep-out in the core, so it reads 0.94 times the
+requirement's figure, about 58%. Both are reported. At 1.5 mm2 of cells the same die would
+be at 60%, and at 1.7 mm2 at 66%, which is why the outline waits for RTL freeze. The core margin, at most 10 um, is set in the
+floorplan script, because a larger default margin would raise the requirement's figure by
+about 2.5 points.
+
+Regions
+~~~~~~~
+
+::
+
+    y=1350 +-------------------------------------------------------------------+
+           | reg port, mclk    | MGN0 2P  | MGN1 2P  | MGN2 2P  | MGN3 2P  |   | north row
+           |                     margin logic, timeout                         |
+           |- - - - - - - - - - - - - - - - - - - - - - - - - - - - - - - - - -|
+     afe   | FIR pair 0: tap 23 ........................................ tap 0 | dfe, slc
+     pins  | FIR pair 1                                                        | pins
+           | FIR pair 2                                                        |
+           | FIR pair 3                                    prune, loader       |
+     y=405 |- - - - - -+- - - - - - - - - - - - - - - - - - - - - - - - - - - -|
+           | keep-out  | capture row B (pins down)  | LMS, store arbiter       |
+           | 540 x 405 |   capture logic channel    |                          |
+       y=0 |           | capture row A (pins up)    | 64x64 store (pins up)    |
+           +-------------------------------------------------------------------+
+          x=0        x=540                                                 x=2700
+
+* Keep-out. x 0 to 540, y 0 to 405 of the die, for the AFE trim fuse bank. Placement and
+  routing blockages on every layer, and no grid.
+* FIR band. Four strips across the full width above the keep-out, from y = 405 to about
+  1,100, so about 175 um each. Each strip has its pair's ``afe_`` pins level with it on the
+  west edge and its ``dfe_`` and ``slc_`` pins level with it on the east edge. The prune
+  controller and the loader sit at the east end, beside the cursor taps.
+* North row. The four 2P macros flush with the north edge, orientation R0 so that their
+  pins face south, at least 40 um apart. They take 4 x 419.95 + 3 x 40 = 1,800 um, which
+  leaves about 900 um in the north-west for the register port, the ``mclk`` logic and the
+  ``reg_`` pins. The margin logic lies below the macros, between them and the FIR band.
+* South region, east of the keep-out and up to y = 405. The eight capture macros in two
+  rows of four facing each other across a channel of about 120 um that holds the capture
+  logic. The two rows and the channel take 2 x 118.78 + 120 = 358 um of the 405 um. The
+  64x64 store sits flush with the south edge in the south-east, orientation MX so that its
+  pins face north, under the LMS and the store arbiter. The capture rows (947 um plus
+  spacing) and the store (784 um) use about 1,730 of the 2,160 um east of the keep-out.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 10 20
+
+   * - edge
+     - ports
+     - pins
+     - place
+   * - west
+     - ``afe_valid[3:0]``, ``afe_data[31:0]``, ``clk``, ``rst_n``
+     - 38
+     - above the keep-out, each pair level with its strip
+   * - east
+     - ``dfe_valid[3:0]``, ``dfe_data[39:0]``, ``slc_valid[3:0]``, ``slc_dec[31:0]``,
+       ``slc_err[31:0]``
+     - 112
+     - 28 per pair, level with its strip
+   * - north
+     - ``reg_*``, ``mclk``, ``mrst_n``
+     - 45
+     - north-west, beside the register port
+   * - south
+     - ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``, ``test_mode``
+     - 18
+     - east of the keep-out, clear of the macros
+
+Each data input is captured, and each data output launched, by a register placed at its
+pin with no logic in between.
+
+Power grid and layers
+~~~~~~~~~~~~~~~~~~~~~
+
+The grid has three layers: Metal1 followpins on the standard-cell rows, horizontal Metal5
+straps over the macros (crossing their Metal4 supply pins) and over the cells where the
+drop needs them, and vertical TopMetal1 straps, which are the block's supply pins. The chip
+meets them with TopMetal2 straps. Nothing of the block is on TopMetal2. The static drop
+must stay within 3% of the supply on each rail, measured from the TopMetal1 pins. Signals
+use Metal1 to Metal5 only, and over the macros only Metal5.
+
+
+Clock tree
+==========
+
+There is one tree for ``clk`` and one for ``mclk``. The ``clk`` tree drives all macros,
+the FIR, LMS, store, prune, margin and register-file flops, about 9,800 sinks with the
+spares, entering from the west edge. The per-tap clock gates of the FIR are part of it. The
+``mclk`` tree drives the register front end, about 60 flops.
+
+Three rules shape the trees:
+
+* No net, clock nets included, drives more than 8 loads. For the ``clk`` tree that means
+  at least five buffer levels, since 8^4 = 4,096 is below 9,800.
+* A macro's clock pin must not arrive later than the clock of its DOUT register, because
+  the DOUT path has only about 0.56 ns before setup.
+* The port registers of each edge are balanced to the tree's mean arrival, since the port
+  budgets count from the mean clock arrival at the registers.
+
+After the tree is built the constraints are read again with the propagated clocks, and
+timing is repaired.
+
+
+Scan and spares
+===============
+
+All flops, spares included, are scan flops (``sg13g2_sdfrbpq_1``). The flops are stitched
+into 8 chains after global placement, in placement order, with lengths equal within 1%.
+With about 10,300 flops, spares included, the chains are about 1,290 long, so one load at
+the 25 MHz shift clock takes about 52 us. Where a chain passes from an ``mclk`` register to a ``clk``
+register, a lockup latch (``sg13g2_dllrq_1``) is inserted, because the two trees are
+unbalanced against each other in shift. Clock gates take ``scan_en`` on their test enable,
+so gated flops shift too. In ``test_mode`` the reset synchronisers are bypassed. The
+RTL ties ``scan_out`` low and the flow connects the chains. A gate-level simulation of
+ours shifts a pattern through each chain.
+
+A spare cluster holds 2 scan flops (D tied low, clock on a ``clk`` leaf, in a chain) and
+9 gates: NAND2, NOR2, AND2, OR2, XOR2, MUX2, two inverters and a BUF_4, about 218 um2 in
+all. Clusters are inserted after global placement and before the chains are stitched, so
+the spare flops are in the chains and the chains stay balanced. They stand on a grid of
+120 um. A point that falls on a macro, its halo or the keep-out moves to the nearest free
+row. More clusters go at the cursor taps of each FIR strip and beside the register port,
+where the metal-only changes below need them.
+
+The grid sets the coverage. No point of a 120 um square is farther than
+120 / sqrt(2) = 85 um from its nearest corner, which leaves 15 um for points moved off the
+macros against the limit of 100 um. A grid of 120 um has about 270 points on the die, which
+give about 60,000 um2, 3.8% of 1.6 mm2, against the limit of 2%. Our script measures the
+coverage and the share before detailed placement and on the final database.
+
+
+Metal-only revision A1
+======================
+
+A0 is taped out without the two changes below. A1 adds both as a script on the routed A0
+database, which is not built yet. Layers below Metal1, cell placement and the clock tree
+stay as in A0. New logic comes only from spares, and only the touched nets are removed and
+routed again, with no cell moved, added or removed. The A1 netlist is proved equivalent to
+the A1 RTL, A1 is signed off on the same targets with A0 as its frozen reference, and an
+XOR of every layer below Metal1 between the two GDS files must be empty. A list of the
+spares used is handed over with A1.
+
+Cursor override
+~~~~~~~~~~~~~~~
+
+While a pair's margin warning is set, its two taps beside the main cursor, taps 2 and 4,
+are never pruned. For those taps the prune bit seen by the clock gate and the product
+clear becomes ``prune & ~warn_p``, about 12 gates over the four pairs. ``warn_p`` is taken
+from the prune controller's registered copy at the east end of the FIR band, within about
+150 um of those taps, and not from the margin monitor, which sits 0.9 to 1.6 mm away. The
+path must meet the clock gate's setup and the slew and capacitance limits. The mask
+registers, and so ``MASK_LO`` and the LMS, still see the prune bit itself.
+
+Timeout status bit
+~~~~~~~~~~~~~~~~~~
+
+A sticky, write-one-to-clear prune-timeout bit at ``EVENT`` bit 0, which A0 reserves and
+reads as 0. It is set in each cycle in which any pair's timeout level is 1, taken where
+those levels reach ``u_regs`` for ``STATUS``. Writing 1 clears it, but it sets again at
+once while a timeout is still on, so the host arms the pair first and then clears the bit.
