@@ -1,0 +1,113 @@
+// Register port front end on mclk. A request seen at the pins is accepted only while the core
+// is up and its previous acknowledge has fallen; the payload is then copied once and held for
+// the core, and req_m stays high until the core has answered. reg_ack rises with reg_rdata only
+// while reg_req is still high, and falls once the core has dropped its acknowledge.
+module ffe_regs_front (
+  input             mclk,
+  input             mgmt_rst_n,
+  input             core_up_m,
+  input             reg_req,
+  input             reg_wr,
+  input      [7:0]  reg_addr,
+  input      [15:0] reg_wdata,
+  output reg        reg_ack,
+  output reg [15:0] reg_rdata,
+  output reg        req_m,
+  output reg        wr_m,
+  output reg [7:0]  addr_m,
+  output reg [15:0] wdata_m,
+  input             ack_m,
+  input      [15:0] rdata_c
+);
+
+  localparam [1:0] IDLE = 2'd0;
+  localparam [1:0] REQUEST = 2'd1;
+  localparam [1:0] ACKNOWLEDGE = 2'd2;
+  localparam [1:0] RELEASE = 2'd3;
+
+  reg        req_pin;
+  reg        wr_pin;
+  reg [7:0]  addr_pin;
+  reg [15:0] wdata_pin;
+  reg [1:0]  state;
+
+  // Pin registers
+  always @(posedge mclk or negedge mgmt_rst_n) begin
+    if (!mgmt_rst_n)
+      req_pin <= 1'b0;
+    else
+      req_pin <= reg_req;
+  end
+
+  always @(posedge mclk) begin
+    wr_pin <= reg_wr;
+    addr_pin <= reg_addr;
+    wdata_pin <= reg_wdata;
+  end
+
+  // Handshake
+  wire accept = (state == IDLE) & req_pin & core_up_m & ~ack_m;
+  wire answered = (state == REQUEST) & ack_m & core_up_m;
+  wire acknowledge = answered & req_pin;
+
+  always @(posedge mclk or negedge mgmt_rst_n) begin
+    if (!mgmt_rst_n) begin
+      state <= IDLE;
+      req_m <= 1'b0;
+      reg_ack <= 1'b0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (accept) begin
+            state <= REQUEST;
+            req_m <= 1'b1;
+          end
+        end
+
+        // A request dropped by the host before the answer is still completed by the core,
+        // but is not acknowledged.
+        REQUEST: begin
+          if (acknowledge) begin
+            state <= ACKNOWLEDGE;
+            reg_ack <= 1'b1;
+          end else if (answered) begin
+            state <= RELEASE;
+            req_m <= 1'b0;
+          end
+        end
+
+        ACKNOWLEDGE: begin
+          if (!req_pin) begin
+            state <= RELEASE;
+            req_m <= 1'b0;
+          end
+        end
+
+        default: begin
+          if (!ack_m) begin
+            state <= IDLE;
+            reg_ack <= 1'b0;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Payload, held for the core
+  always @(posedge mclk) begin
+    if (accept) begin
+      wr_m <= wr_pin;
+      addr_m <= addr_pin;
+      wdata_m <= wdata_pin;
+    end
+  end
+
+  // Read data, taken as reg_ack rises
+  always @(posedge mclk or negedge mgmt_rst_n) begin
+    if (!mgmt_rst_n)
+      reg_rdata <= 16'd0;
+    else if (acknowledge)
+      reg_rdata <= rdata_c;
+  end
+
+endmodule
