@@ -1,8 +1,8 @@
 // Register file on clk. When the synchronised request is seen, the payload held by the mclk
 // front end is copied, a write is applied, and a store command waits for its store access.
-// The read data then passes two register stages into rdata_c before ack_c rises, and ack_c
-// falls with the request. A request that falls before its access ends is finished without an
-// acknowledge, so the core never answers a later request with an earlier access.
+// The read data then passes two register stages into rdata_c, ack_c rises, and ack_c falls
+// with the request. A request that falls before its access ends gets no acknowledge, so the
+// core never answers a later request with an earlier access.
 module ffe_regs_file #(
   parameter TAPS = 24,
   parameter MAIN_CURSOR = 3
@@ -89,8 +89,8 @@ module ffe_regs_file #(
   localparam [7:0] ADDR_PAIR_BASE = 8'h20;
 
   localparam [15:0] ID_VALUE = 16'h0FFE;
-  localparam [4:0] CONFIG_TAPS = TAPS;
-  localparam [4:0] CONFIG_MAIN_CURSOR = MAIN_CURSOR;
+  localparam [4:0] CONFIG_TAPS = TAPS[4:0];
+  localparam [4:0] CONFIG_MAIN_CURSOR = MAIN_CURSOR[4:0];
   localparam [4:0] SLICER_DELAY_MAX = 5'd16;
 
   localparam [2:0] IDLE = 3'd0;
@@ -187,6 +187,7 @@ module ffe_regs_file #(
     end
   end
 
+  // Request dropped during the access
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       abandoned <= 1'b0;
