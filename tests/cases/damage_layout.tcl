@@ -1,4 +1,4 @@
-# Damaged copies of the placed design, each of which one of the own checks must reject
+# Damaged copies of the placed design, each of which one of the own checks must reject (make check-cases)
 
 set results $::env(RESULTS_DIR)
 set damage $::env(DAMAGE)
@@ -31,6 +31,7 @@ switch $damage {
         set box [$inst getBBox]
         set x [$box xMin]
         set y [$box yMin]
+        $inst setPlacementStatus PLACED
         $inst setOrient MX
         $inst setLocation $x $y
       }

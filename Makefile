@@ -1,0 +1,88 @@
+# Phalarope-FFE: synthesis, floorplan and placement of the ffe block
+
+SHELL := /bin/bash
+BUILD ?= build/ffe
+THREADS ?= 8
+export DIE_WIDTH ?=
+
+include flow/config.mk
+include $(PLATFORM_DIR)/config.mk
+include tools/tools.mk
+
+.PHONY: synth floorplan place checks check-cases report ir picture clean FORCE
+.DELETE_ON_ERROR:
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/1_floorplan.odb
+place: $(BUILD)/2_place.odb
+
+# Stage inputs
+# A stage is redone only when the content of its inputs changes. Each stamp holds the hashes of
+# one stage's inputs and is rewritten only when they differ from the last run's.
+define hash_inputs
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) | sed 's/ .*\// /'; echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F) changed"; fi
+endef
+
+SYNTH_INPUTS = $(VERILOG_FILES) $(SDC_FILE) $(SDC_SHARED) flow/config.mk tools/tools.mk tools/synth.tcl tools/synth_report.tcl
+FLOORPLAN_INPUTS = $(BUILD)/synth.v $(SDC_FILE) $(SDC_SHARED) flow/settings.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl
+PLACE_INPUTS = $(BUILD)/floorplan.hash $(SDC_FILE) $(SDC_SHARED) flow/settings.tcl flow/place.tcl flow/scan.tcl flow/spares.tcl
+
+$(BUILD)/synth.hash: FORCE
+	$(call hash_inputs,$(SYNTH_INPUTS),TAPS=$(TAPS) DONT_USE=$(SYNTH_DONT_USE))
+
+$(BUILD)/floorplan.hash: $(BUILD)/synth.v FORCE
+	$(call hash_inputs,$(FLOORPLAN_INPUTS),DIE_WIDTH=$(DIE_WIDTH))
+
+$(BUILD)/place.hash: $(BUILD)/floorplan.hash FORCE
+	$(call hash_inputs,$(PLACE_INPUTS))
+
+# Synthesis
+$(BUILD)/synth.v: $(BUILD)/synth.hash
+	$(run_synthesis)
+
+# Floorplan: outline, keep-out, macros, pins, grid
+$(BUILD)/1_floorplan.odb: $(BUILD)/floorplan.hash
+	$(call run_stage,flow/floorplan.tcl,1_floorplan)
+
+# Placement: scan, spares, chains, repair
+$(BUILD)/2_place.odb: $(BUILD)/place.hash $(BUILD)/1_floorplan.odb
+	$(call run_stage,flow/place.tcl,2_place)
+
+# Own checks on the placed design
+# Each check runs, and the target fails if any of them does.
+checks: $(BUILD)/2_place.odb
+	@set -o pipefail; status=0; \
+	for check in utilisation spares floorplan; do \
+	  $(call run_openroad,scripts/check_$$check.tcl) 2>&1 | grep -v '^\[INFO' || status=1; \
+	done; \
+	exit $$status
+
+# The own checks on damaged copies of the placed design, each of which must fail
+CHECK_CASES = keepout_cell:floorplan pin_edge:floorplan macro_flipped:floorplan chain_cut:floorplan spares_east:spares
+check-cases: $(BUILD)/2_place.odb
+	@for case in $(CHECK_CASES); do \
+	  damage=$${case%%:*}; check=$${case##*:}; \
+	  env DAMAGE=$$damage $(call run_openroad,tests/cases/damage_layout.tcl) > $(BUILD)/logs/case_$$damage.log 2>&1 || exit 1; \
+	  if env CHECK_DEF=$(BUILD)/cases/$$damage.def $(call run_openroad,scripts/check_$$check.tcl) >> $(BUILD)/logs/case_$$damage.log 2>&1; then \
+	    echo "$$damage: passed check_$$check"; exit 1; \
+	  fi; \
+	  echo "$$damage: rejected by check_$$check"; grep FAIL $(BUILD)/logs/case_$$damage.log; \
+	done
+
+# Worst paths by group on the placed design
+report: $(BUILD)/2_place.odb
+	mkdir -p $(BUILD)/reports; set -o pipefail; $(call run_openroad,scripts/report_paths.tcl) 2>&1 | grep -v '^\[INFO' | tee $(BUILD)/reports/2_place_paths.txt
+
+# Static drop estimate on the placed design
+ir: $(BUILD)/2_place.odb
+	mkdir -p $(BUILD)/reports; set -o pipefail; $(call run_openroad,scripts/report_ir.tcl) 2>&1 | grep -v '^\[INFO' | tee $(BUILD)/reports/2_place_ir.txt
+
+# Layout picture of a stage
+PICTURE_STAGE ?= 2_place
+picture: $(BUILD)/$(PICTURE_STAGE).odb
+	env PICTURE_STAGE=$(PICTURE_STAGE) $(call run_openroad,scripts/picture.tcl)
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,74 @@
+# Placement of the ffe block: global placement, spares, scan chains, repair and legal placement
+
+source flow/settings.tcl
+source flow/scan.tcl
+source flow/spares.tcl
+set_thread_count $::env(THREADS)
+set results $::env(RESULTS_DIR)
+
+read_db $results/1_floorplan.odb
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty $lib
+}
+set ::scan_enable_free 1
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $signal_layers
+set block [ord::get_db_block]
+
+# Global placement
+global_placement -timing_driven -density $place_density
+write_db $results/2_1_global_place.odb
+
+# Spare clusters on a grid, and beside the cursor taps and the register file
+set rows [row_list]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set centres {}
+for {set y [expr {[$core yMin] / double($dbu) + $spare_pitch / 2}]} {$y < [$core yMax] / double($dbu)} {set y [expr {$y + $spare_pitch}]} {
+  for {set x [expr {[$core xMin] / double($dbu) + $spare_pitch / 2}]} {$x < [$core xMax] / double($dbu)} {set x [expr {$x + $spare_pitch}]} {
+    lappend centres [cluster_centre [insert_spare_cluster spare_[llength $centres] $rows $x $y]]
+  }
+}
+foreach pattern $spare_extra_sites {
+  lappend centres [cluster_centre [insert_spare_cluster spare_[llength $centres] $rows {*}[centre_of $pattern]]]
+}
+
+# More clusters where cells lie beyond the reach, with room for legal placement and repair
+# A place that no free row within the reach can serve is reported and left.
+set skipped {}
+while {1} {
+  lassign [farthest_from_spares $centres $spare_place_reach $skipped] distance x y
+  if {$distance == 0.0} break
+  set centre [cluster_centre [insert_spare_cluster spare_[llength $centres] $rows $x $y]]
+  lappend centres $centre
+  set reached [expr {hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y)}]
+  puts [format "spares: a cell at (%.0f, %.0f) lay %.0f um from the nearest cluster, now %.0f um" $x $y $distance $reached]
+  if {$reached > $spare_place_reach} {
+    lappend skipped [list $x $y]
+  }
+}
+puts "spares: [llength $centres] clusters"
+
+# Scan chains
+stitch_scan_chains $scan_chains $lockup_cell $scan_band_height
+
+# The constraints name the lockup latches, which exist only from here on.
+read_sdc $::env(SDC_FILE)
+
+# Repair and legal placement
+global_connect
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+
+report_worst_slack -max
+report_tns
+report_design_area
+write_db $results/2_place.odb
+write_def $results/2_place.def

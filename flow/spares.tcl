@@ -1,0 +1,172 @@
+# Spare clusters: scan flops and gates with tied inputs for metal-only changes
+
+proc row_list {} {
+  set rows {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $rows
+}
+
+# The point in a placement row nearest to x y, leaving room for a cell of the given width
+proc nearest_row_point {rows x y width} {
+  set best ""
+  foreach row $rows {
+    lassign $row x1 y1 x2 y2
+    if {$x2 - $x1 < $width} continue
+    set row_x [expr {min(max($x, $x1), $x2 - $width)}]
+    set distance [expr {hypot($row_x - $x, $y1 - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $row_x $y1]
+    }
+  }
+  return [lrange $best 1 2]
+}
+
+# Two scan flops on the core clock with D tied low, and gates with every input tied low.
+# The gates are kept from repair by dont_touch. The flops are left free for the clock tree.
+proc insert_spare_cluster {name rows x y} {
+  global spare_flop spare_gates spare_flops_per_cluster
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set dbu [$block getDbUnitsPerMicron]
+  set low [odb::dbNet_create $block "${name}_low"]
+  set high [odb::dbNet_create $block "${name}_high"]
+  set cells {}
+
+  set tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] "${name}_tie_low"]
+  [$tie findITerm L_LO] connect $low
+  lappend cells $tie
+  set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] "${name}_tie_high"]
+  [$tie findITerm L_HI] connect $high
+  lappend cells $tie
+
+  set clock [$block findNet clk]
+  set scan_enable [$block findNet scan_en]
+  for {set i 0} {$i < $spare_flops_per_cluster} {incr i} {
+    set flop [odb::dbInst_create $block [$db findMaster $spare_flop] "${name}_flop_$i"]
+    [$flop findITerm D] connect $low
+    [$flop findITerm CLK] connect $clock
+    [$flop findITerm RESET_B] connect $high
+    [$flop findITerm SCE] connect $scan_enable
+    lappend cells $flop
+  }
+
+  set index 0
+  foreach gate_name $spare_gates {
+    set gate [odb::dbInst_create $block [$db findMaster $gate_name] "${name}_gate_$index"]
+    foreach iterm [$gate getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $low
+      }
+    }
+    lappend cells $gate
+    incr index
+  }
+
+  # Each flop with one tie, and then the gates, side by side in the nearest free rows upward, so
+  # that a cluster also fits the narrow rows between macros
+  set groups [list [list [lindex $cells 0] [lindex $cells 2]] [concat [lindex $cells 1] [lrange $cells 3 [expr {1 + $spare_flops_per_cluster}]]] \
+    [lrange $cells [expr {2 + $spare_flops_per_cluster}] end]]
+  set row_y [expr {round($y * $dbu)}]
+  foreach group $groups {
+    set width 0
+    foreach cell $group {
+      incr width [[$cell getMaster] getWidth]
+    }
+    lassign [nearest_row_point $rows [expr {round($x * $dbu) - $width / 2}] $row_y $width] row_x placed_y
+    foreach cell $group {
+      $cell setLocation $row_x $placed_y
+      $cell setPlacementStatus PLACED
+      incr row_x [[$cell getMaster] getWidth]
+    }
+    set row_y [expr {$placed_y + [[$cell getMaster] getHeight]}]
+  }
+  foreach cell [concat [lrange $cells 0 1] [lrange $cells [expr {2 + $spare_flops_per_cluster}] end]] {
+    $cell setDoNotTouch 1
+  }
+  return $cells
+}
+
+# The centre of the placed cells whose names match a pattern
+proc centre_of {pattern} {
+  set count 0
+  set sum_x 0.0
+  set sum_y 0.0
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp $pattern [$inst getName]]} continue
+    set box [$inst getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    incr count
+  }
+  if {$count == 0} {
+    error "no cell matches $pattern"
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# The centre of a cluster's cells, in microns
+proc cluster_centre {cells} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach cell $cells {
+    set box [$cell getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
+  return [list [expr {$sum_x / [llength $cells]}] [expr {$sum_y / [llength $cells]}]]
+}
+
+# The placed cell farthest from every cluster, if one lies beyond the reach: {distance x y}
+# Clusters are sorted into squares of the reach, so each cell looks only at its neighbours.
+# Cells within 20 um of a place in skipped are left out.
+proc farthest_from_spares {centres reach skipped} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach centre $centres {
+    lappend square([expr {int([lindex $centre 0] / $reach)}],[expr {int([lindex $centre 1] / $reach)}]) $centre
+  }
+  set worst [list 0.0 0.0 0.0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set near_skipped 0
+    foreach place $skipped {
+      if {hypot([lindex $place 0] - $x, [lindex $place 1] - $y) < 20.0} {
+        set near_skipped 1
+      }
+    }
+    if {$near_skipped} continue
+    set column [expr {int($x / $reach)}]
+    set row [expr {int($y / $reach)}]
+    set nearest ""
+    foreach i {-1 0 1} {
+      foreach j {-1 0 1} {
+        if {![info exists square([expr {$column + $i}],[expr {$row + $j}])]} continue
+        foreach centre $square([expr {$column + $i}],[expr {$row + $j}]) {
+          set distance [expr {hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y)}]
+          if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+          }
+        }
+      }
+    }
+    if {$nearest eq ""} {
+      foreach centre $centres {
+        set distance [expr {hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y)}]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+        }
+      }
+    }
+    if {$nearest > $reach && $nearest > [lindex $worst 0]} {
+      set worst [list $nearest $x $y]
+    }
+  }
+  return $worst
+}
