@@ -6,7 +6,7 @@ export PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
 
 # Sources and the size parameter
 RTL_DIR ?= rtl
-TAPS ?= 24
+TAPS ?= 26
 export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.v))
 export VERILOG_TOP_PARAMS = TAPS $(TAPS)
 

@@ -3,7 +3,7 @@
 # Outline
 # The die is twice as wide as tall. Its width is set again at RTL freeze from the placed design,
 # and DIE_WIDTH tries another width without changing this file.
-set die_width 2700.0
+set die_width 2640.0
 if {[info exists ::env(DIE_WIDTH)] && $::env(DIE_WIDTH) ne ""} {
   set die_width $::env(DIE_WIDTH)
 }

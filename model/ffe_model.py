@@ -6,7 +6,7 @@ import math
 import sys
 
 MAIN_CURSOR = 3
-DEFAULT_TAPS = 24
+DEFAULT_TAPS = 26
 ALLOWED_TAPS = (12, 16, 20, 24, 26)
 
 FIR_LATENCY_CYCLES = 5

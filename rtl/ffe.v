@@ -1,6 +1,6 @@
 // Receive feed-forward equalizer and tap-pruning controller, four pairs
 module ffe #(
-  parameter TAPS = 24,
+  parameter TAPS = 26,
   parameter MAIN_CURSOR = 3
 ) (
   input         clk,
