@@ -51,15 +51,22 @@
     "files": [
       "tb/ffe_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=lms",
+      "+test=prune",
+      "+test=timeout",
+      "+test=pairing",
+      "+test=histogram",
+      "+test=startup",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=resets +seed=2",
+      "+test=regs"
     ]
   },
   "spec": "doc/specification.rst",
@@ -71,9 +78,11 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/settings.tcl",
+    "config": "flow/config.mk",
     "sdc": [
-      "constraints/ffe_func.sdc"
+      "constraints/ffe_func.sdc",
+      "constraints/ffe_shift.sdc",
+      "constraints/ffe_capture.sdc"
     ]
   },
   "goal": {
