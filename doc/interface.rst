@@ -307,12 +307,9 @@ Timing rules:
        ``reg_addr`` and ``reg_wdata`` stable until it sees ``reg_ack`` high.
    * - P3
      - The block raises ``reg_ack`` exactly once per request, only while ``reg_req`` is
-       high and ``mrst_n`` is released, and only for an access that the core carried out
-       while it was out of reset. The core's reset reaches the ``mclk`` side through a
-       two-flop synchroniser, so the acknowledge of an access that the core finished just
-       before ``rst_n`` fell can rise up to two ``mclk`` edges after ``rst_n`` falls, with
-       the data read before the reset. Any other request is acknowledged only once the
-       core is out of reset.
+       high, ``mrst_n`` is released and the core is out of reset. ``rst_n`` clears the
+       management side's view of the core at once, so no acknowledge rises at an ``mclk``
+       edge after ``rst_n`` has fallen.
    * - P4
      - A write has taken effect when ``reg_ack`` rises. A read returns the register's value
        at some cycle between the rise of ``reg_req`` and the rise of ``reg_ack``.
@@ -543,10 +540,8 @@ after its pin rises. Both clocks must run while a reset is low and when it is re
      - 0 while low, then outputs of the new samples only
      - no effect
    * - ``reg_ack``
-     - A transfer already acknowledged completes normally. An access that the core
-       finished before ``rst_n`` fell may still be acknowledged up to two ``mclk`` edges
-       after it falls (rule P3). No other request is acknowledged until the core is out
-       of reset.
+     - A transfer already acknowledged completes normally. No new request is
+       acknowledged until the core is out of reset.
      - 0 while low
    * - ``reg_rdata``
      - unchanged
@@ -555,11 +550,9 @@ after its pin rises. Both clocks must run while a reset is low and when it is re
      - all to their reset values
      - unchanged
    * - a request not yet acknowledged
-     - If the core had not carried it out when ``rst_n`` fell, it is carried out after
-       the core reset ends and acknowledged once, and a read returns the value after the
-       reset. If the core had finished it, it is acknowledged as rule P3 says, or, where
-       the reset cleared the core's acknowledge before the ``mclk`` side saw it, carried
-       out again after the reset and then acknowledged once.
+     - Carried out after the core reset ends and acknowledged once. A write that the core
+       had already done before the reset is applied again after it. A read returns the
+       value after the reset.
      - Not acknowledged. If the core had already taken it, it is carried out once,
        otherwise not at all. The host repeats it after the reset.
 

@@ -46,6 +46,18 @@ module ffe #(
     .rst_n_out (mgmt_rst_n)
   );
 
+  // Core reset seen on mclk, asserted at once by either reset pin
+  // The register port's acknowledge and core-status synchronisers are cleared by it, so that
+  // no acknowledge rises on mclk once rst_n is low.
+  wire mgmt_core_rst_n;
+
+  ffe_rst_sync u_mgmt_core_rst_sync (
+    .clk       (mclk),
+    .rst_n_in  (rst_n & mrst_n),
+    .test_mode (test_mode),
+    .rst_n_out (mgmt_core_rst_n)
+  );
+
   always @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n)
       core_up <= 1'b0;
@@ -55,7 +67,7 @@ module ffe #(
 
   ffe_sync u_core_up_sync (
     .clk   (mclk),
-    .rst_n (mgmt_rst_n),
+    .rst_n (mgmt_core_rst_n),
     .d     (core_up),
     .q     (core_up_m)
   );
@@ -510,6 +522,7 @@ module ffe #(
     .TAPS        (TAPS),
     .MAIN_CURSOR (MAIN_CURSOR)
   ) u_regs (
+    .mgmt_core_rst_n (mgmt_core_rst_n),
     .mclk           (mclk),
     .mgmt_rst_n     (mgmt_rst_n),
     .core_up_m      (core_up_m),

@@ -6,6 +6,7 @@ module ffe_regs #(
   // management side
   input               mclk,
   input               mgmt_rst_n,
+  input               mgmt_core_rst_n,
   input               core_up_m,
   input               reg_req,
   input               reg_wr,
@@ -101,7 +102,7 @@ module ffe_regs #(
 
   ffe_sync u_ack_sync (
     .clk   (mclk),
-    .rst_n (mgmt_rst_n),
+    .rst_n (mgmt_core_rst_n),
     .d     (ack_c),
     .q     (ack_m)
   );
