@@ -9,7 +9,7 @@ include flow/config.mk
 include $(PLATFORM_DIR)/config.mk
 include tools/tools.mk
 
-.PHONY: synth floorplan place checks check-cases report ir picture clean FORCE
+.PHONY: synth floorplan place checks check-cases report ir picture clean ci FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -86,3 +86,8 @@ picture: $(BUILD)/$(PICTURE_STAGE).odb
 
 clean:
 	rm -rf $(BUILD)
+
+# Integration run, as the README gives it
+ci:
+	bash scripts/run_ci.sh
+include flow/back_end.mk

@@ -1,4 +1,4 @@
-# Clock tree of the ffe block: trees for clk and mclk, SRAM clocks, then repair at the slow and fast corners
+# Clock tree of the ffe block: trees, SRAM clocks and repair at both corners
 
 source flow/settings.tcl
 set_thread_count $::env(THREADS)
@@ -37,7 +37,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set registers {}
   foreach path [find_timing_paths -from [get_pins $name/*DOUT*] -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
-    lappend registers [get_full_name [get_property [get_property $path endpoint] instance]]
+    lappend registers [get_full_name [get_cells -of_objects [$path pin]]]
   }
   dict set output_registers $name [lsort -unique $registers]
   foreach iterm [$inst getITerms] {
@@ -51,10 +51,10 @@ foreach inst [$block getInsts] {
 # Clock trees
 # The cells' fanout limit of 8 binds the tree as well, so no cluster of sinks is larger.
 # Without a skew limit the tree builder spends skew on data paths.
-set sink_cluster_size 8
+set fanout_limit 8
 set root_buffer_distance 200
 set max_skew 0.15
-clock_tree_synthesis -sink_clustering_size $sink_cluster_size \
+clock_tree_synthesis -sink_clustering_size $fanout_limit \
   -distance_between_buffers $root_buffer_distance \
   -max_skew $max_skew
 report_cts
@@ -62,11 +62,10 @@ report_cts
 # SRAM clock pins on the tree
 # Each SRAM gets a clock buffer of its own. Its input starts on the leaf of the earliest output
 # register and moves up the tree, one buffer or a pair of inverters at a time, until the SRAM is
-# clocked the lead ahead of that register. The buffer stands beside the driver of the net that it
-# hangs on, so that the tree above sees no long wire, and drives the way to the SRAM itself.
+# clocked the lead ahead of that register. The buffer is placed beside the driver of its net, so
+# that the tree above sees no long wire, and it drives the wire to the SRAM itself.
 set macro_clock_buffer sg13g2_buf_8
 set macro_clock_lead 0.2
-set fanout_limit 8
 set index 0
 estimate_parasitics -placement
 dict for {name pins} $macro_clock_pins {
@@ -89,7 +88,6 @@ dict for {name pins} $macro_clock_pins {
   set input [$buffer findITerm A]
   incr index
 
-  set lead -1.0
   set inverted 0
   while {1} {
     set loads 0

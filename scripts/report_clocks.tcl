@@ -35,6 +35,13 @@ if {[design_is_routed]} {
 
 set block [ord::get_db_block]
 
+# Lines go to the log and to the report, which gathers both corners.
+set report [open $::env(CLOCK_REPORT) a]
+proc print {line} {
+  puts $line
+  puts $::report $line
+}
+
 proc arrival {pin} {
   return [get_property $pin arrival_max_rise]
 }
@@ -43,9 +50,9 @@ proc cell_of {pin} {
   return [sta::sta_to_db_inst [get_cells -of_objects $pin]]
 }
 
-puts "Clocks of $stage at the $corner corner, $wires, rising edges, late arrivals in ns"
-puts ""
-puts [format "%-6s %8s %8s %8s %8s %8s %7s %7s" clock sinks first mean last skew cells levels]
+print "Clocks of $stage at the $corner corner, $wires, rising edges, late arrivals in ns"
+print ""
+print [format "%-6s %8s %8s %8s %8s %8s %7s %7s %7s" clock sinks first mean last skew cells gates levels]
 
 # Registers of each clock
 foreach clock [all_clocks] {
@@ -61,6 +68,7 @@ foreach clock [all_clocks] {
 
   # Tree cells and levels, from the clock port down through buffers, inverters and clock gates
   set cells 0
+  set gates 0
   set levels 0
   set front [list [[$block findBTerm [get_full_name [lindex [get_property $clock sources] 0]]] getNet]]
   while {[llength $front]} {
@@ -75,7 +83,9 @@ foreach clock [all_clocks] {
             lappend next [$output getNet]
           }
         }
-        if {![string match sg13g2_*gcp_* [[$inst getMaster] getName]]} {
+        if {[string match sg13g2_*gcp_* [[$inst getMaster] getName]]} {
+          incr gates
+        } else {
           incr cells
         }
       }
@@ -85,13 +95,13 @@ foreach clock [all_clocks] {
     }
     set front $next
   }
-  puts [format "%-6s %8d %8.3f %8.3f %8.3f %8.3f %7d %7d" $name [llength $arrivals] $first $mean $last [expr {$last - $first}] $cells $levels]
+  print [format "%-6s %8d %8.3f %8.3f %8.3f %8.3f %7d %7d %7d" $name [llength $arrivals] $first $mean $last [expr {$last - $first}] $cells $gates $levels]
 }
 
 # SRAM clocks against their output registers
 # An SRAM's clock must come no later than the earliest of its output registers.
-puts ""
-puts [format "%-36s %8s %8s %8s" SRAM clock register lead]
+print ""
+print [format "%-36s %8s %8s %8s" SRAM clock register lead]
 set late 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -113,7 +123,9 @@ foreach inst [$block getInsts] {
   if {$lead < 0} {
     incr late
   }
-  puts [format "%-36s %8.3f %8.3f %8.3f" [get_full_name [get_cells -of_objects [lindex [get_pins $name/*CLK] 0]]] $sram $register $lead]
+  print [format "%-36s %8.3f %8.3f %8.3f" [get_full_name [get_cells -of_objects [lindex [get_pins $name/*CLK] 0]]] $sram $register $lead]
 }
-puts ""
-puts "$late SRAM(s) clocked after an output register"
+print ""
+print "$late SRAM(s) clocked after an output register"
+print ""
+close $report

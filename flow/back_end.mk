@@ -1,0 +1,56 @@
+# Clock tree, routing and finishing stages of the ffe block, included by the Makefile
+
+.PHONY: cts route finish
+
+cts: $(BUILD)/3_cts.odb $(BUILD)/reports/3_cts_clocks.txt
+route: $(BUILD)/4_route.odb $(BUILD)/reports/4_route_clocks.txt
+finish: $(BUILD)/final.gds
+
+# Stage inputs
+# Each stage reads the database of the stage before it, which is hashed like any other input.
+CTS_INPUTS = $(BUILD)/2_place.odb $(SDC_FILE) $(SDC_SHARED) flow/settings.tcl flow/cts.tcl
+ROUTE_INPUTS = $(BUILD)/3_cts.odb $(SDC_FILE) $(SDC_SHARED) flow/settings.tcl flow/route.tcl
+FINISH_INPUTS = $(BUILD)/4_route.odb flow/settings.tcl flow/finish.tcl flow/merge_gds.py $(GDS_FILES)
+
+$(BUILD)/cts.hash: $(BUILD)/2_place.odb FORCE
+	$(call hash_inputs,$(CTS_INPUTS))
+
+$(BUILD)/route.hash: $(BUILD)/3_cts.odb FORCE
+	$(call hash_inputs,$(ROUTE_INPUTS))
+
+$(BUILD)/finish.hash: $(BUILD)/4_route.odb FORCE
+	$(call hash_inputs,$(FINISH_INPUTS),FILL_CELLS=$(FILL_CELLS))
+
+# Clock tree: trees, SRAM clocks, repair at the slow and fast corners
+$(BUILD)/3_cts.odb: $(BUILD)/cts.hash
+	$(call run_stage,flow/cts.tcl,3_cts)
+
+# Routing: global routes, repair, antennas, detailed routes
+$(BUILD)/4_route.odb: $(BUILD)/route.hash
+	$(call run_stage,flow/route.tcl,4_route)
+
+# Finish: fill, final database, DEF and netlist
+$(BUILD)/final.odb: $(BUILD)/finish.hash
+	$(call run_stage,flow/finish.tcl,final)
+
+# GDS of the block with the cells' and SRAMs' own layouts
+$(BUILD)/final.gds: $(BUILD)/final.odb
+	$(PYTHON_EXE) flow/merge_gds.py $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map $(BUILD)/final.def $@ \
+	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --gds $(GDS_FILES) --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	  > $(BUILD)/logs/final_gds.log 2>&1 || { tail -20 $(BUILD)/logs/final_gds.log; exit 1; }
+	tail -1 $(BUILD)/logs/final_gds.log
+
+# Insertion delay and skew of each clock at the slow and fast corners
+# The layout tool that built the tree reads it here too. On a placed design OpenROAD's own
+# estimates give every clock wire about Metal2's resistance, and put the far ends of the trunks
+# 0.3 to 0.6 ns later than the routed tree has them.
+$(BUILD)/reports/%_clocks.txt: OPENROAD_EXE = $(PNR_EXE)
+$(BUILD)/reports/%_clocks.txt: $(BUILD)/%.odb scripts/report_clocks.tcl
+	mkdir -p $(@D)
+	rm -f $@.tmp
+	for corner in slow fast; do \
+	  env CHECK_STAGE=$* CLOCK_CORNER=$$corner CLOCK_REPORT=$@.tmp $(call run_openroad,scripts/report_clocks.tcl) \
+	    > $(BUILD)/logs/$*_clocks_$$corner.log 2>&1 || { tail -20 $(BUILD)/logs/$*_clocks_$$corner.log; exit 1; }; \
+	done
+	mv $@.tmp $@
+	cat $@

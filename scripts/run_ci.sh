@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+# Integration run: every step runs, and the run fails if any step does.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+THREADS="${THREADS:-8}"
+mkdir -p build/ci
+passed=0
+failed=0
+failed_steps=()
+
+step() {
+  local name="$1"
+  shift
+  local log="build/ci/$name.log"
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name  ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failed_steps+=("$name")
+    echo "FAIL  $name  ($((SECONDS - start)) s), last lines of $log:"
+    tail -25 "$log" | sed 's/^/      /'
+  fi
+}
+
+# Reference model
+step model python3 model/ffe_model.py --selftest
+
+# Sign-off of sources and bench
+step signoff-bench signoff run signoff/ffe.toml --only lock,design,bench
+
+# Flow at full size
+step flow make place THREADS="$THREADS"
+step layout-checks make checks THREADS="$THREADS"
+step layout-check-cases make check-cases THREADS="$THREADS"
+step signoff-early signoff run signoff/ffe.toml --early build/ffe/2_place.def
+
+echo "ci: $passed passed, $failed failed"
+if [ "$failed" -ne 0 ]; then
+  echo "failed steps: ${failed_steps[*]}"
+  exit 1
+fi
