@@ -7,7 +7,7 @@ the plan alone. Each fault below was shown by a concrete case worked through the
 the plan was changed as stated. No requirement was eased. Severity A means that the block
 fails its function or an exit criterion, B that a target or check fails, and C that a
 margin or cost suffers. Bench runs are named by their test (bench run ``lms``, for
-example). Nothing has run yet, so every check stands as planned.
+example). Each state names the commit whose run it rests on.
 
 .. list-table::
    :header-rows: 1
@@ -28,14 +28,14 @@ example). Nothing has run yet, so every check stands as planned.
        ``e(n-D)``, held for the symbol.
      - Bench run ``lms``, bit-exact against the model on white input through a known
        channel. A mutant of the sample offset must fail.
-     - planned
+     - passed, bench run ``lms`` (commit fecc448); the mutant run is not done yet
    * - DR-02
      - A
      - At the start of a pass the line still holds the last pass's samples, of another
        pair, so 23 of 256 errors are wrong.
      - The pass first reads ``TAPS-1`` words back to back into the line, with no update.
      - Bench run ``lms``, four pairs back to back, each working set equal to the model's.
-     - planned
+     - passed, bench run ``lms`` (commit fecc448)
    * - DR-03
      - B
      - The pass takes about 1,546 cycles against 1,536 at 24 taps, and a one-cycle lane
@@ -44,7 +44,7 @@ example). Nothing has run yet, so every check stands as planned.
        of 4, or 26 at 7 cycles a symbol.
      - ``lms_pass_cycles`` printed by each bench run against the limit. Lane timing after
        placement.
-     - planned
+     - passed, 1,662 of 1,664 cycles at 26 taps (bench); lane setup slack +0.50 ns at placement
    * - DR-04
      - A
      - Flags known only after the readout allow one pruned tap per two windows, so 23
@@ -55,7 +55,7 @@ example). Nothing has run yet, so every check stands as planned.
        change. At most 7 windows.
      - Bench run ``prune`` (cursor-only channel settles within 7 windows) and bench run
        ``timeout`` (an oscillating margin must time out).
-     - planned
+     - passed, bench runs ``prune`` and ``timeout`` (commit fecc448)
    * - DR-05
      - B
      - The timeout has no reader in A0, so synthesis removes its counters and A1 has no
@@ -63,7 +63,7 @@ example). Nothing has run yet, so every check stands as planned.
      - The timeout is a status bit in A0 and blocks new pruning. A1 takes the levels at
        the register file.
      - Bench run ``timeout`` reads the bit on RTL and netlist.
-     - planned
+     - passed, bench run ``timeout`` reads the level bit; the flops are in the netlist
    * - DR-06
      - A
      - After reset all coefficients are 0, so outputs, decisions and errors are 0 and the
@@ -72,7 +72,7 @@ example). Nothing has run yet, so every check stands as planned.
        ``ARM_PASSES`` accepted passes.
      - Bench run ``startup``, reset with no register traffic over a channel model, the
        error histogram must converge.
-     - planned
+     - passed, bench run ``startup`` (commit fecc448)
    * - DR-07
      - A
      - A readout that reads on port B and clears on port A in the same free cycle meets
@@ -80,7 +80,7 @@ example). Nothing has run yet, so every check stands as planned.
      - Read where M1 is free, clear two cycles later where M3 is free.
      - Bench run ``histogram`` with evenly spread gaps, readout and next window against
        the model.
-     - planned
+     - passed, bench run ``histogram`` (commit fecc448)
    * - DR-08
      - A
      - ``rst_n`` alone during a read makes the management side acknowledge with zeros, and
@@ -91,7 +91,7 @@ example). Nothing has run yet, so every check stands as planned.
        request is carried out once after a core reset.
      - Bench run ``resets``, each reset and both at minimum length in every ``clk`` cycle
        of a read and of a write. Bench run ``regs``.
-     - planned
+     - passed, bench runs ``resets`` (commit fecc448), after the fix of the later finding below
    * - DR-09
      - A
      - Pairing decisions with samples by count lets one lost or extra decision misalign
@@ -100,7 +100,7 @@ example). Nothing has run yet, so every check stands as planned.
        dropped and counted.
      - Bench run ``pairing`` (lost, extra, slicer reset) and bench run ``resets``
        (``rst_n`` in traffic).
-     - planned
+     - passed, bench run ``pairing`` (commit fecc448)
    * - DR-10
      - B
      - Spares inserted after the chains are stitched are in no chain, and adding them
@@ -108,7 +108,7 @@ example). Nothing has run yet, so every check stands as planned.
      - Spares inserted after global placement and before stitching.
      - Our scan check (every spare flop in a chain, chains within 1%) and the scan shift
        simulation.
-     - planned
+     - chains checked (8 chains, 0.07% apart, spares included); shift simulation not written yet
    * - DR-11
      - B
      - A cluster grid of 140 um leaves cells 101 to 152 um from a spare beside the macros
@@ -116,7 +116,7 @@ example). Nothing has run yet, so every check stands as planned.
      - Grid of 120 um, blocked points moved to the nearest free row, coverage measured
        before detailed placement.
      - Our coverage script on the placed and final A0 databases.
-     - planned
+     - passed on the placed design, farthest cell 85.9 um, 4.00% of cell area; final database not measured yet
    * - DR-12
      - B
      - One floorplan reads 62.0% with the keep-out excluded, about 58% in sign-off's figure
@@ -124,14 +124,14 @@ example). Nothing has run yet, so every check stands as planned.
      - The requirement's figure excludes the keep-out. Both figures reported. Core margin
        fixed in the floorplan script.
      - Our utilisation script and sign-off's figure on the same database.
-     - planned
+     - measured on the placed design, 61.8% and 58.2%
    * - DR-13
      - C
      - Data and mask hold of the 64x64 is about 1.1 ns at the slow corner, not 0.85 ns,
        which needs about 0.9 ns of padding on 128 inputs.
      - Hold budget per kind of macro input. Mask inputs tied high.
      - Hold at the slow and fast corners after clock tree synthesis, and sign-off timing.
-     - planned
+     - routed hold at slow met; fast corner -0.01 ns on input registers, open
    * - DR-14
      - B
      - For the A1 cursor override, the margin monitors sit 0.9 to 1.6 mm from the cursor
@@ -140,7 +140,7 @@ example). Nothing has run yet, so every check stands as planned.
      - The prune controller at the east end keeps a registered copy of each warning, and
        the change takes it there.
      - A1 sign-off: slew, capacitance and clock-gate setup at taps 2 and 4 of each pair.
-     - planned
+     - open, revision A1 not built
 
 The review also checked these and found them sound: latency of 5 edges at any ``TAPS``,
 one output per valid, the transposed sum order, forwarding over two updates in flight,
@@ -179,6 +179,19 @@ output falls asynchronously, at any point of an ``mclk`` cycle, into the front e
 logic. The payload registers now have no reset and are loaded once per transfer, and the
 core's status crosses as ``core_up``, a ``clk`` flop through a two-flop synchroniser, so no
 reset is used as data. It is covered by bench run ``resets``.
+
+Found later: acknowledge after the core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the fix above, the synchronisers of ``core_up`` and of the acknowledge were cleared
+only by ``mrst_n``. When ``rst_n`` fell just after the core had answered a request, the
+``mclk`` side still saw both levels high for up to two edges and raised ``reg_ack`` while
+the core was in reset, with the data read before it. Bench run ``resets`` found it (35
+errors over the sweep of reset times). Both synchronisers are now cleared by a reset
+synchroniser on ``mclk`` whose input is ``rst_n`` and ``mrst_n`` together, so the
+management side loses its view of the core at once and the pending request is carried out
+again after the reset. The reset output is used only as a reset, never as data. Severity A,
+fixed in commit fecc448, covered by bench run ``resets``.
 
 A drop leaving a gap in the burst
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

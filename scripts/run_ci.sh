@@ -35,7 +35,10 @@ step signoff-bench signoff run signoff/ffe.toml --only lock,design,bench
 step flow make place THREADS="$THREADS"
 step layout-checks make checks THREADS="$THREADS"
 step layout-check-cases make check-cases THREADS="$THREADS"
-step signoff-early signoff run signoff/ffe.toml --early build/ffe/2_place.def
+step signoff-early signoff run signoff/ffe.toml --early build/ffe/2_place.def --out build/signoff/ffe.early
+step route make finish THREADS="$THREADS"
+step route-check python3 scripts/check_route.py build/ffe/logs/4_route.log signoff/pending
+step route-check-case bash -c '! python3 scripts/check_route.py tests/cases/route_log_bad.txt /dev/null'
 
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then

@@ -1,0 +1,48 @@
+Runs of the ffe block
+=====================
+
+Each row is one build of the whole flow from a committed state. Setup and hold are the worst
+slack in the ``func`` mode at the slow corner (1.08 V, 125 C) with 5% derates and the
+specification's uncertainty. Placement figures use estimated parasitics and ideal clocks. Area
+is standard cells without fill, macros excluded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - TAPS
+     - stage
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+   * - place_taps24
+     - 1561daa
+     - 24
+     - placement, 2,700 um die
+     - +0.147
+     - 0
+     - not measured
+     - not routed
+     - not routed
+     - 84,913
+     - 1,399,728
+   * - place_taps26
+     - 2325d98
+     - 26
+     - placement, 2,640 um die
+     - +0.138
+     - 0
+     - not measured
+     - not routed
+     - not routed
+     - 89,846
+     - 1,484,395
+
+Records:
+
+* ``place_taps26.rst``: the choice of TAPS and of the die width.
