@@ -25,8 +25,9 @@ step() {
   fi
 }
 
-# Reference model
+# Reference model and documents
 step model python3 model/ffe_model.py --selftest
+step documents bash -c 'for page in doc/*.rst runs/*.rst model/README.rst; do python3 -m docutils --halt=warning "$page" /dev/null || exit 1; done'
 
 # Sign-off of sources and bench
 step signoff-bench signoff run signoff/ffe.toml --only lock,design,bench
