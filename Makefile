@@ -8,6 +8,9 @@ export DIE_WIDTH ?=
 include flow/config.mk
 include $(PLATFORM_DIR)/config.mk
 include tools/tools.mk
+include tools/eqcheck.mk
+include tools/fourstate.mk
+include tools/scan_shift.mk
 
 .PHONY: synth floorplan place checks check-cases report ir picture clean ci FORCE
 .DELETE_ON_ERROR:
@@ -26,7 +29,7 @@ define hash_inputs
 endef
 
 SYNTH_INPUTS = $(VERILOG_FILES) $(SDC_FILE) $(SDC_SHARED) flow/config.mk tools/tools.mk tools/synth.tcl tools/synth_report.tcl
-FLOORPLAN_INPUTS = $(BUILD)/synth.v $(SDC_FILE) $(SDC_SHARED) flow/settings.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl
+FLOORPLAN_INPUTS = $(BUILD)/synth.v $(SDC_FILE) $(SDC_SHARED) flow/settings.tcl flow/floorplan.tcl flow/cell_overhang.py flow/pdn.tcl flow/scan.tcl
 PLACE_INPUTS = $(BUILD)/floorplan.hash $(SDC_FILE) $(SDC_SHARED) flow/settings.tcl flow/place.tcl flow/scan.tcl flow/spares.tcl
 
 $(BUILD)/synth.hash: FORCE

@@ -1,16 +1,18 @@
 # Clock tree, routing and finishing stages of the ffe block, included by the Makefile
 
-.PHONY: cts route finish
+.PHONY: cts route eco finish checks-final
 
 cts: $(BUILD)/3_cts.odb $(BUILD)/reports/3_cts_clocks.txt
 route: $(BUILD)/4_route.odb $(BUILD)/reports/4_route_clocks.txt
+eco: $(BUILD)/4_2_eco.odb $(BUILD)/reports/4_2_eco_clocks.txt
 finish: $(BUILD)/final.gds
 
 # Stage inputs
 # Each stage reads the database of the stage before it, which is hashed like any other input.
 CTS_INPUTS = $(BUILD)/2_place.odb $(SDC_FILE) $(SDC_SHARED) flow/settings.tcl flow/cts.tcl
 ROUTE_INPUTS = $(BUILD)/3_cts.odb $(SDC_FILE) $(SDC_SHARED) flow/settings.tcl flow/route.tcl
-FINISH_INPUTS = $(BUILD)/4_route.odb flow/settings.tcl flow/finish.tcl flow/merge_gds.py $(GDS_FILES)
+ECO_INPUTS = $(BUILD)/4_route.odb $(SDC_FILE) $(SDC_SHARED) flow/settings.tcl flow/eco_hold.tcl
+FINISH_INPUTS = $(BUILD)/4_2_eco.odb flow/settings.tcl flow/finish.tcl flow/merge_gds.py $(GDS_FILES)
 
 $(BUILD)/cts.hash: $(BUILD)/2_place.odb FORCE
 	$(call hash_inputs,$(CTS_INPUTS))
@@ -18,7 +20,10 @@ $(BUILD)/cts.hash: $(BUILD)/2_place.odb FORCE
 $(BUILD)/route.hash: $(BUILD)/3_cts.odb FORCE
 	$(call hash_inputs,$(ROUTE_INPUTS))
 
-$(BUILD)/finish.hash: $(BUILD)/4_route.odb FORCE
+$(BUILD)/eco.hash: $(BUILD)/4_route.odb FORCE
+	$(call hash_inputs,$(ECO_INPUTS))
+
+$(BUILD)/finish.hash: $(BUILD)/4_2_eco.odb FORCE
 	$(call hash_inputs,$(FINISH_INPUTS),FILL_CELLS=$(FILL_CELLS))
 
 # Clock tree: trees, SRAM clocks, repair at the slow and fast corners
@@ -28,6 +33,10 @@ $(BUILD)/3_cts.odb: $(BUILD)/cts.hash
 # Routing: global routes, repair, antennas, detailed routes
 $(BUILD)/4_route.odb: $(BUILD)/route.hash
 	$(call run_stage,flow/route.tcl,4_route)
+
+# Hold ECO: repair on extracted wires, new cells placed, touched nets routed again
+$(BUILD)/4_2_eco.odb: $(BUILD)/eco.hash
+	$(call run_stage,flow/eco_hold.tcl,4_2_eco)
 
 # Finish: fill, final database, DEF and netlist
 $(BUILD)/final.odb: $(BUILD)/finish.hash
@@ -54,3 +63,12 @@ $(BUILD)/reports/%_clocks.txt: $(BUILD)/%.odb scripts/report_clocks.tcl
 	done
 	mv $@.tmp $@
 	cat $@
+
+# Own checks on the finished design, its GDS included
+# The utilisation target sizes the outline and is held on the placed design by the checks target.
+checks-final: $(BUILD)/final.gds
+	@set -o pipefail; status=0; \
+	for check in spares floorplan; do \
+	  env CHECK_STAGE=final $(call run_openroad,scripts/check_$$check.tcl) 2>&1 | grep -v '^\[INFO' || status=1; \
+	done; \
+	exit $$status

@@ -4,7 +4,7 @@ source flow/settings.tcl
 set_thread_count $::env(THREADS)
 set results $::env(RESULTS_DIR)
 
-read_db $results/4_route.odb
+read_db $results/4_2_eco.odb
 
 # Fill cells
 # Decap cells break the kit's rule M1.b, so the rows get plain fill cells alone.

@@ -144,12 +144,19 @@ for {set pair 0} {$pair < 4} {incr pair} {
 }
 
 # Rows around macros and the keep-out
+# The cells' well and implant shapes reach past their outlines, so a row that comes within that
+# reach of the keep-out starts east of it by that much, on the next site.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+set cell_gds [lsearch -all -inline $::env(GDS_FILES) *stdcell*]
+lassign [exec $::env(PYTHON_EXE) flow/cell_overhang.py $::env(PLATFORM_DIR)/sg13g2.map {*}$cell_gds] overhang
+puts "cells reach $overhang um beyond their outlines"
+set row_limit_x [expr {[lindex $keepout 2] + [microns_to_dbu $overhang]}]
+set row_limit_y [expr {[lindex $keepout 3] + [microns_to_dbu $overhang]}]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] >= [lindex $keepout 3] || [$box xMin] >= [lindex $keepout 2]} continue
+  if {[$box yMin] >= $row_limit_y || [$box xMin] >= $row_limit_x} continue
   set site [$row getSite]
-  set start [expr {[lindex $keepout 2] + [$site getWidth] - 1 - ([lindex $keepout 2] - 1 - [$box xMin]) % [$site getWidth]}]
+  set start [expr {$row_limit_x + [$site getWidth] - 1 - ($row_limit_x - 1 - [$box xMin]) % [$site getWidth]}]
   set sites [expr {([$box xMax] - $start) / [$site getWidth]}]
   if {$sites > 0} {
     odb::dbRow_create $block "[$row getName]_east" $site $start [$box yMin] [$row getOrient] [$row getDirection] $sites [$site getWidth]

@@ -24,51 +24,71 @@ proc nearest_row_point {rows x y width} {
   return [lrange $best 1 2]
 }
 
+# Tie cells for a list of input pins
+# Liberty's fanout limit of 8 holds for tie nets too, so each tie cell takes at most that many pins.
+set tie_fanout_limit 8
+proc tie_pins {name level cell_and_port pins} {
+  global tie_fanout_limit
+  set block [ord::get_db_block]
+  lassign $cell_and_port master_name port
+  set master [[ord::get_db] findMaster $master_name]
+  set ties {}
+  for {set first 0} {$first < [llength $pins]} {incr first $tie_fanout_limit} {
+    set index [llength $ties]
+    set net [odb::dbNet_create $block "${name}_${level}_$index"]
+    set tie [odb::dbInst_create $block $master "${name}_tie_${level}_$index"]
+    [$tie findITerm $port] connect $net
+    foreach iterm [lrange $pins $first [expr {$first + $tie_fanout_limit - 1}]] {
+      $iterm connect $net
+    }
+    lappend ties $tie
+  }
+  return $ties
+}
+
 # Two scan flops on the core clock with D tied low, and gates with every input tied low.
-# The gates are kept from repair by dont_touch. The flops are left free for the clock tree.
+# The gates and ties are kept from repair by dont_touch. The flops are left free for the clock tree.
 proc insert_spare_cluster {name rows x y} {
   global spare_flop spare_gates spare_flops_per_cluster
   set block [ord::get_db_block]
   set db [ord::get_db]
   set dbu [$block getDbUnitsPerMicron]
-  set low [odb::dbNet_create $block "${name}_low"]
-  set high [odb::dbNet_create $block "${name}_high"]
-  set cells {}
-
-  set tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] "${name}_tie_low"]
-  [$tie findITerm L_LO] connect $low
-  lappend cells $tie
-  set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] "${name}_tie_high"]
-  [$tie findITerm L_HI] connect $high
-  lappend cells $tie
 
   set clock [$block findNet clk]
   set scan_enable [$block findNet scan_en]
+  set flops {}
   for {set i 0} {$i < $spare_flops_per_cluster} {incr i} {
     set flop [odb::dbInst_create $block [$db findMaster $spare_flop] "${name}_flop_$i"]
-    [$flop findITerm D] connect $low
     [$flop findITerm CLK] connect $clock
-    [$flop findITerm RESET_B] connect $high
     [$flop findITerm SCE] connect $scan_enable
-    lappend cells $flop
+    lappend flops $flop
   }
 
+  set gates {}
   set index 0
   foreach gate_name $spare_gates {
-    set gate [odb::dbInst_create $block [$db findMaster $gate_name] "${name}_gate_$index"]
-    foreach iterm [$gate getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm connect $low
-      }
-    }
-    lappend cells $gate
+    lappend gates [odb::dbInst_create $block [$db findMaster $gate_name] "${name}_gate_$index"]
     incr index
   }
 
-  # Each flop with one tie, and then the gates, side by side in the nearest free rows upward, so
-  # that a cluster also fits the narrow rows between macros
-  set groups [list [list [lindex $cells 0] [lindex $cells 2]] [concat [lindex $cells 1] [lrange $cells 3 [expr {1 + $spare_flops_per_cluster}]]] \
-    [lrange $cells [expr {2 + $spare_flops_per_cluster}] end]]
+  # Ties
+  set low_pins [lmap flop $flops {$flop findITerm D}]
+  foreach gate $gates {
+    foreach iterm [$gate getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend low_pins $iterm
+      }
+    }
+  }
+  set high_pins [lmap flop $flops {$flop findITerm RESET_B}]
+  set low_ties [tie_pins $name low $::env(TIELO_CELL_AND_PORT) $low_pins]
+  set high_ties [tie_pins $name high $::env(TIEHI_CELL_AND_PORT) $high_pins]
+
+  # The first flop with the first low tie, the other flops with the high tie, and then the other
+  # ties and the gates, side by side in the nearest free rows upward, so that a cluster also fits
+  # the narrow rows between macros
+  set groups [list [list [lindex $low_ties 0] [lindex $flops 0]] [concat $high_ties [lrange $flops 1 end]] \
+    [concat [lrange $low_ties 1 end] $gates]]
   set row_y [expr {round($y * $dbu)}]
   foreach group $groups {
     set width 0
@@ -83,10 +103,10 @@ proc insert_spare_cluster {name rows x y} {
     }
     set row_y [expr {$placed_y + [[$cell getMaster] getHeight]}]
   }
-  foreach cell [concat [lrange $cells 0 1] [lrange $cells [expr {2 + $spare_flops_per_cluster}] end]] {
+  foreach cell [concat $low_ties $high_ties $gates] {
     $cell setDoNotTouch 1
   }
-  return $cells
+  return [concat $low_ties $high_ties $flops $gates]
 }
 
 # The centre of the placed cells whose names match a pattern

@@ -1,24 +1,51 @@
 # Floorplan and scan rules: keep-out, pin edges, macro orientation, scan chains and routing layers
 #
 # Seen to fail on copies of the placed design with one cell moved into the keep-out, afe_data[0]
-# moved to the north edge, a histogram memory turned MX, and one scan data pin disconnected.
+# moved to the north edge, a histogram memory turned MX, and one scan data pin disconnected, and
+# on the final design whose rows began at the keep-out's edge.
 
 source scripts/layout.tcl
 source flow/scan.tcl
+
+# Shapes of a routed wire, each as {layer x1 y1 x2 y2}, with an empty layer for a via
+proc wire_shapes {wire} {
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set shapes {}
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      set layer [expr {[$shape isVia] ? "" : [[$shape getTechLayer] getName]}]
+      lappend shapes [list $layer {*}[box_of $shape]]
+    }
+  }
+  foreach object [list $paths $path $path_shape] {
+    $object -delete
+  }
+  return $shapes
+}
 
 set die [box_of [$block getDieArea]]
 lassign $die die_x1 die_y1 die_x2 die_y2
 set keepout [list 0 0 [expr {round($keepout_width * $dbu)}] [expr {round($keepout_height * $dbu)}]]
 
 # Keep-out: no cell, row, pin or wire, and blockages for placement and on every routing layer
+# Cells and rows keep the distance by which the cells' wells and implants reach past their outlines.
+set cell_gds [lsearch -all -inline $::env(GDS_FILES) *stdcell*]
+lassign [exec $::env(PYTHON_EXE) flow/cell_overhang.py $::env(PLATFORM_DIR)/sg13g2.map {*}$cell_gds] overhang
+set reach [expr {round($overhang * $dbu)}]
+set keepout_reach [list 0 0 [expr {[lindex $keepout 2] + $reach}] [expr {[lindex $keepout 3] + $reach}]]
 set intruders {}
 foreach inst [$block getInsts] {
-  if {[overlap [box_of [$inst getBBox]] $keepout] > 0} {
+  set area [expr {[[$inst getMaster] isBlock] ? $keepout : $keepout_reach}]
+  if {[overlap [box_of [$inst getBBox]] $area] > 0} {
     lappend intruders [$inst getName]
   }
 }
 foreach row [$block getRows] {
-  if {[overlap [box_of [$row getBBox]] $keepout] > 0} {
+  if {[overlap [box_of [$row getBBox]] $keepout_reach] > 0} {
     lappend intruders "row [$row getName]"
   }
 }
@@ -40,20 +67,26 @@ foreach net [$block getNets] {
       }
     }
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    set bounds [$wire getBBox]
-    if {$bounds ne "NULL" && [overlap [box_of $bounds] $keepout] > 0} {
-      foreach shape [$wire getShapes] {
-        if {[overlap [box_of $shape] $keepout] > 0} {
-          lappend intruders "[$net getName] wire"
-          break
-        }
-      }
+  if {[$net getWire] eq "NULL"} continue
+  foreach shape [wire_shapes [$net getWire]] {
+    if {[overlap [lrange $shape 1 4] $keepout] > 0} {
+      lappend intruders "[$net getName] wire"
+      break
     }
   }
 }
-verdict keepout_empty [expr {[llength $intruders] == 0}] "[llength $intruders] object(s) in the keep-out [lrange $intruders 0 4]"
+verdict keepout_empty [expr {[llength $intruders] == 0}] \
+  [format "%d object(s) in the keep-out, cells and rows %.2f um clear of it %s" [llength $intruders] $overhang [lrange $intruders 0 4]]
+
+# Keep-out in the GDS, which alone shows every layer of the cells
+# A stage without a GDS beside its DEF has nothing here to check, but the final one must have it.
+set gds_file [file rootname $def_file].gds
+if {$stage eq "final" || [file exists $gds_file]} {
+  set failed [catch {exec $::env(PYTHON_EXE) scripts/check_keepout_gds.py $gds_file $::env(PLATFORM_DIR)/sg13g2.map \
+    0 0 [um [lindex $keepout 2]] [um [lindex $keepout 3]] 2>@1} output]
+  regsub {\nchild process exited abnormally$} $output "" output
+  verdict keepout_gds [expr {!$failed}] [string map [list "\n" "; "] $output]
+}
 
 set placement_blocked 0
 foreach blockage [$block getBlockages] {
@@ -187,9 +220,9 @@ foreach a $macros {
 }
 verdict macro_spacing [expr {[llength $crowded] == 0}] "[llength $crowded] pair(s) of one row closer than $macro_min_gap um [lrange $crowded 0 1]"
 
-# Scan chains, traced from each scan_in port through flops, lockup latches, buffers and inverters
+# Scan chains, traced from each scan_in port through flops, lockup latches and buffering
 # The next scan data pin, lockup latch input or the chain's scan_out port behind a net, through
-# buffers and inverters: {iterm inverted}, with the port's name in place of the iterm
+# buffers, inverters and delay cells: {iterm inverted}, with the port's name in place of the iterm
 proc next_scan_pin {net scan_out} {
   global lockup_cell
   set queue [list [list $net 0]]
@@ -211,7 +244,7 @@ proc next_scan_pin {net scan_out} {
     }
     foreach iterm [$net getITerms] {
       set master [[[$iterm getInst] getMaster] getName]
-      if {[[$iterm getMTerm] getName] ne "A" || ![regexp {^sg13g2_(buf|inv)_} $master]} continue
+      if {[[$iterm getMTerm] getName] ne "A" || ![regexp {^sg13g2_(buf|inv|dlygate4sd\d)_} $master]} continue
       set out [[$iterm getInst] findITerm [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]]
       set next [$out getNet]
       if {$next ne "NULL" && ![info exists seen($next)]} {
@@ -326,10 +359,10 @@ foreach net [$block getNets] {
     }
   }
   if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    foreach shape [[$net getWire] getShapes] {
-      if {[$shape isVia]} continue
-      if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
-        lappend layer_faults "[$net getName] routed on [[$shape getTechLayer] getName]"
+    foreach shape [wire_shapes [$net getWire]] {
+      set layer [lindex $shape 0]
+      if {$layer ne "" && [[$tech findLayer $layer] getRoutingLevel] > $top_level} {
+        lappend layer_faults "[$net getName] routed on $layer"
         break
       }
     }
