@@ -34,9 +34,19 @@ def main():
     figures = {
         "route_violations": last_number(r"Number of violations = (\d+)", text, "router violations"),
         "route_antennas": last_number(r"Found (\d+) net violations", text, "antenna violations"),
-        "route_setup": last_number(r"^worst slack max (-?[\d.]+)", text, "setup slack"),
-        "route_hold": last_number(r"^worst slack min (-?[\d.]+)", text, "hold slack"),
     }
+
+    # Slack by corner where the stage reports it so, else the worst over the loaded corners
+    corners = {}
+    for corner, setup, hold in re.findall(
+            r"^(\w+) corner: worst setup slack (-?[\d.]+) ns, worst hold slack (-?[\d.]+) ns", text, re.MULTILINE):
+        corners[corner] = (float(setup), float(hold))
+    if corners:
+        figures["route_setup"] = min(setup for setup, hold in corners.values())
+        figures["route_hold"] = min(hold for setup, hold in corners.values())
+    else:
+        figures["route_setup"] = last_number(r"^worst slack max (-?[\d.]+)", text, "setup slack")
+        figures["route_hold"] = last_number(r"^worst slack min (-?[\d.]+)", text, "hold slack")
 
     failed = 0
     for key, value in figures.items():

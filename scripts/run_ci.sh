@@ -38,8 +38,12 @@ step layout-checks make checks THREADS="$THREADS"
 step layout-check-cases make check-cases THREADS="$THREADS"
 step signoff-early signoff run signoff/ffe.toml --early build/ffe/2_place.def --out build/signoff/ffe.early
 step route make finish THREADS="$THREADS"
-step route-check python3 scripts/check_route.py build/ffe/logs/4_route.log signoff/pending
+step route-check python3 scripts/check_route.py build/ffe/logs/4_2_eco.log signoff/pending
 step route-check-case bash -c '! python3 scripts/check_route.py tests/cases/route_log_bad.txt /dev/null'
+step final-checks make checks-final THREADS="$THREADS"
+step equivalence make eqcheck THREADS="$THREADS"
+step four-state make fourstate
+step scan-shift make scan-shift
 
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then

@@ -42,3 +42,31 @@ extra_rules = false
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes between the clk and mclk registers"
+
+# Crossings between clk and mclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_front.req_m", "u_regs.u_file.ack_c", "core_up"]
+reason = "request and acknowledge levels of the register handshake, and the core-status level, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_front.wr_m", "u_regs.u_front.addr_m", "u_regs.u_front.wdata_m"]
+reason = "request payload, held by the handshake and taken on clk when the synchronised request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_file.rdata_c"]
+reason = "read data, held from before the acknowledge until the request falls, taken on mclk when the synchronised acknowledge rises"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "mrst_n"]
+modes = ["func"]
+reason = "reset pins, asserted asynchronously and released through two-flop reset synchronisers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "mrst_n"]
+modes = ["shift", "capture"]
+reason = "in the test modes the reset synchronisers are bypassed and the tester holds both reset pins static while it shifts and captures"
