@@ -788,6 +788,7 @@ module ffe_tb;
 
   // Output timing of each accepted sample
   longint due_edge [4][LINE];
+  bit due_measured [4][LINE];
   int due_head [4];
   int due_tail [4];
 
@@ -988,6 +989,9 @@ module ffe_tb;
     for (int p = 0; p < 4; p++) begin
       fir_model_reset(p);
       prune_model_reset(p);
+      // The reset clears the samples still in the pipeline, so they leave the throughput count
+      for (int i = due_head[p]; i < due_tail[p]; i++)
+        if (due_measured[p][i % LINE]) meas_inputs--;
       due_head[p] = 0;
       due_tail[p] = 0;
       for (int i = 0; i < LINE; i++) pr_valid[p][i] = 1'b0;
@@ -1075,9 +1079,9 @@ module ffe_tb;
             if (edge_count - due_edge[p][due_head[p] % LINE] != 5)
               report_error($sformatf("pair %0d: output %0d edges after its sample", p,
                                      edge_count - due_edge[p][due_head[p] % LINE]));
+            if (due_measured[p][due_head[p] % LINE]) meas_outputs++;
             due_head[p]++;
           end
-          if (meas_delay[4]) meas_outputs++;
           x = fx[p][n_obs[p] & RING_MASK];
           slot = n_obs[p];
           fir_observe(p, out_y);
@@ -1110,6 +1114,7 @@ module ffe_tb;
           fx[p][n_acc[p] & RING_MASK] = signed_bits(longint'(afe_data[8 * p +: 8]), 8);
           n_acc[p]++;
           due_edge[p][due_tail[p] % LINE] = edge_count;
+          due_measured[p][due_tail[p] % LINE] = meas_on;
           due_tail[p]++;
           if (meas_on) meas_inputs++;
         end
