@@ -43,6 +43,30 @@ is standard cells without fill, macros excluded.
      - 89,846
      - 1,484,395
 
+   * - route_taps26
+     - b58c41c
+     - 26
+     - routed, filled, GDS
+     - +0.30
+     - 0
+     - -0.01 (fast)
+     - 0
+     - 0
+     - 90,170 placed
+     - 1,532,402
+   * - eco_taps26
+     - see the record
+     - 26
+     - routed, hold ECO, GDS (``build/ffe_fix``)
+     - +0.311
+     - 0
+     - +0.079 (fast)
+     - 0
+     - 0
+     - not recorded
+     - not recorded
+
 Records:
 
 * ``place_taps26.rst``: the choice of TAPS and of the die width.
+* ``signoff_a0_first.rst``: the first whole sign-off of A0, on the layout of route_taps26.

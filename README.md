@@ -9,34 +9,36 @@ buffers, four error histograms and one coefficient store.
 
 ![Routed layout of revision A0](runs/ffe_routed.png)
 
-Revision A0 is routed to GDS with the project's own flow. It is **not signed off**: the
-first whole sign-off run is in progress and its open items are listed in `signoff/pending`
-once it has finished. Revision A1 (the metal-only respin) is not started.
+Revision A0 is routed to GDS with the project's own flow and has had one whole sign-off
+run. It is **not signed off**: that run ended SIGNOFF FAIL with 22 checks passed, DRC and
+LVS among them, and the items still open are listed in `signoff/pending` and below.
+Revision A1 (the metal-only respin) is not started.
 
 ## Targets and results
 
-Figures come from commit `b58c41c` (RTL of `fecc448`), built with `make finish`, unless
-the row says otherwise. The run table is in `runs/README.rst`.
+Sign-off figures come from the whole run `runs/signoff_a0_first.rst` on the layout of commit
+`b58c41c` (RTL of `fecc448`). Flow figures after the hold ECO come from `build/ffe_fix`, built
+from the flow of commit `ac12e84`. The run table is `runs/README.rst`.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock `clk` | 6.25 ns, slow corner, 3% setup uncertainty, 5% OCV | +0.30 ns worst setup slack, routed and extracted | route stage report |
-| hold | 50 ps uncertainty, slow and fast | -0.01 ns at the fast corner on `u_in.afe_data_q` (open) | route stage report |
-| management clock `mclk` | 40 ns, asynchronous | met, worst hold +0.06 ns | route stage report |
+| core clock `clk` | 6.25 ns, slow corner, 3% setup uncertainty, 5% OCV | +0.300 ns worst setup slack over all modes and corners | sign-off, first run |
+| hold | 50 ps uncertainty, slow and fast | -0.0008 ns at the fast corner (`scan_in[7]` to a scan input) before the hold ECO; +0.079 ns at fast after it (not signed off) | sign-off, first run; ECO stage |
+| management clock `mclk` | 40 ns, asynchronous | met | sign-off, first run |
 | latency, sample to output | at most 7 cycles | 5 | bench, all runs |
-| FIR throughput | one output per accepted sample | 1.000 | bench run `workload` |
-| LMS pass | at most 256 x TAPS / 4 = 1,664 cycles | 1,662 | bench, `PASS_CYCLES` register |
-| size | about 110,000 placed cells, TAPS 12 to 26 | TAPS 26, 79,259 cells synthesized, 90,170 placed | synthesis and placement reports |
-| SRAM macros | 13, 505,588 um2 | 13, 505,588 um2 | synthesis report |
-| outline | twice as wide as tall, 62% utilisation | 2,640 x 1,320 um, 61.8% (keep-out excluded), 58.2% by sign-off's reading | `make checks` |
-| keep-out | southwest, 0.2 W x 0.3 H, all layers | 528 x 396 um, no cell or wire inside; cell implant edges reach 0.27 um into it (open) | `make checks`, GDS query |
-| routing layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | signals on Metal2 to Metal5, grid on Metal1, Metal5, TopMetal1 | `make checks` |
-| router | no violation | 0 violations, 0 antenna violations, no overflow | route stage report |
-| clock tree | SRAM clocks no later than their registers | `clk` skew 0.220 ns slow, 0.099 ns fast; every SRAM 0.25 to 0.42 ns ahead at slow | `build/ffe/reports/4_route_clocks.txt` |
-| scan | full scan, 8 chains | 12,298 flops in 8 chains of 1,537 to 1,538 (0.07% apart), 2 lockup latches | `make checks` |
-| spares | at least 2% of cell area, every cell within 100 um | 4.00% in 248 clusters, farthest cell 85.9 um | `make checks` |
-| IR drop | 3% per rail | not measured yet (whole sign-off run) | |
-| constraints | port budgets, derates, exceptions | early sign-off PASS on lock, sdc, constrained, exceptions | `signoff run --early` |
+| FIR throughput | one output per accepted sample | 1.000 in every run after the bench's count was corrected (0.99963 in the first whole run) | bench |
+| LMS pass | at most 256 x TAPS / 4 = 1,664 cycles | 1,662 (ratio 0.9988) | bench, `PASS_CYCLES` register |
+| size | about 110,000 placed cells, TAPS 12 to 26 | TAPS 26 (the largest allowed), 79,246 cells synthesized, 93,647 placed on the final layout | sign-off, first run |
+| SRAM macros | 13, 505,588 um2 | 13, 505,588 um2 | sign-off, first run |
+| outline | twice as wide as tall, 62% utilisation | 2,640 x 1,320 um; 61.8% placed and 63.2% final (keep-out excluded), 59.5% by sign-off's reading | `make checks`, sign-off |
+| keep-out | southwest, 0.2 W x 0.3 H, all layers | 528 x 396 um; empty on every layer of the final GDS after the row fix | `make checks-final` |
+| routing layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | signals on Metal2 to Metal5, grid on Metal1, Metal5, TopMetal1 | `make checks`, sign-off routing |
+| router, DRC, LVS | no violation | 0 router markers, DRC and LVS pass (kit deck, extra rules off) | sign-off, first run |
+| IR drop | 3% per rail | 0.31% at 148.7 mW | sign-off, first run |
+| clock tree | fanout 8, SRAM clocks no later than their registers | `clk` skew 0.234 ns, latency 2.43 ns; every SRAM 0.25 to 0.42 ns ahead of its registers at slow | sign-off; `scripts/report_clocks.tcl` |
+| scan | full scan, 8 chains | 12,298 flops in 8 chains of 1,537 to 1,538 (0.07% apart), 2 lockup latches, each chain flushed in a gate-level shift test | `make checks`, `make scan-shift` |
+| spares | at least 2% of cell area, every cell within 100 um | 4.24% of cell area, farthest cell 85.1 um | `make checks` on `build/ffe_fix` |
+| equivalence | final netlist equal to the RTL | proved with scan held off | sign-off equiv and rtl, `make eqcheck` |
 
 ## Building and testing
 
@@ -46,14 +48,18 @@ The test command is
 
 which runs `make ci`: the reference model's self-test, `signoff run signoff/ffe.toml --only
 lock,design,bench`, the flow at full size from RTL through detailed routing, the project's
-own layout checks and their failing cases, the early sign-off of the placed design, and the
-routed-design gate (`scripts/check_route.py`). `build/` should be a link to a folder outside
-the checkout.
+own layout checks and their failing cases, the early sign-off of the placed design, the
+routed-design gate after the hold ECO (`scripts/check_route.py`), the final-design checks
+with the keep-out query on the GDS, the equivalence proof of the final netlist against the
+RTL, the four-state reset simulation and the scan shift test. `build/` should be a link to a
+folder outside the checkout. A clean checkout ran it in about 20 minutes on four threads.
 
-Main targets: `make synth floorplan place cts route finish` build the stages into
+Main targets: `make synth floorplan place cts route eco finish` build the stages into
 `build/ffe`, each redone only when the content of its inputs changes. `make checks` runs the
 utilisation, spare-coverage and floorplan checks, `make report` the worst paths by group, and
-`make picture` a layout picture. The whole sign-off is `signoff run signoff/ffe.toml`.
+`make picture` a layout picture, and `make checks-final`, `make eqcheck`, `make fourstate`
+and `make scan-shift` the checks of the final design. The whole sign-off is
+`signoff run signoff/ffe.toml`.
 
 The project needs the machine's `signoff` command and the synthesis, layout, simulation and
 equivalence tools listed in `tools/README.rst`, with the IHP SG13G2 PDK and the
@@ -76,12 +82,13 @@ OpenROAD-flow-scripts platform for it.
 
 ## Open
 
-- A whole sign-off of A0 has been started and is not yet recorded.
-- Fast-corner hold of -0.01 ns on the `afe_data` input registers after routing, listed as
-  `route_hold` in `signoff/pending`.
-- Implant and well edges of the cells beside the keep-out reach 0.27 um into it.
-- Spare clusters' tie cells drive up to 19 loads, over the fanout limit of 8.
-- The gate-level scan shift test, the four-state reset simulation and the equivalence check
-  of the routed netlist are not yet part of the integration run.
-- Coverage and mutants have not been run. RTL is not frozen.
+- Ports meet their pin registers with no buffer, which sign-off's electrical check rejects
+  (51 ports).
+- Crossing entries are written but not yet run; hold after the ECO and the corrected
+  throughput count have not been through a whole sign-off.
+- Coverage: the sign-off's coverage build fails in the compiler (listed as a tool fault).
+  Mutants: the workload run fails on the RTL as the mutant check reads it, not yet
+  diagnosed.
+- Utilisation of the final design is 63.2% against 62%: the outline is sized again from the
+  routed design at RTL freeze. RTL is not frozen.
 - Revision A1 and the hand-off views (LEF, Liberty, SPEF) are not built.
