@@ -10,7 +10,7 @@ This document specifies everything that can be seen at these ports and through t
 registers. The inner workings are in the Phalarope-FFE specification.
 
 Pair ``p`` (0 to 3) of a vector port uses bit ``p`` of a valid and the ``p``-th slice of a
-data bus. ``TAPS`` = 24 and ``MAIN_CURSOR`` = 3 unless stated. Register names are in
+data bus. ``TAPS`` = 26 and ``MAIN_CURSOR`` = 3 in the block as built. Register names are in
 capitals and a field is written ``REGISTER.field``.
 
 

@@ -16,8 +16,9 @@ the pins and through the register port is specified, fully enough to verify from
 Phalarope-FFE interface specification. Register names in capitals (``CTRL``, ``ARM``) refer
 to its register map.
 
-Two parameters set the size. The figures in this document are for ``TAPS`` = 24 unless
-stated.
+Two parameters set the size. The block is built at ``TAPS`` = 26, the largest value
+allowed, because 24 taps placed only about 85,000 of the planned 110,000 cells. Worked
+figures in this document are for 24 taps where the text says so.
 
 .. list-table::
    :header-rows: 1
@@ -368,7 +369,8 @@ delay ``P`` (capture read latency and lane stages, about 7 cycles).
 
 At 24 taps a pass takes about 1,440 cycles, 96 cycles (6%) inside the bound. At 26 taps
 the seventh lane cycle leaves only 8 cycles for ``P``, so that size is allowed only while
-``P`` stays at 8 cycles or less. The store reads before the fill and the write-back after
+``P`` stays at 8 cycles or less. The RTL takes ``P`` = 6, so a pass at 26 taps is 1,662
+cycles, 2 inside the bound, as the bench reads from ``PASS_CYCLES``. The store reads before the fill and the write-back after
 the drain are outside the count. With the LMS serving four pairs in turn, each pair gets a
 pass once in about 37 us.
 
@@ -840,6 +842,12 @@ requirement's figure, about 58%. Both are reported. At 1.5 mm2 of cells the same
 be at 60%, and at 1.7 mm2 at 66%, which is why the outline waits for RTL freeze. The core margin, at most 10 um, is set in the
 floorplan script, because a larger default margin would raise the requirement's figure by
 about 2.5 points.
+
+As built at 26 taps, the placed design holds 1.486 mm2 of standard cells, spares included.
+We therefore set the die to 2,640 x 1,320 um, which reads 61.8% on the placed design by the
+requirement's figure and 58.1% by sign-off's. The clock tree, repairs and antenna diodes
+then bring the final design to 63.2%, so the outline is sized once more from the routed
+design at RTL freeze. The keep-out is 528 x 396 um at this size.
 
 Regions
 ~~~~~~~
