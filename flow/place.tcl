@@ -57,6 +57,11 @@ stitch_scan_chains $scan_chains $lockup_cell $scan_band_height
 # The constraints name the lockup latches, which exist only from here on.
 read_sdc $::env(SDC_FILE)
 
+# Port buffers
+# Sign-off wants a buffer between every switching port and its logic. The pin registers stay
+# at their pins, with the buffer in between.
+buffer_ports -inputs -outputs
+
 # Repair and legal placement
 global_connect
 estimate_parasitics -placement
