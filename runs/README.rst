@@ -55,9 +55,9 @@ is standard cells without fill, macros excluded.
      - 90,170 placed
      - 1,532,402
    * - eco_taps26
-     - see the record
+     - ac12e84
      - 26
-     - routed, hold ECO, GDS (``build/ffe_fix``)
+     - routed, hold ECO, GDS
      - +0.311
      - 0
      - +0.079 (fast)
@@ -65,8 +65,20 @@ is standard cells without fill, macros excluded.
      - 0
      - not recorded
      - not recorded
+   * - buffered_taps26
+     - d07415b
+     - 26
+     - routed, hold ECO, port buffers, GDS; sign-off timing
+     - +0.308
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 94,989 placed
+     - 1,534,219
 
 Records:
 
 * ``place_taps26.rst``: the choice of TAPS and of the die width.
 * ``signoff_a0_first.rst``: the first whole sign-off of A0, on the layout of route_taps26.
+* ``signoff_a0_check2.rst``: timing, electrical and crossings after the layout fixes, on buffered_taps26.

@@ -9,35 +9,37 @@ buffers, four error histograms and one coefficient store.
 
 ![Routed layout of revision A0](runs/ffe_routed.png)
 
-Revision A0 is routed to GDS with the project's own flow and has had one whole sign-off
-run. It is **not signed off**: that run ended SIGNOFF FAIL with 22 checks passed, DRC and
-LVS among them, and the items still open are listed in `signoff/pending` and below.
-Revision A1 (the metal-only respin) is not started.
+Revision A0 is routed to GDS with the project's own flow. It is **not signed off**. The
+first whole sign-off run passed 22 checks, DRC and LVS among them. A second run of the
+timing, electrical, structure and crossing checks on the fixed layout passed all of them.
+Coverage, mutants and a whole rerun are still open, and are listed in `signoff/pending`
+and below. Revision A1 (the metal-only respin) is not started.
 
 ## Targets and results
 
-Sign-off figures come from the whole run `runs/signoff_a0_first.rst` on the layout of commit
-`b58c41c` (RTL of `fecc448`). Flow figures after the hold ECO come from `build/ffe_fix`, built
-from the flow of commit `ac12e84`. The run table is `runs/README.rst`.
+Figures marked "first run" come from the whole sign-off `runs/signoff_a0_first.rst`, on
+the layout of commit `b58c41c` (RTL of `fecc448`). Figures marked "second run" come from
+`runs/signoff_a0_check2.rst`, on the layout of commit `d07415b` with the hold ECO, keep-out
+rows, tie fanout and port buffers in. The run table is `runs/README.rst`.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock `clk` | 6.25 ns, slow corner, 3% setup uncertainty, 5% OCV | +0.300 ns worst setup slack over all modes and corners | sign-off, first run |
-| hold | 50 ps uncertainty, slow and fast | -0.0008 ns at the fast corner (`scan_in[7]` to a scan input) before the hold ECO; +0.079 ns at fast after it (not signed off) | sign-off, first run; ECO stage |
+| core clock `clk` | 6.25 ns, slow corner, 3% setup uncertainty, 5% OCV | +0.308 ns worst setup slack over all modes and corners | second run |
+| hold | 50 ps uncertainty, slow and fast | +0.071 ns worst hold slack over all modes and corners (-0.0008 ns in the first run, before the hold ECO) | second run |
 | management clock `mclk` | 40 ns, asynchronous | met | sign-off, first run |
 | latency, sample to output | at most 7 cycles | 5 | bench, all runs |
 | FIR throughput | one output per accepted sample | 1.000 in every run after the bench's count was corrected (0.99963 in the first whole run) | bench |
 | LMS pass | at most 256 x TAPS / 4 = 1,664 cycles | 1,662 (ratio 0.9988) | bench, `PASS_CYCLES` register |
-| size | about 110,000 placed cells, TAPS 12 to 26 | TAPS 26 (the largest allowed), 79,246 cells synthesized, 93,647 placed on the final layout | sign-off, first run |
+| size | about 110,000 placed cells, TAPS 12 to 26 | TAPS 26 (the largest allowed), 79,246 cells synthesized, 93,647 placed on the first-run layout, 94,989 with the port buffers | sign-off first run; `make checks` |
 | SRAM macros | 13, 505,588 um2 | 13, 505,588 um2 | sign-off, first run |
-| outline | twice as wide as tall, 62% utilisation | 2,640 x 1,320 um; 61.8% placed and 63.2% final (keep-out excluded), 59.5% by sign-off's reading | `make checks`, sign-off |
+| outline | twice as wide as tall, 62% utilisation | 2,640 x 1,320 um; 61.8% placed, 63.3% final (keep-out excluded), 59.6% by sign-off's reading (open) | `make checks` on `d07415b` |
 | keep-out | southwest, 0.2 W x 0.3 H, all layers | 528 x 396 um; empty on every layer of the final GDS after the row fix | `make checks-final` |
 | routing layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | signals on Metal2 to Metal5, grid on Metal1, Metal5, TopMetal1 | `make checks`, sign-off routing |
 | router, DRC, LVS | no violation | 0 router markers, DRC and LVS pass (kit deck, extra rules off) | sign-off, first run |
 | IR drop | 3% per rail | 0.31% at 148.7 mW | sign-off, first run |
 | clock tree | fanout 8, SRAM clocks no later than their registers | `clk` skew 0.234 ns, latency 2.43 ns; every SRAM 0.25 to 0.42 ns ahead of its registers at slow | sign-off; `scripts/report_clocks.tcl` |
 | scan | full scan, 8 chains | 12,298 flops in 8 chains of 1,537 to 1,538 (0.07% apart), 2 lockup latches, each chain flushed in a gate-level shift test | `make checks`, `make scan-shift` |
-| spares | at least 2% of cell area, every cell within 100 um | 4.24% of cell area, farthest cell 85.1 um | `make checks` on `build/ffe_fix` |
+| spares | at least 2% of cell area, every cell within 100 um | 4.24% of cell area, farthest cell 85.1 um | `make checks` on the flow of `ac12e84` |
 | equivalence | final netlist equal to the RTL | proved with scan held off | sign-off equiv and rtl, `make eqcheck` |
 
 ## Building and testing
@@ -82,13 +84,11 @@ OpenROAD-flow-scripts platform for it.
 
 ## Open
 
-- Ports meet their pin registers with no buffer, which sign-off's electrical check rejects
-  (51 ports).
-- Crossing entries are written but not yet run; hold after the ECO and the corrected
-  throughput count have not been through a whole sign-off.
 - Coverage: the sign-off's coverage build fails in the compiler (listed as a tool fault).
   Mutants: the workload run fails on the RTL as the mutant check reads it, not yet
   diagnosed.
-- Utilisation of the final design is 63.2% against 62%: the outline is sized again from the
+- The bench's corrected throughput count and the fixed layout have not been through a
+  whole sign-off run; `runs/signoff.csv` is not recorded.
+- Utilisation of the final design is 63.3% against 62%: the outline is sized again from the
   routed design at RTL freeze. RTL is not frozen.
 - Revision A1 and the hand-off views (LEF, Liberty, SPEF) are not built.
