@@ -555,8 +555,6 @@ module ffe_lms #(
       load_req <= 1'b0;
       load_pair <= 2'd0;
       accepted <= 4'd0;
-      pass_counts <= 64'd0;
-      pass_metric <= 64'd0;
     end else begin
       load_req <= 1'b0;
       accepted <= 4'd0;
@@ -564,11 +562,30 @@ module ffe_lms #(
         load_req <= accept_q;
         load_pair <= pair;
         accepted <= accept_q ? pair_select : 4'd0;
-        pass_counts[16*pair+8 +: 8] <= pass_counts[16*pair+8 +: 8] + 8'd1;
-        pass_counts[16*pair +: 8] <= pass_counts[16*pair +: 8] + {7'd0, accept_q};
-        pass_metric[16*pair +: 16] <= metric[17:2];
       end
     end
   end
+
+  // Each pair's pass count, accepted count and last metric, at constant bit positions: a
+  // register field selected by a variable index is written by a shift with a negative offset
+  // in the netlist that the mutant check simulates, and Verilator 5.046 reads such a select
+  // from bit 0.
+  genvar r;
+  generate
+    for (r = 0; r < 4; r = r + 1) begin : g_result
+      wire finish_pair = (state == STATE_FINISH) & pair_select[r];
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          pass_counts[16 * r +: 16] <= 16'd0;
+          pass_metric[16 * r +: 16] <= 16'd0;
+        end else if (finish_pair) begin
+          pass_counts[16 * r + 8 +: 8] <= pass_counts[16 * r + 8 +: 8] + 8'd1;
+          pass_counts[16 * r +: 8] <= pass_counts[16 * r +: 8] + {7'd0, accept_q};
+          pass_metric[16 * r +: 16] <= metric[17:2];
+        end
+      end
+    end
+  endgenerate
 
 endmodule

@@ -1,6 +1,10 @@
 `timescale 1ns/1ps
 
 // Reference arithmetic for the testbench of ffe
+//
+// Loops over MAX_TAPS carry /*verilator unroll_disable*/: unrolled and inlined into the one
+// coroutine that runs a test, their ?: operators gave over 65,000 coverage lambdas in one C++
+// function under --coverage-line, past the compiler's numbering of lambdas (symbols defined twice).
 package ffe_tb_ref;
 
   localparam int MAX_TAPS = 26;
@@ -101,6 +105,7 @@ package ffe_tb_ref;
     int value;
     logic [31:0] record;
 
+    /*verilator unroll_disable*/
     for (int k = 0; k < MAX_TAPS; k++) begin
       working[k] = 0;
       if (k < taps) working[k] = record_working(word_record(words_in[k / 2], k));
@@ -545,6 +550,7 @@ module ffe_tb;
     n_chk[p] = 0;
     ep_n[p] = 1;
     ep_start[p][0] = 0;
+    /*verilator unroll_disable*/
     for (int k = 0; k < MAX_TAPS; k++) begin
       cur_coef[p][k] = (k == main_cursor) ? 256 : 0;
       ep_eff[p][0][k] = cur_coef[p][k];
@@ -595,6 +601,7 @@ module ffe_tb;
     int index;
     index = ep_n[p] % EPOCHS;
     ep_start[p][index] = start;
+    /*verilator unroll_disable*/
     for (int k = 0; k < MAX_TAPS; k++) begin
       ep_eff[p][index][k] = coef_effective(coef[k], mask[k]);
       cur_coef[p][k] = coef[k];
@@ -634,6 +641,7 @@ module ffe_tb;
 
     // One change
     cand_count = 1;
+    /*verilator unroll_disable*/
     for (int k = 0; k < MAX_TAPS; k++)
       cand_eff[0][k] = coef_effective(pd_coef[p][0][k], pd_mask[p][0][k]);
     for (int m = n1; m >= low && found < 0; m--) begin
@@ -655,12 +663,14 @@ module ffe_tb;
       high = last;
       for (int order = 0; order < 2 && found < 0; order++) begin
         if (order == 0) begin
+          /*verilator unroll_disable*/
           for (int k = 0; k < MAX_TAPS; k++) begin
             cand_eff[0][k] = coef_effective(pd_coef[p][0][k], pd_mask[p][0][k]);
             cand_eff[1][k] = coef_effective(pd_coef[p][1][k], pd_mask[p][1][k]);
           end
         end else begin
           if (pd_kind[p][0] == pd_kind[p][1]) break;
+          /*verilator unroll_disable*/
           for (int k = 0; k < MAX_TAPS; k++) begin
             coef[k] = (pd_kind[p][1] == 0) ? pd_coef[p][1][k] : cur_coef[p][k];
             mask[k] = (pd_kind[p][1] == 1) ? pd_mask[p][1][k] : cur_mask[p][k];
@@ -745,6 +755,7 @@ module ffe_tb;
     bit same;
     int last;
     last = pd_n[p] - 1;
+    /*verilator unroll_disable*/
     for (int k = 0; k < MAX_TAPS; k++) begin
       tail_coef[k] = (pd_n[p] > 0) ? pd_coef[p][last][k] : cur_coef[p][k];
       tail_mask[k] = (pd_n[p] > 0) ? pd_mask[p][last][k] : cur_mask[p][k];
@@ -797,6 +808,7 @@ module ffe_tb;
   int tx_mode [4];
   int tx_phase [4];
   int tx_amp [4];
+  int tx_random_amp [4] = '{128, 128, 128, 128};
   int tx_channel [4][6];
   int tx_cursor [4];
   int tx_noise [4];
@@ -822,7 +834,7 @@ module ffe_tb;
     int sample;
     case (tx_mode[p])
       TX_RANDOM: begin
-        sample = rand_range(p, -128, 127);
+        sample = rand_range(p, -tx_random_amp[p], tx_random_amp[p] - 1);
         tx_symbol[p][n_acc[p] & RING_MASK] = 0;
       end
       TX_CHANNEL: begin
@@ -942,6 +954,7 @@ module ffe_tb;
     if (accepted) begin
       pred_accepted[p] = (pred_accepted[p] + 1) & 255;
       if (pm_passes[p] < 15) pm_passes[p]++;
+      /*verilator unroll_disable*/
       for (int k = 0; k < MAX_TAPS; k++) stage_coef[k] = (k < taps) ? store_accepted(p, k) : 0;
       fir_expect(p, 0, $sformatf("the set of accepted pass %0d", pred_total[p]));
 
@@ -1381,6 +1394,7 @@ module ffe_tb;
       end
       A_LOAD: begin
         if (data[4]) begin
+          /*verilator unroll_disable*/
           for (int k = 0; k < MAX_TAPS; k++) stage_coef[k] = (k < taps) ? store_accepted(data & 3, k) : 0;
           fir_expect(data & 3, 0, "the set of a LOAD write");
           note($sformatf("LOAD write for pair %0d", data & 3));
@@ -1747,6 +1761,39 @@ module ffe_tb;
     for (int p = 0; p < 4; p++) tx_on[p] = 1'b0;
     clk_cycles(slc_delay + 10);
     check_drops("with traffic and no decisions");
+
+    // Every bit of every tap's shadow and active coefficient both ways: register loads of each
+    // pair with the taps at 0x155 and 0x2AA, alternating by tap, then the complement. Samples
+    // stay within +-16, so that few outputs saturate and each bit shows at the outputs.
+    reg_write(A_CTRL, 0);
+    for (int p = 0; p < 4; p++) begin
+      tx_random_amp[p] = 16;
+      tx_on[p] = 1'b1;
+    end
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int p = 0; p < 4; p++) begin
+        store_bit_pattern(p, phase);
+        reg_write(A_LOAD, 16'h0010 | p);
+        clk_cycles(60);
+      end
+      clk_cycles(400);
+      fir_settle_check($sformatf("after the coefficient bit pattern %0d", phase));
+    end
+    for (int p = 0; p < 4; p++) tx_on[p] = 1'b0;
+    clk_cycles(slc_delay + 10);
+    for (int p = 0; p < 4; p++) tx_random_amp[p] = 128;
+  endtask
+
+  // Accepted coefficients 0x155 and 0x2AA on alternate taps, swapped when phase is 1
+  task automatic store_bit_pattern(int p, int phase);
+    logic [63:0] value;
+    int coef [2];
+    for (int i = 0; i < taps / 2; i++) begin
+      for (int half = 0; half < 2; half++)
+        coef[half] = ((half + phase) % 2 == 0) ? 10'h155 : -342;
+      value = {record_pack(0, coef[1], 0), record_pack(0, coef[0], 0)};
+      store_write(16 * p + i, value);
+    end
   endtask
 
   function automatic int expected_rw(int addr);
@@ -2084,8 +2131,10 @@ module ffe_tb;
         scen_arm[p][w] = 1'b0;
       end
     end
-    for (int p = 0; p < 4; p++)
+    for (int p = 0; p < 4; p++) begin
+      /*verilator unroll_disable*/
       for (int k = 0; k < MAX_TAPS; k++) scen_energy[p][k] = 0;
+    end
   endfunction
 
   // The bench's prune model against the model's scenarios, before the design runs
@@ -2145,6 +2194,7 @@ module ffe_tb;
     for (int w = 2; w <= 7; w++) scen_class[1][w] = C_WARN;
 
     // Pair 2 prunes two batches and restores by energy across both, then an arm makes restored taps eligible
+    /*verilator unroll_disable*/
     for (int k = 0; k < MAX_TAPS; k++) scen_energy[2][k] = 40 + (k % 7);
     scen_energy[2][main_cursor] = 255;
     scen_energy[2][taps - 1] = 1;
@@ -2161,6 +2211,7 @@ module ffe_tb;
     for (int w = 8; w < 16; w++) scen_class[2][w] = C_NEUTRAL;
 
     // Pair 3 settles and stays settled past eight windows, then a warning starts a new search
+    /*verilator unroll_disable*/
     for (int k = 0; k < MAX_TAPS; k++) scen_energy[3][k] = 20 + (k % 5);
     scen_energy[3][main_cursor] = 255;
     scen_energy[3][1] = 1;
@@ -2205,12 +2256,14 @@ module ffe_tb;
         if (index % 2 == 0) order[count++] = k;
         index++;
       end
+    /*verilator unroll_disable*/
     for (int k = 0; k < MAX_TAPS; k++) scen_energy[0][k] = 255;
     for (int r = 0; r < taps - 1; r++) scen_energy[0][order[r]] = 4 * (r / 2) + (r % 2) + 4;
     scen_class[0][11] = C_WARN;
     scen_arm[0][11] = 1'b1;
 
     // Pair 1 prunes one tap a window for eight windows and settles with the count at seven
+    /*verilator unroll_disable*/
     for (int k = 0; k < MAX_TAPS; k++) scen_energy[1][k] = 255;
     count = 0;
     for (int k = 0; k < taps && count < 8; k++)
