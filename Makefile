@@ -63,7 +63,8 @@ checks: $(BUILD)/2_place.odb
 	exit $$status
 
 # The own checks on damaged copies of the placed design, each of which must fail
-CHECK_CASES = keepout_cell:floorplan pin_edge:floorplan macro_flipped:floorplan chain_cut:floorplan spares_east:spares
+CHECK_CASES = keepout_cell:floorplan pin_edge:floorplan macro_flipped:floorplan chain_cut:floorplan spares_east:spares \
+  die_square:floorplan cells_removed:utilisation
 check-cases: $(BUILD)/2_place.odb
 	@for case in $(CHECK_CASES); do \
 	  damage=$${case%%:*}; check=$${case##*:}; \

@@ -65,10 +65,10 @@ $(BUILD)/reports/%_clocks.txt: $(BUILD)/%.odb scripts/report_clocks.tcl
 	cat $@
 
 # Own checks on the finished design, its GDS included
-# The utilisation target sizes the outline and is held on the placed design by the checks target.
+# The utilisation target is held here on the finished design, which the outline was sized from.
 checks-final: $(BUILD)/final.gds
 	@set -o pipefail; status=0; \
-	for check in spares floorplan; do \
+	for check in utilisation spares floorplan; do \
 	  env CHECK_STAGE=final $(call run_openroad,scripts/check_$$check.tcl) 2>&1 | grep -v '^\[INFO' || status=1; \
 	done; \
 	exit $$status

@@ -21,6 +21,13 @@ set block [ord::get_db_block]
 global_placement -timing_driven -density $place_density
 write_db $results/2_1_global_place.odb
 
+# Port buffers
+# Sign-off wants a buffer between every switching port and its logic. The pin registers stay
+# at their pins, with the buffer in between. They go in ahead of the spares, whose reach is
+# measured to every cell: inserted after them, one input buffer at the east edge lay 116 um
+# from the nearest cluster.
+buffer_ports -inputs -outputs
+
 # Spare clusters on a grid, and beside the cursor taps and the register file
 set rows [row_list]
 set core [$block getCoreArea]
@@ -38,8 +45,9 @@ foreach pattern $spare_extra_sites {
 # More clusters where cells lie beyond the reach, with room for legal placement and repair
 # A place that no free row within the reach can serve is reported and left.
 set skipped {}
+set targets [spare_targets]
 while {1} {
-  lassign [farthest_from_spares $centres $spare_place_reach $skipped] distance x y
+  lassign [farthest_from_spares $centres $spare_place_reach $skipped $targets] distance x y
   if {$distance == 0.0} break
   set centre [cluster_centre [insert_spare_cluster spare_[llength $centres] $rows $x $y]]
   lappend centres $centre
@@ -56,11 +64,6 @@ stitch_scan_chains $scan_chains $lockup_cell $scan_band_height
 
 # The constraints name the lockup latches, which exist only from here on.
 read_sdc $::env(SDC_FILE)
-
-# Port buffers
-# Sign-off wants a buffer between every switching port and its logic. The pin registers stay
-# at their pins, with the buffer in between.
-buffer_ports -inputs -outputs
 
 # Repair and legal placement
 global_connect

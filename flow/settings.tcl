@@ -1,22 +1,32 @@
 # Layout settings of the ffe block, by stage of the flow
 
 # Outline
-# The die is twice as wide as tall. Its width is set again at RTL freeze from the placed design,
-# and DIE_WIDTH tries another width without changing this file.
-set die_width 2640.0
+# The die is twice as wide as tall, fixed at RTL freeze from the routed design of the first full
+# pass (2,640 x 1,320 um), where 1,534,219 um2 of standard cells, spares included, and
+# 505,588 um2 of SRAMs read 63.3% of the core less the keep-out. At 2,670 x 1,335 um the core is
+# 2,654.88 x 1,319.22 um (5,531 sites by 349 rows), 3,295,511 um2 once the keep-out's 206,859 um2
+# in it is taken off, which puts those cells at 61.9%; the larger die's longer wires add a few
+# more. (2,680 um read 61.6% in a trial.) DIE_WIDTH tries another width without changing this file.
+set die_width 2670.0
 if {[info exists ::env(DIE_WIDTH)] && $::env(DIE_WIDTH) ne ""} {
   set die_width $::env(DIE_WIDTH)
 }
 set die_height [expr {$die_width / 2.0}]
 set core_margin 7.56
 
-# Utilisation with spares, over the core less the keep-out
+# Utilisation with spares, over the core less the keep-out. The finished design is held to the
+# target within half a point. The placed design lies below it by what the clock tree, repairs,
+# port buffers and antenna diodes add later (1.5 points in the first full pass), and is held
+# between the target less 2.5 points and the target.
 set utilisation_target 62.0
-set utilisation_tolerance 1.0
+set utilisation_tolerance 0.5
+set utilisation_placed_growth 2.5
 
 # Keep-out for the AFE trim fuse bank, southwest corner of the die
-set keepout_width [expr {0.2 * $die_width}]
-set keepout_height [expr {0.3 * $die_height}]
+set keepout_width_fraction 0.2
+set keepout_height_fraction 0.3
+set keepout_width [expr {$keepout_width_fraction * $die_width}]
+set keepout_height [expr {$keepout_height_fraction * $die_height}]
 
 # Macros
 set macro_halo 15.0

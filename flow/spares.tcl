@@ -144,17 +144,40 @@ proc cluster_centre {cells} {
 # The placed cell farthest from every cluster, if one lies beyond the reach: {distance x y}
 # Clusters are sorted into squares of the reach, so each cell looks only at its neighbours.
 # Cells within 20 um of a place in skipped are left out.
-proc farthest_from_spares {centres reach skipped} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+# Places that a spare must reach, in um: the centre of every cell, and points every 20 um along
+# every row, since repair and the clock tree later put buffers where no cell stood at placement
+# (one lay 116 um from the nearest cluster when only the placed cells were counted).
+set spare_row_step 20.0
+proc spare_targets {} {
+  global spare_row_step
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set points {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  }
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    for {set x [expr {[$box xMin] / double($dbu)}]} {$x <= [$box xMax] / double($dbu)} {set x [expr {$x + $spare_row_step}]} {
+      lappend points [list $x $y]
+    }
+  }
+  return $points
+}
+
+proc farthest_from_spares {centres reach skipped {points ""}} {
+  if {$points eq ""} {
+    set points [spare_targets]
+  }
   foreach centre $centres {
     lappend square([expr {int([lindex $centre 0] / $reach)}],[expr {int([lindex $centre 1] / $reach)}]) $centre
   }
   set worst [list 0.0 0.0 0.0]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} continue
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  foreach point $points {
+    lassign $point x y
     set near_skipped 0
     foreach place $skipped {
       if {hypot([lindex $place 0] - $x, [lindex $place 1] - $y) < 20.0} {

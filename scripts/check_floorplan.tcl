@@ -29,7 +29,12 @@ proc wire_shapes {wire} {
 
 set die [box_of [$block getDieArea]]
 lassign $die die_x1 die_y1 die_x2 die_y2
-set keepout [list 0 0 [expr {round($keepout_width * $dbu)}] [expr {round($keepout_height * $dbu)}]]
+
+# Outline: twice as wide as tall
+set die_w [expr {$die_x2 - $die_x1}]
+set die_h [expr {$die_y2 - $die_y1}]
+verdict outline [expr {$die_w == 2 * $die_h}] [format "die %.2f x %.2f um, %.0f um2" \
+  [um $die_w] [um $die_h] [expr {[um $die_w] * [um $die_h]}]]
 
 # Keep-out: no cell, row, pin or wire, and blockages for placement and on every routing layer
 # Cells and rows keep the distance by which the cells' wells and implants reach past their outlines.

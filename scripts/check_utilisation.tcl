@@ -1,6 +1,7 @@
 # Utilisation by the specification's definition and by sign-off's reading
 #
-# Seen to fail on the placed design in a die 2,700 um wide: 56.5% against the 62% target.
+# Seen to fail on the placed design in a die 2,700 um wide: 56.5% against the 62% target; and on
+# the finished design of the first full pass, 63.3% in a die 2,640 um wide.
 
 source scripts/layout.tcl
 
@@ -21,7 +22,6 @@ foreach inst [$block getInsts] {
 set core [box_of [$block getCoreArea]]
 lassign $core x1 y1 x2 y2
 set core_area [expr {($x2 - $x1) * double($y2 - $y1)}]
-set keepout [list 0 0 [expr {round($keepout_width * $dbu)}] [expr {round($keepout_height * $dbu)}]]
 set keepout_area [overlap $core $keepout]
 
 set specification_pct [expr {100.0 * ($cell_area + $macro_area) / ($core_area - $keepout_area)}]
@@ -32,6 +32,13 @@ puts [format "placed cells %d, standard cells %.0f um2, macros %.0f um2, core %.
 puts [format "utilisation, keep-out excluded (specification) %.1f%%" $specification_pct]
 puts [format "utilisation, keep-out counted (sign-off's utilisation_pct) %.1f%%" $signoff_pct]
 
-verdict utilisation [expr {abs($specification_pct - $utilisation_target) <= $utilisation_tolerance}] \
-  [format "%.1f%%, target %.1f%% within %.1f" $specification_pct $utilisation_target $utilisation_tolerance]
+if {$stage eq "final"} {
+  verdict utilisation [expr {abs($specification_pct - $utilisation_target) <= $utilisation_tolerance}] \
+    [format "%.1f%% finished, target %.1f%% within %.1f" $specification_pct $utilisation_target $utilisation_tolerance]
+} else {
+  set low [expr {$utilisation_target - $utilisation_placed_growth}]
+  verdict utilisation [expr {$specification_pct >= $low && $specification_pct <= $utilisation_target}] \
+    [format "%.1f%% at %s, between %.1f%% and the target %.1f%% before the growth of later stages" \
+       $specification_pct $stage $low $utilisation_target]
+}
 finish

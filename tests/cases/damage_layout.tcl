@@ -23,7 +23,8 @@ switch $damage {
     set box [lindex [$bpin getBoxes] 0]
     set layer [$box getTechLayer]
     odb::dbBox_destroy $box
-    odb::dbBox_create $bpin $layer [expr {100 * $dbu}] [expr {1349 * $dbu}] [expr {100 * $dbu + 200}] [expr {1350 * $dbu}]
+    set top [[$block getDieArea] yMax]
+    odb::dbBox_create $bpin $layer [expr {100 * $dbu}] [expr {$top - $dbu}] [expr {100 * $dbu + 200}] $top
   }
   macro_flipped {
     foreach inst [$block getInsts] {
@@ -49,6 +50,18 @@ switch $damage {
     set middle [expr {[[$block getDieArea] xMax] / 2}]
     foreach inst [$block getInsts] {
       if {[string match spare_* [$inst getName]] && [[$inst getBBox] xMin] > $middle} {
+        odb::dbInst_destroy $inst
+      }
+    }
+  }
+  die_square {
+    set die [$block getDieArea]
+    $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] [$die xMax]]
+  }
+  cells_removed {
+    set count 0
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock] && [incr count] % 5 == 0} {
         odb::dbInst_destroy $inst
       }
     }
