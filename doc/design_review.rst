@@ -28,7 +28,8 @@ example). Each state names the commit whose run it rests on.
        ``e(n-D)``, held for the symbol.
      - Bench run ``lms``, bit-exact against the model on white input through a known
        channel. A mutant of the sample offset must fail.
-     - passed, bench run ``lms`` (commit fecc448); the mutant run is not done yet
+     - passed, bench run ``lms`` (commit fecc448); the mutant checks of commit 41e471e pass
+       (27 of 30, 19 of 20), and no survivor lies in the sample offset
    * - DR-02
      - A
      - At the start of a pass the line still holds the last pass's samples, of another
@@ -108,7 +109,8 @@ example). Each state names the commit whose run it rests on.
      - Spares inserted after global placement and before stitching.
      - Our scan check (every spare flop in a chain, chains within 1%) and the scan shift
        simulation.
-     - chains checked (8 chains, 0.07% apart, spares included); shift simulation not written yet
+     - passed: 8 chains of 1,542 to 1,543 flops (0.07% apart, spares included), each flushed
+       by ``make scan-shift`` on the final netlist (commit f45ee49)
    * - DR-11
      - B
      - A cluster grid of 140 um leaves cells 101 to 152 um from a spare beside the macros
@@ -116,7 +118,8 @@ example). Each state names the commit whose run it rests on.
      - Grid of 120 um, blocked points moved to the nearest free row, coverage measured
        before detailed placement.
      - Our coverage script on the placed and final A0 databases.
-     - passed on the placed design, farthest cell 85.9 um, 4.00% of cell area; final database not measured yet
+     - passed on the final database of commit f45ee49: farthest cell 85.6 um, 4.44% of cell
+       area in 270 clusters
    * - DR-12
      - B
      - One floorplan reads 62.0% with the keep-out excluded, about 58% in sign-off's figure
@@ -124,14 +127,16 @@ example). Each state names the commit whose run it rests on.
      - The requirement's figure excludes the keep-out. Both figures reported. Core margin
        fixed in the floorplan script.
      - Our utilisation script and sign-off's figure on the same database.
-     - measured on the placed design, 61.8% and 58.2%
+     - measured on the final design of commit f45ee49: 62.3% and 58.6% (sign-off's), 60.8%
+       placed
    * - DR-13
      - C
      - Data and mask hold of the 64x64 is about 1.1 ns at the slow corner, not 0.85 ns,
        which needs about 0.9 ns of padding on 128 inputs.
      - Hold budget per kind of macro input. Mask inputs tied high.
      - Hold at the slow and fast corners after clock tree synthesis, and sign-off timing.
-     - routed hold at slow met; fast corner -0.01 ns on input registers, open
+     - passed: worst hold +0.074 ns at the fast corner in every mode, whole sign-off of
+       commit f45ee49
    * - DR-14
      - B
      - For the A1 cursor override, the margin monitors sit 0.9 to 1.6 mm from the cursor
@@ -212,3 +217,60 @@ count of 8. When its margin later falls, the warning can restore nothing, and th
 keeps its pruned taps with a warning for good. The timeout now counts changing decisions,
 stops when the pair settles and starts again from 0 at the next change. It blocks new
 pruning only, and restores continue. It is covered by bench run ``timeout``.
+
+Found later: pass results written through a variable index
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The LMS wrote each pair's pass count, accepted count and metric into one wide register
+through a part-select whose offset was ``16*pair``. Synthesis and every simulation of the
+RTL were right, but the mutant check simulates the RTL as Yosys reads it, where such a
+write becomes a select with a negative offset, and Verilator 5.046 reads that select from
+bit 0 (a four-line example shows it). With no mutant on, the passes of pairs 1 to 3 never
+counted and the check could not start. The fields are now written by a generate loop, one
+block a pair, at constant positions; the function is unchanged. Severity C (verification
+only), fixed in commit 41e471e.
+
+Found later: spare reach of late buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Clusters were added wherever a placed cell lay beyond 85 um, but the port buffers and the
+repair buffers of later stages are placed after that. On the first trial of the new outline
+one input buffer at the east edge lay 116 um from a cluster. The port buffers now go in
+before the clusters, and the clusters also reach a point every 20 um along every row, so
+that cells added later have a cluster near them too. Severity B (a requirement's limit),
+fixed in commit f45ee49, covered by our coverage script on the final database.
+
+
+Mutant survivors
+================
+
+The mutant check (sign-off's draw of 30 mutants over all modules and 20 in control logic)
+caught 27 of 30 and 19 of 20 in the run of commit 41e471e, where the bars are 26 and 14.
+One survivor of the first run, a coefficient bit of pair 1 that every trained set happened
+to hold at 1, is now caught by the coefficient bit patterns of bench run ``regs``. These
+four survive, and no bench run reaches them; each is listed here with the reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - mutant
+     - why no run catches it
+   * - ``u_fir2.group[1].valid_s1_q`` is never reset
+     - The flop takes its input, which comes from reset flops, at every clock edge, and the
+       core reset always spans at least two edges because it leaves through the reset
+       synchroniser. The flop is therefore 0 before the reset ends, in any start state.
+   * - ``u_lms.st_req``, the held value inverted when no new word is requested during the
+       load of a pass
+     - The LMS re-reads the last word of the set, or drops its request for a cycle while it
+       waits for the store. The pass loads the same words in the same order and takes the
+       same number of cycles; only another store user that asks in that cycle waits one
+       more cycle, which no port shows to the cycle.
+   * - ``u_mgn0.last_write_data[12]`` stuck at 0
+     - A histogram half is cleared before each window of 2,048 symbols, so no bin count
+       exceeds 2,048 and bits 12 to 15 of the forwarded count are always 0.
+   * - ``core_up`` stuck at 1
+     - The ``mclk`` synchroniser of ``core_up`` is itself cleared by the core reset, and
+       ``core_up`` rises three ``clk`` edges after ``rst_n``, long before the two ``mclk``
+       edges that release the synchroniser. Only a core clock much slower than ``mclk``,
+       outside the specification, would let the register port answer early.

@@ -44,9 +44,9 @@ abstract as A0, and differs only in metal and via layers.
 Outline, keep-out and pins
 ==========================
 
-The outline is twice as wide as tall and is fixed at RTL freeze. The current floorplan is
-2,640 x 1,320 um. The keep-out for the AFE trim fuse bank is the southwest corner, a fifth
-of the width by 30% of the height (528 x 396 um at this size). The block has no
+The outline is twice as wide as tall and was fixed at RTL freeze: 2,670 x 1,335 um,
+3.564 mm2. The keep-out for the AFE trim fuse bank is the southwest corner, a fifth
+of the width by 30% of the height (534 x 400.5 um). The block has no
 cells, routing or grid there on any layer, so the chip places the fuse bank there and
 routes to it freely.
 

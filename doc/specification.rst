@@ -800,8 +800,8 @@ The macros block Metal1 to Metal4, so only Metal5 crosses them.
 Floorplan
 =========
 
-The outline is fixed at RTL freeze, from the cell area of that synthesis. The sizes below
-are those of the first floorplan, at ``TAPS`` = 24.
+The outline is fixed at RTL freeze, from the routed design of the first full pass (see the
+end of the next section). The sizes below are those of the first floorplan, at ``TAPS`` = 24.
 
 Size
 ~~~~
@@ -844,10 +844,17 @@ floorplan script, because a larger default margin would raise the requirement's 
 about 2.5 points.
 
 As built at 26 taps, the placed design holds 1.486 mm2 of standard cells, spares included.
-We therefore set the die to 2,640 x 1,320 um, which reads 61.8% on the placed design by the
-requirement's figure and 58.1% by sign-off's. The clock tree, repairs and antenna diodes
-then bring the final design to 63.2%, so the outline is sized once more from the routed
-design at RTL freeze. The keep-out is 528 x 396 um at this size.
+The first full pass therefore used a die of 2,640 x 1,320 um, which read 61.8% on the placed
+design by the requirement's figure. The clock tree, repairs, port buffers and antenna diodes
+brought its routed design to 1.534 mm2 of cells and 63.3%.
+
+At RTL freeze the outline was sized from that routed design: with 2.040 mm2 of cells and
+macros, a die of **2,670 x 1,335 um** (3.564 mm2) has a core of 2,654.88 x 1,319.22 um
+(5,531 sites by 349 rows) and 3.296 mm2 of it outside the keep-out, which puts those cells at
+61.9%. The keep-out is 534 x 400.5 um at this size. The rebuilt design reads 60.8% placed
+and 62.3% finished by the requirement's figure, and 58.6% finished by sign-off's
+(``make checks`` and ``make checks-final`` on commit f45ee49). The checks hold the finished
+design to 62% within half a point, and the placed design between 59.5% and 62%.
 
 Regions
 ~~~~~~~
@@ -969,7 +976,9 @@ all. Clusters are inserted after global placement and before the chains are stit
 the spare flops are in the chains and the chains stay balanced. They stand on a grid of
 120 um. A point that falls on a macro, its halo or the keep-out moves to the nearest free
 row. More clusters go at the cursor taps of each FIR strip and beside the register port,
-where the metal-only changes below need them.
+where the metal-only changes below need them. Port buffers are inserted before the clusters, and then
+clusters are added wherever a cell, or a point of a row (every 20 um), lies more than 85 um
+from one, so that buffers that repair and the clock tree add later stay within reach.
 
 The grid sets the coverage. No point of a 120 um square is farther than
 120 / sqrt(2) = 85 um from its nearest corner, which leaves 15 um for points moved off the

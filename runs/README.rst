@@ -76,9 +76,22 @@ is standard cells without fill, macros excluded.
      - 0
      - 94,989 placed
      - 1,534,219
+   * - freeze_taps26
+     - f45ee49
+     - 26
+     - RTL freeze, 2,670 um die, routed, hold ECO, GDS; whole sign-off
+     - +0.315
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 95,915 placed
+     - 1,546,419
 
 Records:
 
 * ``place_taps26.rst``: the choice of TAPS and of the die width.
 * ``signoff_a0_first.rst``: the first whole sign-off of A0, on the layout of route_taps26.
 * ``signoff_a0_check2.rst``: timing, electrical and crossings after the layout fixes, on buffered_taps26.
+* ``signoff_a0_freeze.rst``: the whole sign-off of A0 at RTL freeze, on freeze_taps26, with its
+  excerpt ``signoff_a0_freeze.txt`` and the recorded figures ``signoff.csv``.

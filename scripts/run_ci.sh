@@ -30,7 +30,7 @@ step model python3 model/ffe_model.py --selftest
 step documents bash -c 'for page in doc/*.rst runs/*.rst model/README.rst; do python3 -m docutils --halt=warning "$page" /dev/null || exit 1; done'
 
 # Sign-off of sources and bench
-step signoff-bench signoff run signoff/ffe.toml --only lock,design,bench
+step signoff-bench signoff run signoff/ffe.toml --only lock,design,bench,coverage,mutants --out build/signoff/ffe.function
 
 # Flow at full size
 step flow make place THREADS="$THREADS"

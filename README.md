@@ -9,38 +9,42 @@ buffers, four error histograms and one coefficient store.
 
 ![Routed layout of revision A0](runs/ffe_routed.png)
 
-Revision A0 is routed to GDS with the project's own flow. It is **not signed off**. The
-first whole sign-off run passed 22 checks, DRC and LVS among them. A second run of the
-timing, electrical, structure and crossing checks on the fixed layout passed all of them.
-Coverage, mutants and a whole rerun are still open, and are listed in `signoff/pending`
-and below. Revision A1 (the metal-only respin) is not started.
+Revision A0 is routed to GDS with the project's own flow. RTL is frozen at commit
+`41e471e`, and the outline is fixed at **2,670 x 1,335 um** (3.564 mm2, 62.3% utilisation
+with the keep-out excluded). The whole sign-off of that layout (`runs/signoff_a0_freeze.rst`,
+layout of commit `f45ee49`) passed every check, with `record` failing only on its own
+stale pending row, which is removed; the confirming whole run is recorded below.
+Revision A1 (the metal-only respin) and the hand-off views are not started.
 
 ## Targets and results
 
-Figures marked "first run" come from the whole sign-off `runs/signoff_a0_first.rst`, on
-the layout of commit `b58c41c` (RTL of `fecc448`). Figures marked "second run" come from
-`runs/signoff_a0_check2.rst`, on the layout of commit `d07415b` with the hold ECO, keep-out
-rows, tie fanout and port buffers in. The run table is `runs/README.rst`.
+Figures marked "freeze run" come from the whole sign-off `runs/signoff_a0_freeze.rst`
+(excerpt `runs/signoff_a0_freeze.txt`, figures `runs/signoff.csv`), on the layout of
+commit `f45ee49` with the RTL of `41e471e`. Figures marked "checks" come from `make checks`,
+`make checks-final`, `make scan-shift`, `make fourstate` and `make eqcheck` on the same
+build. The run table is `runs/README.rst`.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock `clk` | 6.25 ns, slow corner, 3% setup uncertainty, 5% OCV | +0.308 ns worst setup slack over all modes and corners | second run |
-| hold | 50 ps uncertainty, slow and fast | +0.071 ns worst hold slack over all modes and corners (-0.0008 ns in the first run, before the hold ECO) | second run |
-| management clock `mclk` | 40 ns, asynchronous | met | sign-off, first run |
-| latency, sample to output | at most 7 cycles | 5 | bench, all runs |
-| FIR throughput | one output per accepted sample | 1.000 in every run after the bench's count was corrected (0.99963 in the first whole run) | bench |
+| core clock `clk` | 6.25 ns, slow corner, 3% setup uncertainty, 5% OCV | +0.315 ns worst setup slack over all modes and corners | freeze run |
+| hold | 50 ps uncertainty, slow and fast | +0.074 ns worst hold slack over all modes and corners | freeze run |
+| management clock `mclk`, scan clock | 40 ns | met in every mode; shift and capture +16.3 ns | freeze run |
+| latency, sample to output | at most 7 cycles | 5 | bench, freeze run |
+| FIR throughput | one output per accepted sample | 1.000 in every bench run | freeze run |
 | LMS pass | at most 256 x TAPS / 4 = 1,664 cycles | 1,662 (ratio 0.9988) | bench, `PASS_CYCLES` register |
-| size | about 110,000 placed cells, TAPS 12 to 26 | TAPS 26 (the largest allowed), 79,246 cells synthesized, 93,647 placed on the first-run layout, 94,989 with the port buffers | sign-off first run; `make checks` |
-| SRAM macros | 13, 505,588 um2 | 13, 505,588 um2 | sign-off, first run |
-| outline | twice as wide as tall, 62% utilisation | 2,640 x 1,320 um; 61.8% placed, 63.3% final (keep-out excluded), 59.6% by sign-off's reading (open) | `make checks` on `d07415b` |
-| keep-out | southwest, 0.2 W x 0.3 H, all layers | 528 x 396 um; empty on every layer of the final GDS after the row fix | `make checks-final` |
-| routing layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | signals on Metal2 to Metal5, grid on Metal1, Metal5, TopMetal1 | `make checks`, sign-off routing |
-| router, DRC, LVS | no violation | 0 router markers, DRC and LVS pass (kit deck, extra rules off) | sign-off, first run |
-| IR drop | 3% per rail | 0.31% at 148.7 mW | sign-off, first run |
-| clock tree | fanout 8, SRAM clocks no later than their registers | `clk` skew 0.234 ns, latency 2.43 ns; every SRAM 0.25 to 0.42 ns ahead of its registers at slow | sign-off; `scripts/report_clocks.tcl` |
-| scan | full scan, 8 chains | 12,298 flops in 8 chains of 1,537 to 1,538 (0.07% apart), 2 lockup latches, each chain flushed in a gate-level shift test | `make checks`, `make scan-shift` |
-| spares | at least 2% of cell area, every cell within 100 um | 4.24% of cell area, farthest cell 85.1 um | `make checks` on the flow of `ac12e84` |
-| equivalence | final netlist equal to the RTL | proved with scan held off | sign-off equiv and rtl, `make eqcheck` |
+| size | about 110,000 placed cells, TAPS 12 to 26 | TAPS 26 (the largest allowed), 79,200 cells synthesized, 95,915 placed | freeze run |
+| SRAM macros | 13, 505,588 um2 | 13, 505,588 um2 | freeze run |
+| outline | twice as wide as tall, 62% utilisation with spares, fixed at RTL freeze | 2,670 x 1,335 um; 62.3% finished, 60.8% placed (keep-out excluded); 58.6% by sign-off's reading | checks, freeze run |
+| keep-out | southwest, 0.2 W x 0.3 H, all layers | 534 x 400.5 um; empty on every layer of the final GDS | checks |
+| routing layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | signals on Metal2 to Metal5, grid on Metal1, Metal5, TopMetal1 | checks, freeze run |
+| router, DRC, LVS | no violation | 0 router markers, DRC and LVS pass (kit deck, extra rules off, density not checked) | freeze run |
+| IR drop | 3% per rail | 0.05% at 149.5 mW (static, ideal supplies on the TopMetal1 pins) | freeze run |
+| clock tree | fanout 8, SRAM clocks no later than their registers | `clk` latency 2.21 ns, skew 0.169 ns at slow | freeze run; `scripts/report_clocks.tcl` |
+| scan | full scan, 8 chains | 12,342 flops in 8 chains of 1,542 to 1,543 (0.07% apart), 2 lockup latches, each chain flushed in a gate-level shift test | checks |
+| spares | at least 2% of cell area, every cell within 100 um | 4.44% of cell area in 270 clusters, farthest cell 85.6 um | checks |
+| equivalence | final netlist equal to the RTL | proved with scan held off | freeze run (equiv, rtl), `make eqcheck` |
+| coverage | lines and branches | 99.6% of lines, 98.9% of branches | freeze run |
+| mutants | sign-off's bars, 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20; four survivors listed with reasons in `doc/design_review.rst` | freeze run |
 
 ## Building and testing
 
@@ -49,12 +53,13 @@ The test command is
     bash .ci/run
 
 which runs `make ci`: the reference model's self-test, `signoff run signoff/ffe.toml --only
-lock,design,bench`, the flow at full size from RTL through detailed routing, the project's
+lock,design,bench,coverage,mutants`, the flow at full size from RTL through detailed routing, the project's
 own layout checks and their failing cases, the early sign-off of the placed design, the
 routed-design gate after the hold ECO (`scripts/check_route.py`), the final-design checks
 with the keep-out query on the GDS, the equivalence proof of the final netlist against the
 RTL, the four-state reset simulation and the scan shift test. `build/` should be a link to a
-folder outside the checkout. A clean checkout ran it in about 20 minutes on four threads.
+folder outside the checkout. The time of the last clean-checkout run is in the run table
+(`runs/README.rst`).
 
 Main targets: `make synth floorplan place cts route eco finish` build the stages into
 `build/ffe`, each redone only when the content of its inputs changes. `make checks` runs the
@@ -84,11 +89,12 @@ OpenROAD-flow-scripts platform for it.
 
 ## Open
 
-- Coverage: the sign-off's coverage build fails in the compiler (listed as a tool fault).
-  Mutants: the workload run fails on the RTL as the mutant check reads it, not yet
-  diagnosed.
-- The bench's corrected throughput count and the fixed layout have not been through a
-  whole sign-off run; `runs/signoff.csv` is not recorded.
-- Utilisation of the final design is 63.3% against 62%: the outline is sized again from the
-  routed design at RTL freeze. RTL is not frozen.
-- Revision A1 and the hand-off views (LEF, Liberty, SPEF) are not built.
+- Four mutants survive (a pipeline flop without reset, a store request level while the LMS
+  waits, a histogram count bit above 2,048, and `core_up` stuck at 1); each is shown
+  unreachable by the bench within the specification, with the reason, in
+  `doc/design_review.rst`. The bars are met.
+- DRC ran the kit's deck without its extra rules and without density, as sign-off runs it
+  on a design of this size; the SRAMs are black boxes to it.
+- Revision A1 (the cursor override and the sticky timeout bit, from spares by a metal-only
+  script) is not built, so DR-14 stays open.
+- The hand-off views (LEF, Liberty per corner, SPEF) are not written.
