@@ -93,5 +93,6 @@ Records:
 * ``place_taps26.rst``: the choice of TAPS and of the die width.
 * ``signoff_a0_first.rst``: the first whole sign-off of A0, on the layout of route_taps26.
 * ``signoff_a0_check2.rst``: timing, electrical and crossings after the layout fixes, on buffered_taps26.
-* ``signoff_a0_freeze.rst``: the whole sign-off of A0 at RTL freeze, on freeze_taps26, with its
+* ``signoff_a0_freeze.rst``: the whole sign-off of A0 at RTL freeze, on freeze_taps26, and the
+  confirming run that passed (``signoff_a0_pass.txt``), with the first run's
   excerpt ``signoff_a0_freeze.txt`` and the recorded figures ``signoff.csv``.

@@ -76,3 +76,12 @@ last incremental route 5 gcell edges were one track over the adjusted capacity, 
 free tracks, and no part of the die above 100%. The tightest area, around (2,030, 763) um
 in the FIR array, was at 97% of what detailed routing can fill. Detailed routing ended with
 0 markers. The layout picture is ``ffe_routed.png``.
+
+Confirming run
+--------------
+
+With the row removed and ``signoff.csv`` in place, ``signoff run signoff/ffe.toml`` ran once
+more, whole, on the same layout from the checkout of commit a12320b. Its verdict was
+**SIGNOFF PASS**: 30 checks passed, ``record`` among them (20 of 20 figures within 2% of
+``signoff.csv``), and frozen, rebuilt, levels and faults had nothing to judge. The figures
+equal those above. ``signoff_a0_pass.txt`` is its excerpt.

@@ -11,9 +11,9 @@ buffers, four error histograms and one coefficient store.
 
 Revision A0 is routed to GDS with the project's own flow. RTL is frozen at commit
 `41e471e`, and the outline is fixed at **2,670 x 1,335 um** (3.564 mm2, 62.3% utilisation
-with the keep-out excluded). The whole sign-off of that layout (`runs/signoff_a0_freeze.rst`,
-layout of commit `f45ee49`) passed every check, with `record` failing only on its own
-stale pending row, which is removed; the confirming whole run is recorded below.
+with the keep-out excluded). A0 is **signed off**: the whole `signoff run signoff/ffe.toml` of the layout of
+commit `f45ee49`, run from the checkout of `a12320b`, ended in SIGNOFF PASS with 30 checks
+passed and nothing pending (`runs/signoff_a0_freeze.rst`, excerpt `runs/signoff_a0_pass.txt`).
 Revision A1 (the metal-only respin) and the hand-off views are not started.
 
 ## Targets and results
