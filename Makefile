@@ -12,7 +12,7 @@ include tools/eqcheck.mk
 include tools/fourstate.mk
 include tools/scan_shift.mk
 
-.PHONY: synth floorplan place checks check-cases report ir picture clean ci FORCE
+.PHONY: synth floorplan place checks check-cases report ir picture congestion-map clean ci FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -87,6 +87,12 @@ ir: $(BUILD)/2_place.odb
 PICTURE_STAGE ?= 2_place
 picture: $(BUILD)/$(PICTURE_STAGE).odb
 	env PICTURE_STAGE=$(PICTURE_STAGE) $(call run_openroad,scripts/picture.tcl)
+
+# Routing congestion map: OpenROAD's global route of the clock-tree stage, drawn as a heat map
+congestion-map: $(BUILD)/3_cts.odb
+	env RESULTS_DIR=$(BUILD) QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -no_splash -gui -exit scripts/congestion_map.tcl \
+	  > $(BUILD)/logs/congestion_map.log 2>&1 || { tail -20 $(BUILD)/logs/congestion_map.log; exit 1; }
+	grep -A10 'Final congestion report' $(BUILD)/logs/congestion_map.log
 
 clean:
 	rm -rf $(BUILD)
