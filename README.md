@@ -39,7 +39,7 @@ build. The run table is `runs/README.rst`.
 | routing layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | signals on Metal2 to Metal5, grid on Metal1, Metal5, TopMetal1 | checks, freeze run |
 | router, DRC, LVS | no violation | 0 router markers, DRC and LVS pass (kit deck, extra rules off, density not checked) | freeze run |
 | IR drop | 3% per rail | 0.05% at 149.5 mW (static, ideal supplies on the TopMetal1 pins) | freeze run |
-| clock tree | fanout 8, SRAM clocks no later than their registers | `clk` latency 2.21 ns, skew 0.169 ns at slow | freeze run; `scripts/report_clocks.tcl` |
+| clock tree | fanout 8, SRAM clocks no later than their registers | `clk`: 12,220 sinks, insertion 2.32 to 2.54 ns, skew 0.220 ns at slow (sign-off's figures: latency 2.21 ns, skew 0.169 ns); `mclk`: 80 sinks, 1.03 to 1.04 ns; every SRAM clocked 0.25 to 0.42 ns ahead of its registers | `scripts/report_clocks.tcl` on the routed build; freeze run |
 | scan | full scan, 8 chains | 12,342 flops in 8 chains of 1,542 to 1,543 (0.07% apart), 2 lockup latches, each chain flushed in a gate-level shift test | checks |
 | spares | at least 2% of cell area, every cell within 100 um | 4.44% of cell area in 270 clusters, farthest cell 85.6 um | checks |
 | equivalence | final netlist equal to the RTL | proved with scan held off | freeze run (equiv, rtl), `make eqcheck` |
