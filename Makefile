@@ -11,6 +11,7 @@ include tools/tools.mk
 include tools/eqcheck.mk
 include tools/fourstate.mk
 include tools/scan_shift.mk
+include tools/bench_a1.mk
 
 .PHONY: synth floorplan place checks check-cases report ir picture congestion-map clean ci FORCE
 .DELETE_ON_ERROR:

@@ -991,7 +991,10 @@ Metal-only revision A1
 ======================
 
 A0 is taped out without the two changes below. A1 adds both as a script on the routed A0
-database, which is not built yet. Layers below Metal1, cell placement and the clock tree
+database, which is not built yet. The A1 RTL is the A0 RTL with three modules replaced by
+their A1 versions in ``rtl_a1/`` (``ffe``, ``ffe_fir`` and ``ffe_regs_file``), so that the
+frozen A0 files stay as they are; ``make bench-a1`` runs every bench run on it with
+``+revision=A1``. Layers below Metal1, cell placement and the clock tree
 stay as in A0. New logic comes only from spares, and only the touched nets are removed and
 routed again, with no cell moved, added or removed. The A1 netlist is proved equivalent to
 the A1 RTL, A1 is signed off on the same targets with A0 as its frozen reference, and an

@@ -45,6 +45,10 @@ step equivalence make eqcheck THREADS="$THREADS"
 step four-state make fourstate
 step scan-shift make scan-shift
 
+# Revision A1 RTL: its bench, and the A0 RTL, which that bench must reject
+step bench-a1 make bench-a1
+step bench-a1-case bash -c 'make bench-a1 BUILD=build/ffe_a0_as_a1 BENCH_A1_FILES="\$(VERILOG_FILES)" > build/ci/bench-a1-case.out 2>&1; status=$?; cat build/ci/bench-a1-case.out; [ $status -ne 0 ] && grep -q "^FAIL  A1 +test=timeout" build/ci/bench-a1-case.out && grep -q "^PASS  A1 +test=lms" build/ci/bench-a1-case.out'
+
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
   echo "failed steps: ${failed_steps[*]}"

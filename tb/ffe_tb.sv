@@ -394,6 +394,7 @@ module ffe_tb;
     rm_slicer_delay = 4;
     rm_store_addr = 0;
     for (int i = 0; i < 4; i++) rm_store_data[i] = 0;
+    rm_event = 1'b0;
   endfunction
 
   // Store model
@@ -424,6 +425,20 @@ module ffe_tb;
   bit pm_settled [4];
   bit pm_timeout [4];
   int pm_count [4];
+
+  // Revision under test: +revision=A1 adds the cursor override and the sticky timeout bit
+  bit rev_a1 = 1'b0;
+  bit rm_event;
+  logic [MAX_TAPS-1:0] stage_mask;
+
+  // Taps beside the main cursor, which A1 keeps in use at the FIR while the pair warns
+  function automatic logic [MAX_TAPS-1:0] cursor_sides();
+    logic [MAX_TAPS-1:0] sides;
+    sides = '0;
+    if (main_cursor >= 1) sides[main_cursor - 1] = 1'b1;
+    if (main_cursor + 1 < taps) sides[main_cursor + 1] = 1'b1;
+    return sides;
+  endfunction
   bit pm_warn [4];
   bit pm_hold [4];
 
@@ -473,6 +488,12 @@ module ffe_tb;
     int energy;
     bit changed;
     new_mask = pm_mask[p];
+    // A1: the warning reaches the cursor-side taps at the swap, before the new mask
+    if (rev_a1 && warn != pm_warn[p]) begin
+      pm_warn[p] = warn;
+      stage_mask = pm_mask[p];
+      fir_expect(p, 1, $sformatf("the warning change to %0d", warn));
+    end
     pm_warn[p] = warn;
     pm_hold[p] = hold;
     if (warn) begin
@@ -504,6 +525,7 @@ module ffe_tb;
       else if (pm_count[p] < 15)
         pm_count[p]++;
       if (pm_count[p] >= 8) pm_timeout[p] = 1'b1;
+      if (pm_timeout[p] && rev_a1) rm_event = 1'b1;
       pm_searching[p] = 1'b1;
       pm_settled[p] = 1'b0;
     end else if (pm_searching[p]) begin
@@ -538,7 +560,6 @@ module ffe_tb;
   int cand_start [2];
   int cand_eff [2][MAX_TAPS];
   int stage_coef [MAX_TAPS];
-  logic [MAX_TAPS-1:0] stage_mask;
 
   function automatic int coef_effective(int coef, bit pruned);
     return pruned ? 0 : coef;
@@ -762,6 +783,7 @@ module ffe_tb;
       new_coef[k] = (kind == 0) ? stage_coef[k] : tail_coef[k];
       new_mask[k] = (kind == 1) ? stage_mask[k] : tail_mask[k];
     end
+    if (rev_a1 && kind == 1 && pm_warn[p]) new_mask &= ~cursor_sides();
     same = 1'b1;
     for (int k = 0; k < taps; k++)
       if (coef_effective(new_coef[k], new_mask[k]) != coef_effective(tail_coef[k], tail_mask[k]))
@@ -1401,6 +1423,11 @@ module ffe_tb;
         end
       end
       A_STORE_ADDR: rm_store_addr = data & 6'h3F;
+      A_EVENT: begin
+        // A1: writing 1 clears the sticky bit unless a timeout is still on
+        if (rev_a1 && data[0] && !(pm_timeout[0] || pm_timeout[1] || pm_timeout[2] || pm_timeout[3]))
+          rm_event = 1'b0;
+      end
       A_STORE_CMD: begin
         if (data == 1)
           for (int i = 0; i < 4; i++) rm_store_data[i] = int'(store_model[rm_store_addr][16 * i +: 16]);
@@ -1630,7 +1657,7 @@ module ffe_tb;
     reg_expect(A_ACCEPT_LIMIT, 16'h0400, "ACCEPT_LIMIT");
     reg_expect(A_SLICER_DELAY, 4, "SLICER_DELAY");
     reg_expect(A_STATUS, 16'h1000, "STATUS");
-    reg_expect(A_EVENT, 0, "EVENT");
+    reg_expect(A_EVENT, rm_event, "EVENT");
     reg_expect(A_PASS_CYCLES, 0, "PASS_CYCLES");
     reg_expect(A_LOAD, 0, "LOAD");
     reg_expect(A_STORE_ADDR, 0, "STORE_ADDR");
@@ -1694,7 +1721,7 @@ module ffe_tb;
     reg_expect(A_ID, 16'h0FFE, "ID after writes");
     reg_expect(A_CONFIG, (main_cursor << 5) | taps, "CONFIG after writes");
     reg_expect(A_STATUS, 16'h1000, "STATUS after writes");
-    reg_expect(A_EVENT, 0, "EVENT after writes");
+    reg_expect(A_EVENT, rm_event, "EVENT after writes");
     reg_expect(A_PASS_CYCLES, 0, "PASS_CYCLES after writes");
     for (int i = 0; i < 10; i++)
       reg_expect(addresses[i], expected_rw(addresses[i]), $sformatf("register 0x%02x after other writes", addresses[i]));
@@ -2282,6 +2309,15 @@ module ffe_tb;
     run_windows(12);
     check(pm_timeout[0] == 1'b0 && pm_count[0] == 0 && prune_state(0) == 2, "pair 0 model after arm");
     check(pm_count[1] == 7 && !pm_timeout[1] && prune_state(1) == 3, "pair 1 model did not settle at seven");
+
+    // A0 reads EVENT as 0 whatever is written; A1 holds the timeout of pair 0 until a 1 is written
+    check(rm_event == rev_a1, "EVENT model after the timeout of pair 0");
+    reg_expect(A_EVENT, rm_event, "EVENT after the timeout of pair 0");
+    reg_write(A_EVENT, 16'hFFFE);
+    reg_expect(A_EVENT, rm_event, "EVENT after writing 0xFFFE");
+    reg_write(A_EVENT, 16'h0001);
+    check(rm_event == 1'b0, "EVENT model after writing 1 with no timeout on");
+    reg_expect(A_EVENT, 0, "EVENT after writing 1 with no timeout on");
   endtask
 
   // Channels whose errors stay below the tail level
@@ -2977,6 +3013,7 @@ module ffe_tb;
     if ($value$plusargs("seed=%d", seed)) begin end
     if ($value$plusargs("period_ns=%f", clk_period)) begin end
     if ($value$plusargs("startup_cycles=%d", startup_cycles)) begin end
+    if ($test$plusargs("revision=A1")) rev_a1 = 1'b1;
 
     // mclk phase from the run name, kept clear of the clk edges
     phase_seed = seed * 7919;

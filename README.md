@@ -14,7 +14,7 @@ Revision A0 is routed to GDS with the project's own flow. RTL is frozen at commi
 with the keep-out excluded). A0 is **signed off**: the whole `signoff run signoff/ffe.toml` of the layout of
 commit `f45ee49`, run from the checkout of `a12320b`, ended in SIGNOFF PASS with 30 checks
 passed and nothing pending (`runs/signoff_a0_freeze.rst`, excerpt `runs/signoff_a0_pass.txt`).
-Revision A1 (the metal-only respin) and the hand-off views are not started.
+Revision A1 has its RTL and bench; its metal-only ECO and the hand-off views are not built.
 
 ## Targets and results
 
@@ -76,7 +76,8 @@ OpenROAD-flow-scripts platform for it.
 
 | folder | content |
 |---|---|
-| `rtl/` | Verilog, one module per file, top `ffe` |
+| `rtl/` | Verilog, one module per file, top `ffe` (revision A0, frozen) |
+| `rtl_a1/` | the three modules that revision A1 changes |
 | `tb/` | self-checking testbench `ffe_tb` |
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC for the modes `func`, `shift` and `capture` |
@@ -95,6 +96,10 @@ OpenROAD-flow-scripts platform for it.
   `doc/design_review.rst`. The bars are met.
 - DRC ran the kit's deck without its extra rules and without density, as sign-off runs it
   on a design of this size; the SRAMs are black boxes to it.
-- Revision A1 (the cursor override and the sticky timeout bit, from spares by a metal-only
-  script) is not built, so DR-14 stays open.
+- Revision A1: its RTL stands in `rtl_a1/` (three modules in place of their A0 files), and
+  `make bench-a1` passes every bench run on it with `+revision=A1`, while the same bench
+  rejects the A0 RTL (in CI). The cursor override is checked at the FIR outputs through
+  the prune and timeout runs, and the sticky bit by its set, a write of 0 and a clear; a
+  clear written while a timeout is still on is not yet tested. The metal-only ECO script,
+  the A1 equivalence proof and the A1 sign-off are not built, so DR-14 stays open.
 - The hand-off views (LEF, Liberty per corner, SPEF) are not written.
