@@ -145,7 +145,8 @@ example). Each state names the commit whose run it rests on.
      - The prune controller at the east end keeps a registered copy of each warning, and
        the change takes it there.
      - A1 sign-off: slew, capacitance and clock-gate setup at taps 2 and 4 of each pair.
-     - open, revision A1 not built
+     - open: the A1 RTL keeps the override on ``warn_q`` of the prune controller and passes
+       ``make bench-a1`` (commit 0e39d71); the ECO and the A1 sign-off are not built
 
 The review also checked these and found them sound: latency of 5 edges at any ``TAPS``,
 one output per valid, the transposed sum order, forwarding over two updates in flight,
