@@ -96,3 +96,7 @@ Records:
 * ``signoff_a0_freeze.rst``: the whole sign-off of A0 at RTL freeze, on freeze_taps26, and the
   confirming run that passed (``signoff_a0_pass.txt``), with the first run's
   excerpt ``signoff_a0_freeze.txt`` and the recorded figures ``signoff.csv``.
+
+Clean-checkout CI: ``bash .ci/run`` on a fresh clone of commit 0e39d71, with an empty HOME
+and eight threads, passed all 16 steps in about 20 minutes (1,228 s of steps, the
+sign-off of design, bench, coverage and mutants taking 394 s of them).
