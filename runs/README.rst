@@ -98,5 +98,5 @@ Records:
   excerpt ``signoff_a0_freeze.txt`` and the recorded figures ``signoff.csv``.
 
 Clean-checkout CI: ``bash .ci/run`` on a fresh clone of commit 0e39d71, with an empty HOME
-and eight threads, passed all 16 steps in about 20 minutes (1,228 s of steps, the
+and eight threads, passed all 16 steps in about 20 minutes (1,220 s of steps, the
 sign-off of design, bench, coverage and mutants taking 394 s of them).
