@@ -1,4 +1,4 @@
-# Equivalence of the layout netlist with the RTL
+# Equivalence of the layout netlist with the RTL: make target 'equivalence'
 
 EQCHECK_EXE ?= eqcheck
 SYNTH_EXE ?= gatesyn
@@ -7,16 +7,19 @@ EQCHECK_ODB ?= $(BUILD)/final.odb
 EQCHECK_NETLIST ?=
 EQCHECK_THREADS ?= 4
 EQCHECK_WALL ?= 900
+# The RTL that the netlist is proved against: the A0 files, or revision A1's patched copy
+EQUIV_VERILOG_FILES ?= $(VERILOG_FILES)
+EQUIV_RTL_NAME ?= the RTL in $(RTL_DIR)
 
-.PHONY: eqcheck
+.PHONY: equivalence
 
 # The netlist is written from EQCHECK_ODB at each run, unless EQCHECK_NETLIST names one.
 # The checker refuses a path through a symbolic link and inputs in its working folder, so it
 # runs in the real build folder with its inputs one folder below. The scan outputs are tied
 # low in the RTL and taken off both designs, and scan_en and test_mode are held at 0.
-eqcheck: $(if $(EQCHECK_NETLIST),,$(EQCHECK_ODB))
-	@mkdir -p $(BUILD)/eqcheck
-	@work=$$(readlink -f $(BUILD)/eqcheck); \
+equivalence: $(if $(EQCHECK_NETLIST),,$(EQCHECK_ODB))
+	@mkdir -p $(BUILD)/equivalence
+	@work=$$(readlink -f $(BUILD)/equivalence); \
 	fail() { echo "EQCHECK FAIL: $$1"; exit 1; }; \
 	rm -rf $$work/in $$work/layout.v $$work/job.yaml $$work/report.json $$work/eqcheck.log $$work/run.log; \
 	mkdir -p $$work/in; \
@@ -32,13 +35,13 @@ eqcheck: $(if $(EQCHECK_NETLIST),,$(EQCHECK_ODB))
 	  || fail "no copy of $$netlist without scan outputs"; \
 	$(SYNTH_EXE) ref --top $(DESIGN_NAME) -G TAPS=$(TAPS) $(addprefix --lib ,$(realpath $(SLOW_LIB_FILES))) \
 	  --remove-port scan_out --findings $$work/reference_findings.txt -o $$work/in/reference.v \
-	  $(VERILOG_FILES) > $$work/reference.log 2>&1 \
-	  || { tail -20 $$work/reference.log; fail "no reference written from the RTL in $(RTL_DIR)"; }; \
+	  $(EQUIV_VERILOG_FILES) > $$work/reference.log 2>&1 \
+	  || { tail -20 $$work/reference.log; fail "no reference written from $(EQUIV_RTL_NAME)"; }; \
 	liberty=$$(echo $(realpath $(SLOW_LIB_FILES)) | sed 's/ /, /g'); \
 	sed -e "s|@TOP@|$(DESIGN_NAME)|" -e "s|@LIBERTY@|$$liberty|" \
 	  -e "s|@THREADS@|$(EQCHECK_THREADS)|" -e "s|@WALL@|$(EQCHECK_WALL)|" \
 	  tools/eqcheck_job.yaml > $$work/job.yaml; \
-	echo "eqcheck: $(or $(EQCHECK_NETLIST),netlist of $(EQCHECK_ODB)) against the RTL in $(RTL_DIR)"; \
+	echo "eqcheck: $(or $(EQCHECK_NETLIST),netlist of $(EQCHECK_ODB)) against $(EQUIV_RTL_NAME)"; \
 	start=$$(date +%s); \
 	( cd $$work && timeout $$(( $(EQCHECK_WALL) + 300 )) $(EQCHECK_EXE) --config job.yaml > run.log 2>&1 ); \
 	status=$$?; \
