@@ -8,7 +8,7 @@ export DIE_WIDTH ?=
 include flow/config.mk
 include $(PLATFORM_DIR)/config.mk
 include tools/tools.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include tools/fourstate.mk
 include tools/scan_shift.mk
 include tools/bench_a1.mk

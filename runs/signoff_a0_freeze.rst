@@ -77,12 +77,12 @@ free tracks, and no part of the die above 100%. The tightest area, around (2,030
 in the FIR array, was at 97% of what detailed routing can fill. Detailed routing ended with
 0 markers. The layout picture is ``ffe_routed.png``.
 
-The congestion map ``ffe_congestion.png`` comes from ``make congestion-map``: laypnr draws no
+The congestion map ``ffe_congestion.png`` comes from ``make congestion-map``: the layout tool draws no
 picture, so OpenROAD routes the clock-tree stage's DEF of the same build globally, with the
-same layers and adjustments, and draws its heat map. Its router is not laypnr's: it put
+same layers and adjustments, and draws its heat map. Its router is not the layout tool's: it put
 59.7% on Metal2, 47.6% on Metal3, 17.6% on Metal4 and 10.0% on Metal5, with no overflow on
 any layer. The macros and the keep-out show as full, since they block those layers. The
-hottest logic lies in the east of the FIR array, near the prune controller, where laypnr's
+hottest logic lies in the east of the FIR array, near the prune controller, where the layout tool's
 tightest area also was.
 
 Confirming run

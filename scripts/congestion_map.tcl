@@ -1,8 +1,8 @@
 # Routing congestion map of a built design (make congestion-map)
 #
-# laypnr draws no picture, so OpenROAD reads the clock-tree stage's DEF, routes it globally with
-# the routing stage's layers and adjustments, and draws the congestion heat map. It is the
-# global route of the same placement by OpenROAD's router, not laypnr's own routes.
+# The layout tool draws no picture, so OpenROAD reads the clock-tree stage's DEF, routes it
+# globally with the routing stage's layers and adjustments, and draws the congestion heat map.
+# It is the global route of the same placement by OpenROAD's router, not the layout tool's own.
 set results $::env(RESULTS_DIR)
 source flow/settings.tcl
 read_lef $::env(TECH_LEF)

@@ -41,7 +41,7 @@ step route make finish THREADS="$THREADS"
 step route-check python3 scripts/check_route.py build/ffe/logs/4_2_eco.log signoff/pending
 step route-check-case bash -c '! python3 scripts/check_route.py tests/cases/route_log_bad.txt /dev/null'
 step final-checks make checks-final THREADS="$THREADS"
-step equivalence make eqcheck THREADS="$THREADS"
+step equivalence make equivalence THREADS="$THREADS"
 step four-state make fourstate
 step scan-shift make scan-shift
 

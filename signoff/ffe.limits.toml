@@ -1,5 +1,5 @@
 # Phalarope-FFE: sign-off limits of level "ffe", from the specification's targets.
-# Included by signoff/ffe.toml (revision A0) and signoff/ffe_a1.toml (revision A1).
+# Included by signoff/ffe.toml (revision A0). Revision A1 has the same targets in signoff/ffe_a1.limits.toml.
 
 kind = "block"
 kit = "ihp-sg13g2"
@@ -91,3 +91,9 @@ max = 1.0
 [[goal]]
 figure = "macro_area_um2"
 min = 505000
+
+# Outline fixed at RTL freeze: 2,670 x 1,335 um, twice as wide as tall, 62% utilisation with spares.
+[[goal]]
+figure = "die_area_um2"
+min = 3564400
+max = 3564500

@@ -21,7 +21,7 @@ Revision A1 has its RTL and bench; its metal-only ECO and the hand-off views are
 Figures marked "freeze run" come from the whole sign-off `runs/signoff_a0_freeze.rst`
 (excerpt `runs/signoff_a0_freeze.txt`, figures `runs/signoff.csv`), on the layout of
 commit `f45ee49` with the RTL of `41e471e`. Figures marked "checks" come from `make checks`,
-`make checks-final`, `make scan-shift`, `make fourstate` and `make eqcheck` on the same
+`make checks-final`, `make scan-shift`, `make fourstate` and `make equivalence` on the same
 build. The run table is `runs/README.rst`.
 
 | target | specification | measured | source |
@@ -42,7 +42,7 @@ build. The run table is `runs/README.rst`.
 | clock tree | fanout 8, SRAM clocks no later than their registers | `clk`: 12,220 sinks, insertion 2.32 to 2.54 ns, skew 0.220 ns at slow (sign-off's figures: latency 2.21 ns, skew 0.169 ns); `mclk`: 80 sinks, 1.03 to 1.04 ns; every SRAM clocked 0.25 to 0.42 ns ahead of its registers | `scripts/report_clocks.tcl` on the routed build; freeze run |
 | scan | full scan, 8 chains | 12,342 flops in 8 chains of 1,542 to 1,543 (0.07% apart), 2 lockup latches, each chain flushed in a gate-level shift test | checks |
 | spares | at least 2% of cell area, every cell within 100 um | 4.44% of cell area in 270 clusters, farthest cell 85.6 um | checks |
-| equivalence | final netlist equal to the RTL | proved with scan held off | freeze run (equiv, rtl), `make eqcheck` |
+| equivalence | final netlist equal to the RTL | proved with scan held off | freeze run (equiv, rtl), `make equivalence` |
 | coverage | lines and branches | 99.6% of lines, 98.9% of branches | freeze run |
 | mutants | sign-off's bars, 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20; four survivors listed with reasons in `doc/design_review.rst` | freeze run |
 
@@ -64,7 +64,7 @@ folder outside the checkout. The time of the last clean-checkout run is in the r
 Main targets: `make synth floorplan place cts route eco finish` build the stages into
 `build/ffe`, each redone only when the content of its inputs changes. `make checks` runs the
 utilisation, spare-coverage and floorplan checks, `make report` the worst paths by group, and
-`make picture` a layout picture, and `make checks-final`, `make eqcheck`, `make fourstate`
+`make picture` a layout picture, and `make checks-final`, `make equivalence`, `make fourstate`
 and `make scan-shift` the checks of the final design. The whole sign-off is
 `signoff run signoff/ffe.toml`.
 
