@@ -13,7 +13,7 @@ include tools/fourstate.mk
 include tools/scan_shift.mk
 include tools/bench_a1.mk
 
-.PHONY: synth floorplan place checks check-cases report ir picture congestion-map clean ci FORCE
+.PHONY: synth floorplan place checks check-cases report ir picture congestion-map clean ci views FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -102,3 +102,4 @@ clean:
 ci:
 	bash scripts/run_ci.sh
 include flow/back_end.mk
+include flow/views.mk
