@@ -1,17 +1,14 @@
-# Bench of the revision A1 RTL: the A0 RTL with the modules of rtl_a1 in place of their A0
-# files, every run of design.json with +revision=A1, so that the bench expects the cursor
-# override and the sticky timeout bit.
+# Bench of the revision A1 RTL: the A0 RTL with the patch of eco/ applied to a copy (eco/a1.mk),
+# every run of design.json with +revision=A1, so that the bench expects the cursor override and
+# the sticky timeout bit.
 
-A1_RTL_DIR = rtl_a1
-A1_VERILOG_FILES = $(filter-out $(addprefix $(RTL_DIR)/,$(notdir $(wildcard $(A1_RTL_DIR)/*.v))),$(VERILOG_FILES)) \
-  $(sort $(wildcard $(A1_RTL_DIR)/*.v))
 A1_BENCH_RUNS = $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 # The A0 RTL in place of A1's, for the case that the bench must reject
 BENCH_A1_FILES ?= $(A1_VERILOG_FILES)
 
 .PHONY: bench-a1
 
-bench-a1:
+bench-a1: $(A1_RTL_DIR)/.patched
 	@mkdir -p $(BUILD)/bench_a1
 	@fail=0; for run in $(A1_BENCH_RUNS); do \
 	  args=$$(echo $$run | tr ',' ' '); name=$$(echo $$run | tr -c 'a-zA-Z0-9=\n' '_'); \

@@ -10,6 +10,8 @@ EQCHECK_WALL ?= 900
 # The RTL that the netlist is proved against: the A0 files, or revision A1's patched copy
 EQUIV_VERILOG_FILES ?= $(VERILOG_FILES)
 EQUIV_RTL_NAME ?= the RTL in $(RTL_DIR)
+# Working folder, beside the netlist's database
+EQUIV_WORK ?= $(dir $(EQCHECK_ODB))equivalence
 
 .PHONY: equivalence
 
@@ -18,8 +20,8 @@ EQUIV_RTL_NAME ?= the RTL in $(RTL_DIR)
 # runs in the real build folder with its inputs one folder below. The scan outputs are tied
 # low in the RTL and taken off both designs, and scan_en and test_mode are held at 0.
 equivalence: $(if $(EQCHECK_NETLIST),,$(EQCHECK_ODB))
-	@mkdir -p $(BUILD)/equivalence
-	@work=$$(readlink -f $(BUILD)/equivalence); \
+	@mkdir -p $(EQUIV_WORK)
+	@work=$$(readlink -f $(EQUIV_WORK)); \
 	fail() { echo "EQCHECK FAIL: $$1"; exit 1; }; \
 	rm -rf $$work/in $$work/layout.v $$work/job.yaml $$work/report.json $$work/eqcheck.log $$work/run.log; \
 	mkdir -p $$work/in; \

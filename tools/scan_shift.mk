@@ -11,6 +11,8 @@ SIM_KIT_MODELS ?= +define+FUNCTIONAL \
   $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/verilog/$(macro).v)
 SCAN_SHIFT_ODB ?= $(BUILD)/final.odb
 SCAN_SHIFT_NETLIST ?=
+# Working folder, beside the netlist's database
+SCAN_SHIFT_WORK ?= $(dir $(SCAN_SHIFT_ODB))scan_shift
 
 .PHONY: scan-shift
 
@@ -18,8 +20,8 @@ SCAN_SHIFT_NETLIST ?=
 # The chains are traced in it, and their lengths go to the bench as plusargs. The cells run
 # without their timing checks and delays.
 scan-shift: $(if $(SCAN_SHIFT_NETLIST),,$(SCAN_SHIFT_ODB))
-	@mkdir -p $(BUILD)/scan_shift
-	@work=$(BUILD)/scan_shift; \
+	@mkdir -p $(SCAN_SHIFT_WORK)
+	@work=$(SCAN_SHIFT_WORK); \
 	fail() { echo "SCAN SHIFT FAIL: $$1"; exit 1; }; \
 	rm -f $$work/layout.v $$work/chains.f $$work/chains.log $$work/sim.log; \
 	netlist=$(or $(SCAN_SHIFT_NETLIST),$$work/layout.v); \
