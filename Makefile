@@ -8,6 +8,7 @@ export DIE_WIDTH ?=
 include flow/config.mk
 include $(PLATFORM_DIR)/config.mk
 include tools/tools.mk
+include eco/a1.mk
 include tools/equivalence.mk
 include tools/fourstate.mk
 include tools/scan_shift.mk

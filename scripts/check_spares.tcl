@@ -1,8 +1,23 @@
 # Spare coverage: the spares' share of cell area and the largest distance from a cell to a cluster
 #
 # Seen to fail on a copy of the placed design without the clusters of its east half.
+# With SPARES_UNUSED_ONLY=1 (revision A1) a spare that a change has taken counts as an ordinary
+# cell: only spares whose inputs are all still tied count, and cells must reach those.
 
 source scripts/layout.tcl
+
+set unused_only [expr {[info exists ::env(SPARES_UNUSED_ONLY)] && $::env(SPARES_UNUSED_ONLY)}]
+proc spare_in_use {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SCD SCE}} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![regexp {^spare_\d+_(low|high)_\d+$} [$net getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set spares_in_use 0
 
 # Clusters and their centres
 set cell_area 0.0
@@ -16,7 +31,12 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-  if {[regexp {^spare_(\d+)_} [$inst getName] -> cluster]} {
+  set in_use 0
+  if {$unused_only && [regexp {^spare_\d+_(gate|flop)_} [$inst getName]] && [spare_in_use $inst]} {
+    set in_use 1
+    incr spares_in_use
+  }
+  if {!$in_use && [regexp {^spare_(\d+)_} [$inst getName] -> cluster]} {
     set spare_area [expr {$spare_area + $area}]
     dict lappend members $cluster [list $x $y]
   } else {
@@ -71,6 +91,12 @@ foreach cell $cells {
   }
 }
 
+if {$unused_only} {
+  puts "spares in use, counted as ordinary cells: $spares_in_use"
+  if {$spares_in_use == 0} {
+    verdict spares_in_use 0 "no spare is in use, so this is not a changed design"
+  }
+}
 set share [expr {100.0 * $spare_area / $cell_area}]
 verdict spare_area [expr {$share >= $spare_share_pct}] [format "%.2f%% of cell area in %d clusters, at least %.1f%%" $share [dict size $members] $spare_share_pct]
 verdict spare_reach [expr {[um $worst] <= $spare_reach}] [format "largest distance %.1f um (%s), at most %.0f um" [um $worst] $worst_cell $spare_reach]
