@@ -10,82 +10,188 @@ chip has to provide and what it gets. The ports and registers are specified in t
 Phalarope-FFE interface specification, and the floorplan and clocking in the
 Phalarope-FFE specification.
 
+Figures given for the A0 build were measured by us on revision A0 as built from the sources of
+commit 98f5583 in ``build/views_a0``: ``make finish`` (3 min 8 s with 4 threads), ``make
+views``, ``make checks-final`` and the clock report of ``make eco``
+(``build/views_a0/reports/4_2_eco_clocks.txt``). The flow's inputs there are those of the
+signed-off layout of commit f45ee49, and the finished design gave the same utilisation, chain
+lengths and spare figures as that layout. Figures given for the A0 sign-off come from the run
+record "Whole sign-off of A0 at RTL freeze".
+
 
 Views
 =====
 
-The Makefile builds all views from a clean checkout, for both revisions, A0 and A1.
+``make views`` builds the hand-off views of both revisions from their final databases.
+A0's go to ``$(BUILD)/views/`` (``BUILD`` is ``build/ffe`` unless given) and A1's to
+``build/ffe_a1/views/``, once the ECO stage has made A1's database there. The variable
+``VIEW_BUILDS`` lists the build folders, so ``make views VIEW_BUILDS=build/ffe`` builds
+those of A0 alone. A plain ``make views`` needs A1's final database and GDS, and fails
+where they cannot be made rather than leave A1 out.
+
+Each view is made in a layout session of its own, and each step fails if its file is
+missing or empty. The abstract and each timing model are then checked against the ports of
+the netlist (``scripts/check_views.tcl``): every port has a pin and every pin a port, every signal pin
+lies on its edge and layer, the supply pins are on TopMetal1 alone, nothing is on TopVia2
+or TopMetal2, Metal1 to TopMetal1 are obstructed, and no pin or obstruction enters the
+keep-out. ``make views-check-cases`` feeds that check three damaged abstracts (the keep-out
+closed, an obstruction on TopMetal2, a sample pin moved 100 um inside), and it rejects all
+three on the A0 build.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 20 62 18
 
-   * - view
+   * - file
      - content
-   * - GDS
-     - The routed block, merged with the standard cells and the SRAM macros.
-   * - LEF
-     - Abstract with the outline, the pins, the TopMetal1 supply pins and the obstructions
-       on Metal1 to Metal5 and TopMetal1. The keep-out is free of pins and obstructions.
-   * - Liberty
-     - One timing model per corner: slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
-       (1.32 V, -40 C), for the func mode. Clock insertion delay is inside the arcs.
-   * - netlist
-     - Gate-level Verilog with the scan chains, the spares and the 13 macros.
-   * - SPEF
-     - Parasitics of the routed block, one file per extraction corner.
-   * - SDC
-     - One file per mode: func, shift and capture.
+     - size, A0 build
+   * - ``ffe.gds``
+     - The final GDS, merged with the standard cells and the SRAM macros.
+     - 120.1 MB
+   * - ``ffe.lef``
+     - Abstract: the outline, 213 signal pins, the ``VDD`` and ``VSS`` pins, antenna
+       figures of every signal pin, and obstructions.
+     - 119 kB
+   * - ``ffe.v``
+     - Gate-level netlist without supply pins, fill cells left out. It equals the flow's
+       final netlist.
+     - 12.0 MB
+   * - ``ffe_pg.v``
+     - The same netlist with ``VDD`` and ``VSS`` ports and every cell's supply pins.
+     - 14.9 MB
+   * - ``ffe_slow.lib``, ``ffe_typ.lib``, ``ffe_fast.lib``
+     - Timing models of the func mode at 1.08 V and 125 C, 1.20 V and 25 C, and 1.32 V and
+       -40 C (the SRAMs' fast view is at -55 C).
+     - 712 to 718 kB
+   * - ``ffe_slow.spef``, ``ffe_typ.spef``, ``ffe_fast.spef``
+     - Parasitics of the routed block, one file for each corner.
+     - 126.5 MB each
+   * - ``ffe_func.sdc``, ``ffe_shift.sdc``, ``ffe_capture.sdc``
+     - Constraints of each mode, written out flat on the final layout.
+     - 112 kB each
 
-With A1 comes the list of the spare cells that it uses. A1 has the same outline, pins and
-abstract as A0, and differs only in metal and via layers.
+On the A0 build ``make views`` took 64 s with 4 threads for its ten sessions, once the
+final database existed. Intermediate files stay in ``views_work/`` beside ``views/``.
+
+The three timing models are written in three sessions, each with one corner's libraries and
+parasitics loaded, because with several corners the fast model takes the slow corner's
+clock-to-output times. They are read with the func constraints less their driving cells, so
+that each input's timing depends on its slew alone. Clock insertion delay is inside the
+arcs. The timing model leaves out the exceptions that name ``-through`` or ``-to`` points,
+so it may be tighter than the block. As an example, the first entries of three arcs are
+given below, clock-to-output at zero clock slew and a 23.4 fF load, setup and hold at zero
+slews.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - arc, A0 build
+     - slow
+     - typical
+     - fast
+   * - ``clk`` to ``dfe_data[0]`` rising
+     - 3.689 ns
+     - 2.330 ns
+     - 1.546 ns
+   * - ``afe_data[0]`` setup to ``clk``
+     - -1.265 ns
+     - -0.815 ns
+     - -0.552 ns
+   * - ``afe_data[0]`` hold to ``clk``
+     - 1.571 ns
+     - 1.005 ns
+     - 0.680 ns
+
+The platform's extraction rules hold a single model, so the three SPEF files carry the same
+values. Sign-off timed the block with that model's capacitance about 11% higher at the slow
+corner and lower at the fast one (the sign-off command's timing notes), so timing at the chip on these views reads the block's
+wires slightly lighter at the slow corner than sign-off did.
+
+The SDC files name ports and leaf pins of the block. Their port delays refer, with
+``-reference_pin``, to the register clock pin nearest the mean clock arrival at both the slow
+and the fast corner: ``u_fir1.tap[14].product_q[9]$_DFF_PP0_/CLK`` for the ``clk`` ports
+and ``u_regs.u_front.wdata_m[7]$_DFFE_PP_/CLK`` for the ``mclk`` ports on the A0 build.
+Shift and capture differ only in the value held on ``scan_en``.
+
+A1 has the same outline, pins, abstract and constraints as A0 and differs only in metal and
+via layers, so the chip takes A1 by swapping the views.
 
 
 Outline, keep-out and pins
 ==========================
 
 The outline is twice as wide as tall and was fixed at RTL freeze: 2,670 x 1,335 um,
-3.564 mm2. The keep-out for the AFE trim fuse bank is the southwest corner, a fifth
-of the width by 30% of the height (534 x 400.5 um). The block has no
-cells, routing or grid there on any layer, so the chip places the fuse bank there and
-routes to it freely.
+3.564 mm2. The keep-out for the AFE trim fuse bank is the southwest corner, a fifth of the
+width by 30% of the height, 534 x 400.5 um (specification, section Floorplan). The block
+has no cells, wires or grid there on any layer, which the final GDS confirms (A0 build),
+and the abstract leaves the corner free of pins and obstructions. The abstract's outline is
+still the full rectangle, so the chip's placer must be allowed to put the fuse bank inside
+the block's outline in that corner.
+
+Pins are placed by the floorplan script, each pair's samples and outputs level with its FIR
+strip, pair 0 at the top. Every signal pin is a 0.72 um long stub at the die edge, 0.20 um
+wide. The positions below are read from the abstract (A0 build), in um from the die's
+southwest corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 46 42
+   :widths: 10 42 8 10 30
 
    * - edge
      - ports
-     - neighbour
+     - pins
+     - layer
+     - position
    * - west
-     - ``afe_valid``, ``afe_data``, ``clk``, ``rst_n``, above the keep-out
-     - AFE bridge, PHY clock and reset
+     - ``afe_valid``, ``afe_data``, ``clk``, ``rst_n``
+     - 38
+     - Metal3
+     - y = 575.7 to 998.4. Pair 0 at 991.5 to 998.2, pair 1 at 798.3 to 907.5, pair 2
+       at 604.3 to 656.4, pair 3 at 575.7 to 583.3, ``clk`` at 778.2, ``rst_n`` at 797.5
    * - east
      - ``dfe_valid``, ``dfe_data``, ``slc_valid``, ``slc_dec``, ``slc_err``
-     - DFE and slicer
+     - 112
+     - Metal3
+     - y = 411.1 to 1,144.6, 28 pins a pair. Pair 0 at 991.5 to 1,144.4, pair 1 at 798.3
+       to 970.5, pair 2 at 604.3 to 777.3, pair 3 at 411.1 to 583.3
    * - north
-     - ``reg_*``, ``mclk``, ``mrst_n``, in the north-west
-     - management host
+     - ``reg_*``, ``mclk``, ``mrst_n``
+     - 45
+     - Metal2
+     - x = 739.6 to 782.0
    * - south
-     - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``, east of the keep-out
-     - test controller
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - 18
+     - Metal2
+     - x = 1,181.2 to 1,230.3, east of the keep-out
 
-Each pair's west and east pins lie level with its FIR strip, pair 0 at the top, so the
-chip's sample and output buses for one pair should arrive at the same height.
+The chip's sample and output buses for one pair should therefore arrive at the same height.
+The abstract carries the antenna figures of each pin (gate area on all 144 inputs, diffusion
+area on all 69 outputs), so the chip's router can judge its own wires into the block.
 
 
 Power
 =====
 
 The block's supply pins are ``VDD`` and ``VSS``, vertical TopMetal1 straps across its
-height. The chip meets them with horizontal TopMetal2 straps. The block has nothing on
-TopMetal2, so the chip may route TopMetal2 anywhere over it. Inside the block the macros'
-``VDD!`` and ``VDDARRAY!`` pins are tied to ``VDD`` and ``VSS!`` to ``VSS``.
+height (specification, section Power grid and layers). On the A0 build there are 52 ``VDD``
+and 53 ``VSS`` straps, each 4 um wide, alternating every 25.2 um (50.4 um between straps
+of one net) from a ``VSS`` strap at x = 30.88 um. They run from y = 7.34 to 1,327 um, and
+the 21 straps west of x = 539 um start at y = 402.14 um, above the keep-out. Inside the block
+the macros' ``VDD!`` and ``VDDARRAY!`` pins are tied to ``VDD`` and ``VSS!`` to ``VSS``.
 
-The block's static drop is at most 3% of the supply on each rail, measured from its
-TopMetal1 pins with the activity of the block's workload simulation. The chip's drop from the
-pads to those pins adds to it. The chip must therefore hold its share so that the sum
-stays within the chip's limit.
+The block has nothing on TopVia2 or TopMetal2, so the chip may route TopMetal2 anywhere over
+it. The chip's TopMetal2 straps should run east to west, across the block's straps, and
+join them with TopVia2. TopMetal1 between the straps is obstructed in the abstract and must
+stay free of the chip's wires.
+
+The block's static drop is held to 3% of the supply on each rail (the specification's IR-drop
+limit in the sign-off limits), measured from its TopMetal1 pins with ideal supplies there.
+A0 drops 0.05% (0.63 mV) at 149.5 mW, about 125 mA from 1.2 V, in the block's workload at
+the typical corner (A0 sign-off). The chip's drop from its pads to these pins adds to the
+block's own. Since A1 is held to the same 3%, the chip should reserve that share of its
+total budget for the block and keep its own grid within the rest.
 
 
 Clocks and resets
@@ -99,19 +205,42 @@ Clocks and resets
      - func mode
      - shift and capture modes
    * - ``clk``
-     - 160 MHz, the PHY's DSP clock
-     - 25 MHz test clock
+     - 6.25 ns (160 MHz), the PHY's DSP clock
+     - 40 ns (25 MHz) test clock
    * - ``mclk``
-     - 25 MHz, asynchronous to ``clk``
-     - the same 25 MHz test clock, from the same source as ``clk``
+     - 40 ns (25 MHz), asynchronous to ``clk``
+     - the same 40 ns test clock, from the same source as ``clk``
 
-The block generates and divides no clock. It has one tree for each clock port, so the
-chip delivers each clock to one pin. The block's constraints use a setup uncertainty of 3%
-of the period and a hold uncertainty of 50 ps.
+The block generates and divides no clock. It has one tree for each clock port, so the chip
+delivers each clock to one pin. The constraints use a setup uncertainty of 3% of the
+period (0.1875 ns on ``clk`` and 1.2 ns on ``mclk``) and a hold uncertainty of 50 ps, as
+the sign-off limits give them.
+
+The trees add the insertion delay below, from the pin to the registers (A0 build, extracted
+wires). The timing models include it, so at the chip the clock should reach ``clk`` about
+2.2 ns (slow corner) earlier than the registers that exchange data with the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 37 37
+
+   * - clock
+     - sinks
+     - slow corner, mean (first to last)
+     - fast corner, mean (first to last)
+   * - ``clk``
+     - 12,264
+     - 2.221 ns (2.120 to 2.295)
+     - 0.950 ns (0.913 to 0.980)
+   * - ``mclk``
+     - 80
+     - 0.979 ns (0.976 to 0.983)
+     - 0.445 ns (0.444 to 0.447)
 
 Both resets are active low and may be asserted asynchronously, alone or together, in any
 order. Each is released through a synchroniser inside the block, so the chip needs no
 synchronous release. Both clocks must run while a reset is low and when it is released.
+The minimum lengths are those of the specification, section Resets.
 
 .. list-table::
    :header-rows: 1
@@ -135,9 +264,9 @@ Timing at the edges
 ===================
 
 Each budget is the external delay that the block allows, counted from the mean clock
-arrival at its port registers. Every port register is at its pin, so the block's part
-of each path is short. The chip's part must fit the budget, and the hold side is 0 ns, so
-a signal may change from the clock edge on.
+arrival at its port registers (sign-off limits and the func constraints). Every port
+register is at its pin, so the block's part of each path is short. The chip's part must fit
+the budget, and the hold side is 0 ns, so a signal may change from the clock edge on.
 
 .. list-table::
    :header-rows: 1
@@ -163,12 +292,16 @@ a signal may change from the clock edge on.
      - ``reg_*``
      - 16 ns each way
      - drive and capture on ``mclk`` within 16 ns
+   * - west, north
+     - ``rst_n``, ``mrst_n``
+     - 1.56 ns, 10 ns in
+     - a quarter of the period of ``clk`` and ``mclk``
    * - south
      - ``scan_*``, ``test_mode``
-     - 10 ns each way
-     - in shift and capture, on the 25 MHz test clock
+     - 1.56 ns in func, 10 ns in shift and capture
+     - a quarter of the period of ``clk``, and of the 40 ns test clock
 
-Each pin is specified with a ``sg13g2_buf_4`` driver and a 20 fF load. The slicer's round
+Each port is specified with a ``sg13g2_buf_4`` driver and a 20 fF load. The slicer's round
 trip, from ``dfe_data`` at the block's pins to the decision at its ``slc_`` pins, must be
 a whole number of ``clk`` cycles from 0 to 16, and the host writes it to
 ``SLICER_DELAY`` (reset value 4).
@@ -177,13 +310,14 @@ a whole number of ``clk`` cycles from 0 to 16, and the host writes it to
 Scan and test mode
 ==================
 
-All flops of the block, spares included, are scan flops in 8 chains, with lengths
-equal within 1% (about 1,290 flops each in the first floorplan). ``scan_in[i]`` feeds
-chain ``i`` and ``scan_out[i]`` is its end. The chains shift at 25 MHz with
-``test_mode`` = 1 and ``scan_en`` = 1, and capture with ``test_mode`` = 1 and
-``scan_en`` = 0. In test mode the reset pins drive the flops directly, so the tester
-controls them. Lockup latches are already in the chains where they pass between the two
-clock trees. In func mode the chip must hold ``test_mode`` and ``scan_en`` at 0.
+All flops of the block, spares included, are scan flops in 8 chains (specification,
+section Scan and spares). On the A0 build the chains hold all 12,342 scan flops, 1,542 or
+1,543 each, so one load at 25 MHz takes 61.7 us. ``scan_in[i]`` feeds chain ``i`` and
+``scan_out[i]`` is its end. The chains shift with ``test_mode`` = 1 and ``scan_en`` = 1,
+and capture with ``test_mode`` = 1 and ``scan_en`` = 0. In test mode the reset pins drive
+the flops directly, so the tester controls them. Two lockup latches are already in the
+chains where they pass between the two clock trees. In func mode the chip must hold
+``test_mode`` and ``scan_en`` at 0.
 
 
 Revisions
@@ -192,4 +326,12 @@ Revisions
 A0 is the first tape-out. A1 is a metal-only change of A0 on the same base layers, with two
 additions: taps 2 and 4 of a pair stay in use while its margin warning is set, and
 ``EVENT`` bit 0 becomes a sticky prune-timeout bit. The pins, the outline and the timing
-budgets do not change, so the chip takes A1 by swapping the views.
+budgets do not change.
+
+
+Revision A1: spares used
+========================
+
+The list of the spare cells that A1 uses comes from the ECO stage. That stage writes it to
+``doc/a1_spares.rst`` when it builds A1's database, and the list is handed over with A1's
+views.
