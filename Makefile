@@ -102,5 +102,11 @@ clean:
 # Integration run, as the README gives it
 ci:
 	bash scripts/run_ci.sh
+
+# Sign-off of the project: both revisions rebuilt to GDS, the sign-off command on each and the
+# project's own checks; SIGNOFF_ARGS=--record renews runs/signoff.csv
+.PHONY: signoff
+signoff:
+	bash scripts/run_signoff.sh
 include flow/back_end.mk
 include flow/views.mk

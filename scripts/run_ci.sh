@@ -49,6 +49,14 @@ step scan-shift make scan-shift
 step bench-a1 make bench-a1
 step bench-a1-case bash -c 'make bench-a1 BUILD=build/ffe_a0_as_a1 BENCH_A1_FILES="\$(VERILOG_FILES)" > build/ci/bench-a1-case.out 2>&1; status=$?; cat build/ci/bench-a1-case.out; [ $status -ne 0 ] && grep -q "^FAIL  A1 +test=timeout" build/ci/bench-a1-case.out && grep -q "^PASS  A1 +test=lms" build/ci/bench-a1-case.out'
 
+# Revision A1 by the metal-only ECO on the final A0 database: its checks, its proof against the
+# patched RTL, and the XOR of the layers below Metal1 with A0's, with the moved-cell case
+step a1-eco make a1-gds THREADS="$THREADS"
+step a1-checks make a1-checks THREADS="$THREADS"
+step a1-equivalence make a1-equivalence THREADS="$THREADS"
+step a1-xor make a1-xor THREADS="$THREADS"
+step a1-xor-case make a1-xor-case THREADS="$THREADS"
+
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
   echo "failed steps: ${failed_steps[*]}"
