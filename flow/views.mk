@@ -55,6 +55,7 @@ $(VIEW_MODES:%=$(1)/views/ffe_%.sdc): $(1)/views/ffe_%.sdc: constraints/ffe_%.sd
   $(1)/views/ffe_slow.spef $(1)/views/ffe_fast.spef flow/views.tcl
 	$$(call run_view,$(1),sdc,sdc_$$*,VIEW_MODE=$$*)
 	$$(call check_outputs,$$@)
+	! grep -q '^set_driving_cell -library' $$@
 
 # The timing models read the func mode's constraints without the driving cells.
 $(1)/views_work/liberty_func.sdc: $(1)/views/ffe_func.sdc

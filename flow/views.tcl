@@ -4,11 +4,11 @@ source flow/settings.tcl
 set_thread_count $::env(THREADS)
 set results $::env(RESULTS_DIR)
 set views $::env(VIEWS_DIR)
+set work $::env(VIEWS_WORK_DIR)
 set step $::env(VIEW_STEP)
 
 # Netlists and abstract
 if {$step eq "abstract"} {
-  set work $::env(VIEWS_WORK_DIR)
   read_db $results/final.odb
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -92,7 +92,16 @@ if {$step eq "sdc"} {
   read_spef -corner fast $views/ffe_fast.spef
   set ::clock_tree_built 1
   read_sdc constraints/ffe_$mode.sdc
-  write_sdc $views/ffe_$mode.sdc
+  write_sdc $work/ffe_$mode.sdc
+
+  # The writer names the slow library in each driving cell. The name is dropped, as in the
+  # project's constraints, so that the file can be read at any corner.
+  set input [open $work/ffe_$mode.sdc]
+  set text [read $input]
+  close $input
+  set output [open $views/ffe_$mode.sdc w]
+  puts -nonewline $output [regsub -all -line {^(set_driving_cell) -library \S+ } $text {\1 }]
+  close $output
 }
 
 # Timing model of one corner
