@@ -68,10 +68,10 @@ three on the A0 build.
      - 126.5 MB each
    * - ``ffe_func.sdc``, ``ffe_shift.sdc``, ``ffe_capture.sdc``
      - Constraints of each mode, written out flat on the final layout.
-     - 112 kB each
+     - 106 kB each
 
-On the A0 build ``make views`` took 64 s with 4 threads for its ten sessions, once the
-final database existed. Intermediate files stay in ``views_work/`` beside ``views/``.
+On the A0 build ``make views`` took 64 to 89 s with 4 threads for its ten sessions, once
+the final database existed. Intermediate files stay in ``views_work/`` beside ``views/``.
 
 The three timing models are written in three sessions, each with one corner's libraries and
 parasitics loaded, because with several corners the fast model takes the slow corner's
@@ -112,7 +112,11 @@ The SDC files name ports and leaf pins of the block. Their port delays refer, wi
 ``-reference_pin``, to the register clock pin nearest the mean clock arrival at both the slow
 and the fast corner: ``u_fir1.tap[14].product_q[9]$_DFF_PP0_/CLK`` for the ``clk`` ports
 and ``u_regs.u_front.wdata_m[7]$_DFFE_PP_/CLK`` for the ``mclk`` ports on the A0 build.
-Shift and capture differ only in the value held on ``scan_en``.
+Shift and capture differ only in the value held on ``scan_en``. The driving cells name no
+library, so each file can be read at any corner. Read back with the slow corner's
+libraries and parasitics, the func file gives the same worst slacks as the project's own
+constraints, +0.32 ns setup and +0.22 ns hold, and with the fast corner's it gives +0.09 ns
+hold (A0 build, nominal wires, so these are not sign-off's figures).
 
 A1 has the same outline, pins, abstract and constraints as A0 and differs only in metal and
 via layers, so the chip takes A1 by swapping the views.
