@@ -11,7 +11,7 @@ Phalarope-FFE interface specification, and the floorplan and clocking in the
 Phalarope-FFE specification.
 
 Figures given for the A0 build were measured by us on revision A0 as built from the sources of
-commit 98f5583 in ``build/views_a0``: ``make finish`` (3 min 8 s with 4 threads), ``make
+commit 49d4d1b in ``build/views_a0``: ``make finish`` (3 min 8 s with 4 threads), ``make
 views``, ``make checks-final`` and the clock report of ``make eco``
 (``build/views_a0/reports/4_2_eco_clocks.txt``). The flow's inputs there are those of the
 signed-off layout of commit f45ee49, and the finished design gave the same utilisation, chain
