@@ -61,6 +61,7 @@
       "+test=lms",
       "+test=prune",
       "+test=timeout",
+      "+test=cursor",
       "+test=pairing",
       "+test=histogram",
       "+test=startup",

@@ -514,9 +514,10 @@ energies from the store and applies the first row that matches:
    * - condition at the swap
      - decision
    * - warning set
-     - Restore the ``ceil(n/2)`` highest-energy taps among all ``n`` pruned taps, whichever
-       batch they came from. Equal energies go to the lower tap index first. With ``n`` = 0
-       there is no change.
+     - Restore ``ceil(n/2)`` of all ``n`` pruned taps, whichever batch they came from: first
+       each pruned tap beside the main cursor (``MAIN_CURSOR-1`` and ``MAIN_CURSOR+1``), then
+       the highest-energy others, the lower tap index first on equal energy. When both cursor
+       sides are pruned and ``n`` = 2, both are restored. With ``n`` = 0 there is no change.
    * - margin holds, ``CTRL.prune_enable`` set, pair ready, not settled, no timeout
      - Prune, as one batch, every eligible unpruned tap whose energy is below
        ``ENERGY_LIMIT``.
@@ -526,6 +527,12 @@ energies from the store and applies the first row that matches:
 A tap is eligible unless it is the main cursor or has been restored since the pair was last
 armed. A restored tap therefore never cycles between pruned and restored. Clearing
 ``CTRL.prune_enable`` stops new pruning only, and restores still act.
+
+The cursor sides come back first whatever their energy, because they cancel the first pre-
+and post-cursor, where most channels leave their largest residual. Revision A1 also keeps
+them in use at the FIR while the warning is set. Left pruned behind stronger taps, they
+would give one good window after each restore, the warning would clear, the override would
+end and the margin would fall again, so that the restores came only every second window.
 
 Each pair is in one of four states, shown in ``PAIR_STATE``: waiting (fewer accepted
 passes than ``ARM_PASSES``), ready, searching and settled. A decision that changes the mask
@@ -553,8 +560,13 @@ cycles, since the ranking scans the pruned taps once for each tap it restores) a
 64-symbol guard. At 125 MS/s this is about 17 to 19 us.
 
 A pair settles within one batch window, at most ``ceil(log2(TAPS-1))`` halving windows and
-one window without change, so 7 windows at 24 or 26 taps. The timeout needs 9 changing
-decisions in a row, so a search that only prunes once and then restores does not reach it.
+one window without change, so 7 windows at 24 or 26 taps. Each restore takes ``ceil(n/2)``
+taps or more, the cursor sides among them, so a warning leaves at most ``floor(n/2)`` taps
+pruned whatever the energies. The bound holds in revision A1 too. A restore leaves neither
+cursor side pruned, and taps are pruned only without a warning, so the override never acts
+in a counted window, and each window is measured with the same taps in use as in A0. The
+timeout needs 9 changing decisions in a row, so a search that only prunes once and then
+restores does not reach it.
 
 Worked example
 ~~~~~~~~~~~~~~
@@ -625,8 +637,9 @@ is the first window in which the pair is ready and the margin holds.
      - settled
 
 The pair settles after seven windows with the count at 5, three short of the timeout. In
-each restore the taps with the highest energy come back first. If, for instance, taps 7
-and 9 are the last two pruned with the same energy in window 4, tap 7 is restored.
+window 1 taps 2 and 4 come back with the 10 strongest of the other 21 taps, and after that
+the taps with the highest energy come back first. If, for instance, taps 7 and 9 are the
+last two pruned with the same energy in window 4, tap 7 is restored.
 
 In the usual case the warning clears sooner. If window 3 ends with the tail between
 ``HOLD_LIMIT`` and ``WARN_LIMIT``, its decision makes no change and the pair settles with
@@ -1011,6 +1024,10 @@ from the prune controller's registered copy at the east end of the FIR band, wit
 150 um of those taps, and not from the margin monitor, which sits 0.9 to 1.6 mm away. The
 path must meet the clock gate's setup and the slew and capacitance limits. The mask
 registers, and so ``MASK_LO`` and the LMS, still see the prune bit itself.
+
+Since a restore takes the pruned cursor sides first, the override acts from the swap of a
+warning window until its decision has reached the taps, which is inside the guard, and never
+in a counted window.
 
 Timeout status bit
 ~~~~~~~~~~~~~~~~~~

@@ -6,6 +6,7 @@ import math
 import sys
 
 MAIN_CURSOR = 3
+CURSOR_SIDES = (MAIN_CURSOR - 1, MAIN_CURSOR + 1)
 DEFAULT_TAPS = 26
 ALLOWED_TAPS = (12, 16, 20, 24, 26)
 
@@ -402,8 +403,10 @@ class PairControl:
 
     def restore_choice(self, energies):
         pruned = mask_taps(self.mask, self.taps)
-        ranked = sorted(pruned, key=lambda tap: (-energies[tap], tap))
-        return ranked[:(len(pruned) + 1) // 2]
+        sides = [tap for tap in pruned if tap in CURSOR_SIDES]
+        others = sorted((tap for tap in pruned if tap not in CURSOR_SIDES), key=lambda tap: (-energies[tap], tap))
+        count = max(0, (len(pruned) + 1) // 2 - len(sides))
+        return sides + others[:count]
 
     def batch_choice(self, energies):
         batch = []
@@ -847,9 +850,28 @@ def check_prune_rules(taps):
     assert control.decide(energies, 0, 1), "first batch"
     assert control.mask == ((1 << taps) - 1) & ~(1 << MAIN_CURSOR), "batch mask"
     assert control.decide(energies, 1, 0) and control.search_count == 1, "search count after restore"
-    restored = [tap for tap in range(taps) if tap != MAIN_CURSOR and tap not in (2, 5, 8, 10)]
-    kept = set(range(taps)) - {MAIN_CURSOR} - set(restored[:taps // 2])
+    strongest = [tap for tap in range(taps) if tap not in (MAIN_CURSOR, 2, 4, 5, 8, 10)]
+    kept = set(range(taps)) - {MAIN_CURSOR, 2, 4} - set(strongest[:taps // 2 - 2])
     assert mask_taps(control.mask, taps) == sorted(kept), "restore ties by lower tap index"
+
+    # Cursor sides first, whatever their energy, then the strongest others up to ceil(n/2)
+    def restore_after_batch(side_energies, other_energies):
+        energies = [255] * taps
+        energies[2], energies[4] = side_energies
+        for tap, energy in other_energies.items():
+            energies[tap] = energy
+        control = PairControl(taps, energy_limit=64, arm_passes=0)
+        control.decide(energies, 0, 1)
+        return sorted(control.restore_choice(energies))
+    weak_sides = {tap: 10 + tap % 3 for tap in range(taps) if tap not in (2, MAIN_CURSOR, 4)}
+    ranked = sorted(weak_sides, key=lambda tap: (-weak_sides[tap], tap))
+    assert restore_after_batch((1, 2), weak_sides) == sorted([2, 4] + ranked[:taps // 2 - 2]), \
+        "weakest cursor sides not restored first"
+    assert restore_after_batch((6, 6), {}) == [2, 4], "both cursor sides, more than ceil(n/2)"
+    assert restore_after_batch((2, 1), {10: 30}) == [2, 4], "cursor sides fill ceil(n/2)"
+    assert restore_after_batch((2, 255), {0: 10, 1: 20, 7: 10, 10: 5}) == [0, 1, 2], \
+        "one cursor side, then the strongest others, lower index on equal energy"
+    assert restore_after_batch((255, 3), {0: 10}) == [4], "one cursor side of two pruned taps"
 
     # Prune enable low: restores only
     control = PairControl(taps, energy_limit=10, arm_passes=0, enable=False)

@@ -2,6 +2,7 @@
 // search state. A swap from the pair's margin monitor queues a decision, and one shared engine
 // serves the queue in pair order. For each decision it reads the pair's tap energies from the store,
 // ranks the pruned taps when the warning is set, and applies a restore, a batch prune or no change.
+// A restore takes the pruned taps beside the main cursor first, then the strongest of the others.
 module ffe_prune #(
   parameter TAPS = 24,
   parameter MAIN_CURSOR = 3
@@ -37,6 +38,7 @@ module ffe_prune #(
   localparam [3:0] LAST_WORD = WORDS[3:0] - 4'd1;
   localparam [4:0] SCAN_END = TAPS[4:0];
   localparam [TAPS-1:0] CURSOR = {{(TAPS - 1){1'b0}}, 1'b1} << MAIN_CURSOR;
+  localparam [TAPS-1:0] SIDES = (CURSOR >> 1) | (CURSOR << 1);
 
   localparam [1:0] IDLE = 2'd0;
   localparam [1:0] READ = 2'd1;
@@ -63,6 +65,7 @@ module ffe_prune #(
   reg [4:0]        best_tap;
   reg [7:0]        best_energy;
   reg              best_valid;
+  reg              first_pass;
   reg [4:0]        pruned_count;
   reg [4:0]        pick_count;
   reg [TAPS-1:0]   picks;
@@ -79,13 +82,17 @@ module ffe_prune #(
 
   // Ranking scan
   wire [255:0]    energy_table = {{(256 - 8 * TAPS){1'b0}}, energy};
+  wire [31:0]     pruned_taps = {{(32 - TAPS){1'b0}}, pair_mask};
   wire [31:0]     candidates = {{(32 - TAPS){1'b0}}, pair_mask & ~picks};
+  wire [4:0]      side_count = {4'd0, pair_mask[MAIN_CURSOR - 1]} + {4'd0, pair_mask[MAIN_CURSOR + 1]};
   wire [7:0]      scan_energy = energy_table[8 * scan_tap +: 8];
+  wire            scan_pruned = pruned_taps[scan_tap];
   wire            scan_candidate = candidates[scan_tap];
   wire            scan_better = ~best_valid | (scan_energy > best_energy);
   wire [TAPS-1:0] best_bit = {{(TAPS - 1){1'b0}}, 1'b1} << best_tap;
   wire [4:0]      restore_target = (pruned_count + 5'd1) >> 1;
-  wire            ranked = ~best_valid | (pick_count + 5'd1 == restore_target);
+  wire            pick_more = pick_count < restore_target;
+  wire            ranked = ~pick_more | (pick_count + 5'd1 == restore_target);
 
   // Decision
   wire            apply = (phase == APPLY);
@@ -124,6 +131,7 @@ module ffe_prune #(
       best_tap <= 5'd0;
       best_energy <= 8'd0;
       best_valid <= 1'b0;
+      first_pass <= 1'b0;
       pruned_count <= 5'd0;
       pick_count <= 5'd0;
       picks <= {TAPS{1'b0}};
@@ -138,9 +146,6 @@ module ffe_prune #(
             receive_word <= 4'd0;
             scan_tap <= 5'd0;
             best_valid <= 1'b0;
-            pruned_count <= 5'd0;
-            pick_count <= 5'd0;
-            picks <= {TAPS{1'b0}};
           end
         end
 
@@ -152,17 +157,25 @@ module ffe_prune #(
           end
           if (st_rvalid)
             receive_word <= receive_word + 4'd1;
-          if (last_receive)
+          if (last_receive) begin
             phase <= warn_q[pair] ? RANK : APPLY;
+            first_pass <= 1'b1;
+            pruned_count <= 5'd0;
+            pick_count <= side_count;
+            picks <= pair_mask & SIDES;
+          end
         end
 
-        // One pass a restored tap: find the highest-energy pruned tap not yet picked, the lower
-        // index first on equal energy. The first pass also counts the pruned taps.
+        // The pruned cursor sides are picked before the scan. Then one pass a further restored tap:
+        // find the highest-energy pruned tap not yet picked, the lower index first on equal energy.
+        // The first pass also counts the pruned taps, and picks nothing when the sides reach the
+        // restore count on their own.
         RANK: begin
           if (scan_tap == SCAN_END) begin
             scan_tap <= 5'd0;
             best_valid <= 1'b0;
-            if (best_valid) begin
+            first_pass <= 1'b0;
+            if (pick_more) begin
               picks <= picks | best_bit;
               pick_count <= pick_count + 5'd1;
             end
@@ -170,7 +183,7 @@ module ffe_prune #(
               phase <= APPLY;
           end else begin
             scan_tap <= scan_tap + 5'd1;
-            if (scan_candidate & (pick_count == 5'd0))
+            if (scan_pruned & first_pass)
               pruned_count <= pruned_count + 5'd1;
             if (scan_candidate & scan_better) begin
               best_tap <= scan_tap;

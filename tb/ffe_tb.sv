@@ -487,7 +487,9 @@ module ffe_tb;
     int best;
     int energy;
     bit changed;
+    logic [MAX_TAPS-1:0] sides;
     new_mask = pm_mask[p];
+    sides = cursor_sides();
     // A1: the warning reaches the cursor-side taps at the swap, before the new mask
     if (rev_a1 && warn != pm_warn[p]) begin
       pm_warn[p] = warn;
@@ -496,10 +498,17 @@ module ffe_tb;
     end
     pm_warn[p] = warn;
     pm_hold[p] = hold;
+    // A restore takes the pruned cursor sides first, then the strongest others, ceil(n/2) in all
     if (warn) begin
       pruned = 0;
       for (int k = 0; k < taps; k++) if (pm_mask[p][k]) pruned++;
       restore = (pruned + 1) / 2;
+      for (int k = 0; k < taps; k++)
+        if (pm_mask[p][k] && sides[k]) begin
+          new_mask[k] = 1'b0;
+          pm_restored[p][k] = 1'b1;
+          restore--;
+        end
       for (int r = 0; r < restore; r++) begin
         best = -1;
         for (int k = 0; k < taps; k++)
@@ -901,6 +910,7 @@ module ffe_tb;
   bit slc_spray = 1'b0;
   int sym_count [4];
   int win_sym [4];
+  int win_tail [4];
   int cls_large [4];
   int hpat [4][12288];
   int slicer_errors [4];
@@ -909,6 +919,12 @@ module ffe_tb;
 
   localparam int BODY_START = 500;
   localparam int BODY_STRIDE = 10;
+
+  // Symbols of a window, counted from its swap as the bench sees it: a part that lies under one
+  // mask, and the count after which the window's errors are all sent
+  localparam int SAMPLE_START = 500;
+  localparam int SAMPLE_END = 1500;
+  localparam int SENT_SYMBOLS = 1540;
 
   function automatic int slicer_decide(int p, int y);
     int amp;
@@ -1232,6 +1248,8 @@ module ffe_tb;
             symbol_errors[p]++;
             block_symbol_errors[p][slot]++;
           end
+          if (win_sym[p] >= SAMPLE_START && win_sym[p] < SAMPLE_END && tail_hit(err_value, rm_tail_level))
+            win_tail[p]++;
           sym_count[p]++;
           win_sym[p]++;
           next_slc_valid[p] = 1'b1;
@@ -2062,26 +2080,49 @@ module ffe_tb;
     end
   endtask
 
-  // Each pair's windows are followed on their own, since its decisions may lag pair 0's
-  task automatic run_windows(int count);
+  // Each pair's windows are followed on their own, since its decisions may lag pair 0's. The flags
+  // of a window come from its error class, or with from_channel from the tail of the errors that
+  // the slicer model sent, sampled where the window lies under one mask. Register transfers go one
+  // at a time, the most urgent first, and the decisions are predicted between them: the register
+  // traffic of four pairs fills about two thirds of a window, and a prediction or a swap seen one
+  // pass of all checks late would come after the decision it stands for.
+  logic [MAX_TAPS-1:0] window_mask [4][16];
+  int window_state [4][16];
+
+  task automatic run_windows(int count, bit from_channel);
     int data;
     int seen [4];
     bit predicted [4];
+    int window_tail [4];
     int expected_tail [4];
+    int expected_state [4];
+    logic [MAX_TAPS-1:0] expected_mask [4];
     longint check_at [4];
+    int check_step [4];
     int checked;
     int limit_window;
+    int estimate;
+    int next_check;
+    int next_poll;
+    int poll_pair;
+    bit polled;
     bit warn;
     bit hold;
+    bit decided;
+    bit done;
     longint start;
     for (int p = 0; p < 4; p++) begin
       win_sym[p] = 0;
+      win_tail[p] = 0;
       cls_large[p] = class_large(scen_class[p][1]);
       seen[p] = 0;
       predicted[p] = 1'b0;
       check_at[p] = -1;
+      check_step[p] = 0;
     end
     limit_window = 1;
+    next_poll = 0;
+    polled = 1'b0;
     checked = 0;
     slc_forget_before = edge_count + 1;
     slc_on = 1'b1;
@@ -2089,58 +2130,123 @@ module ffe_tb;
     start = edge_count;
     while (checked < 4 * count) begin
       if (edge_count - start > longint'(count) * 3600 + 4000) fatal("windows do not close in time");
-      for (int p = 0; p < 4; p++) begin
 
-        // Decision this pair's next swap must give
-        if (!predicted[p] && seen[p] < count && win_sym[p] >= BODY_START + 100 * BODY_STRIDE + 40) begin
-          warn = cls_large[p] > rm_warn_limit;
-          hold = cls_large[p] <= rm_hold_limit;
-          expected_tail[p] = cls_large[p];
+      // Decision each pair's next swap must give, once its errors are sent and its limit and arm written
+      for (int p = 0; p < 4; p++) begin
+        if (!predicted[p] && seen[p] < count && win_sym[p] >= SENT_SYMBOLS && limit_window > seen[p] + 1
+            && !(check_at[p] >= 0 && scen_arm[p][seen[p]])) begin
+          if (from_channel) begin
+            estimate = win_tail[p] * 2048 / (SAMPLE_END - SAMPLE_START);
+            check(estimate == 0 || estimate > 2 * rm_warn_limit,
+                  $sformatf("pair %0d window %0d: tail estimate %0d is neither 0 nor clear of the warn limit",
+                            p, seen[p] + 1, estimate));
+          end else begin
+            estimate = cls_large[p];
+          end
+          warn = estimate > rm_warn_limit;
+          hold = estimate <= rm_hold_limit;
+          window_tail[p] = estimate;
           if (prune_decide(p, warn, hold)) begin
             stage_mask = pm_mask[p];
             fir_expect(p, 1, $sformatf("the mask of window %0d", seen[p] + 1));
           end
           predicted[p] = 1'b1;
         end
-
-        // Swap of this pair
-        if (seen[p] < count && check_at[p] < 0) begin
-          reg_read(pair_addr(p, P_WINDOWS), data);
-          if (data != seen[p]) begin
-            if (data != seen[p] + 1) report_error($sformatf("pair %0d: WINDOWS jumps from %0d to %0d", p, seen[p], data));
-            if (!predicted[p]) report_error($sformatf("pair %0d: window %0d closed before its errors were sent", p, data));
-            seen[p] = data;
-            win_sym[p] = 0;
-            cls_large[p] = class_large(scen_class[p][seen[p] + 1]);
-            predicted[p] = 1'b0;
-            check_at[p] = edge_count + 400;
-          end
-        end
-
-        // Tail, mask and state after the decision
-        if (check_at[p] >= 0 && edge_count >= check_at[p]) begin
-          reg_expect(pair_addr(p, P_TAIL), expected_tail[p], $sformatf("window %0d: TAIL of pair %0d", seen[p], p));
-          reg_expect(pair_addr(p, P_STATE), pair_state_word(p), $sformatf("window %0d: PAIR_STATE of pair %0d", seen[p], p));
-          reg_expect(pair_addr(p, P_MASK_LO), int'(pm_mask[p][15:0]), $sformatf("window %0d: MASK_LO of pair %0d", seen[p], p));
-          reg_expect(pair_addr(p, P_MASK_HI), int'(pm_mask[p][25:16]), $sformatf("window %0d: MASK_HI of pair %0d", seen[p], p));
-          if (scen_arm[p][seen[p]]) begin
-            reg_write(A_ARM, 1 << p);
-            reg_expect(pair_addr(p, P_STATE), pair_state_word(p), $sformatf("PAIR_STATE of pair %0d after arming", p));
-          end
-          check_at[p] = -1;
-          checked++;
-        end
       end
 
-      // Once every pair has decided window w-1, the limit for window w and the status of all pairs
-      if (limit_window <= count && seen[0] >= limit_window - 1 && seen[1] >= limit_window - 1
-          && seen[2] >= limit_window - 1 && seen[3] >= limit_window - 1
-          && check_at[0] < 0 && check_at[1] < 0 && check_at[2] < 0 && check_at[3] < 0) begin
-        if (limit_window > 1 && seen[0] == limit_window - 1 && seen[1] == limit_window - 1
-            && seen[2] == limit_window - 1 && seen[3] == limit_window - 1)
+      // Every pair has decided the window before: its status, then the limit of the next window
+      decided = limit_window <= count;
+      for (int p = 0; p < 4; p++)
+        if (seen[p] < limit_window - 1 || (seen[p] == limit_window - 1 && check_at[p] >= 0 && edge_count < check_at[p]))
+          decided = 1'b0;
+      if (decided) begin
+        if (limit_window > 1 && seen[0] == seen[1] && seen[1] == seen[2] && seen[2] == seen[3])
           check_status($sformatf("window %0d", limit_window - 1));
         if (rm_energy_limit != scen_limit[limit_window]) reg_write(A_ENERGY_LIMIT, scen_limit[limit_window]);
         limit_window++;
+        continue;
+      end
+
+      // Checks due, a pair with an arm to follow first, then the oldest
+      next_check = -1;
+      for (int p = 0; p < 4; p++)
+        if (check_at[p] >= 0 && edge_count >= check_at[p]) begin
+          if (next_check < 0)
+            next_check = p;
+          else if (scen_arm[p][seen[p]] != scen_arm[next_check][seen[next_check]])
+            next_check = scen_arm[p][seen[p]] ? p : next_check;
+          else if (check_at[p] < check_at[next_check])
+            next_check = p;
+        end
+
+      // Swap of a pair whose errors are sent, in turn, and between two polls one read of a check
+      done = 1'b0;
+      for (int i = 0; i < 4 && !done && !(polled && next_check >= 0); i++) begin
+        poll_pair = (next_poll + i) % 4;
+
+        if (seen[poll_pair] < count && check_at[poll_pair] < 0 && win_sym[poll_pair] >= SENT_SYMBOLS) begin
+          reg_read(pair_addr(poll_pair, P_WINDOWS), data);
+          done = 1'b1;
+          next_poll = (poll_pair + 1) % 4;
+          if (data != seen[poll_pair]) begin
+            if (data != seen[poll_pair] + 1) report_error($sformatf("pair %0d: WINDOWS jumps from %0d to %0d", poll_pair, seen[poll_pair], data));
+            if (!predicted[poll_pair]) report_error($sformatf("pair %0d: window %0d closed before its errors were sent", poll_pair, data));
+            seen[poll_pair] = data;
+            win_sym[poll_pair] = 0;
+            win_tail[poll_pair] = 0;
+            cls_large[poll_pair] = class_large(scen_class[poll_pair][seen[poll_pair] + 1]);
+            predicted[poll_pair] = 1'b0;
+            expected_tail[poll_pair] = window_tail[poll_pair];
+            expected_state[poll_pair] = pair_state_word(poll_pair);
+            expected_mask[poll_pair] = pm_mask[poll_pair];
+            check_at[poll_pair] = edge_count + 400;
+            check_step[poll_pair] = 0;
+          end
+        end
+      end
+      polled = done;
+      if (done) continue;
+
+      // One read of a check
+      if (next_check >= 0) begin
+        case (check_step[next_check])
+          0: begin
+            reg_read(pair_addr(next_check, P_TAIL), data);
+            if (from_channel)
+              check(expected_state[next_check][2] ? data > rm_warn_limit : data <= rm_hold_limit,
+                    $sformatf("window %0d: TAIL of pair %0d reads %0d with warn %0d", seen[next_check], next_check, data,
+                              expected_state[next_check][2]));
+            else
+              check(data == expected_tail[next_check], $sformatf("window %0d: TAIL of pair %0d reads %0d, expected %0d",
+                                                            seen[next_check], next_check, data, expected_tail[next_check]));
+          end
+          1: begin
+            reg_read(pair_addr(next_check, P_STATE), data);
+            window_state[next_check][seen[next_check]] = data;
+            check(data == expected_state[next_check], $sformatf("window %0d: PAIR_STATE of pair %0d reads 0x%04x, expected 0x%04x",
+                                                           seen[next_check], next_check, data, expected_state[next_check]));
+          end
+          2: begin
+            reg_read(pair_addr(next_check, P_MASK_LO), data);
+            window_mask[next_check][seen[next_check]][15:0] = data[15:0];
+          end
+          default: begin
+            reg_read(pair_addr(next_check, P_MASK_HI), data);
+            window_mask[next_check][seen[next_check]][25:16] = data[9:0];
+            check(window_mask[next_check][seen[next_check]] == expected_mask[next_check],
+                  $sformatf("window %0d: mask of pair %0d reads %x, expected %x", seen[next_check], next_check,
+                            window_mask[next_check][seen[next_check]], expected_mask[next_check]));
+            if (scen_arm[next_check][seen[next_check]]) begin
+              reg_write(A_ARM, 1 << next_check);
+              reg_expect(pair_addr(next_check, P_STATE), pair_state_word(next_check),
+                         $sformatf("PAIR_STATE of pair %0d after arming", next_check));
+            end
+            check_at[next_check] = -1;
+            checked++;
+          end
+        endcase
+        check_step[next_check]++;
+        continue;
       end
       clk_cycles(20);
     end
@@ -2252,7 +2358,7 @@ module ffe_tb;
     scen_class[3][11] = C_WARN;
 
     setup_window_test();
-    run_windows(11);
+    run_windows(11, 1'b0);
 
     // Expected end states
     check(prune_state(0) == 3 && !pm_timeout[0], "pair 0 is not settled without timeout in the model");
@@ -2306,7 +2412,7 @@ module ffe_tb;
     end
 
     setup_window_test();
-    run_windows(12);
+    run_windows(12, 1'b0);
     check(pm_timeout[0] == 1'b0 && pm_count[0] == 0 && prune_state(0) == 2, "pair 0 model after arm");
     check(pm_count[1] == 7 && !pm_timeout[1] && prune_state(1) == 3, "pair 1 model did not settle at seven");
 
@@ -2318,6 +2424,114 @@ module ffe_tb;
     reg_write(A_EVENT, 16'h0001);
     check(rm_event == 1'b0, "EVENT model after writing 1 with no timeout on");
     reg_expect(A_EVENT, 0, "EVENT after writing 1 with no timeout on");
+  endtask
+
+  // Test cursor
+  // Every pair has a channel with a first pre- and post-cursor, or a post-cursor alone on pair 3,
+  // which taps 2 and 4 cancel with -1/8 each. The other taps hold +-1/256, so that each prune and
+  // restore shows at the outputs while the error stays within 20 output LSBs with them all in use.
+  // Without tap 2 or tap 4 a quarter of the errors or more reach the tail level of 32, with both in
+  // use none does, so the margin of each window follows from the FIR outputs and the slicer model
+  // alone. The energies are written apart from the coefficients: the bench cannot train a set in
+  // which the taps that the channel needs carry the least energy, and the ranking sees only energies.
+  localparam int CURSOR_WINDOWS = 12;
+  int cursor_energy [4][MAX_TAPS];
+  int cursor_coef [4][MAX_TAPS];
+
+  task automatic store_cursor_records(int p);
+    logic [63:0] value;
+    logic [31:0] record;
+    int k;
+    for (int i = 0; i < taps / 2; i++) begin
+      for (int half = 0; half < 2; half++) begin
+        k = 2 * i + half;
+        record = record_pack(16 * cursor_coef[p][k], cursor_coef[p][k], cursor_energy[p][k]);
+        if (half == 0)
+          value[31:0] = record;
+        else
+          value[63:32] = record;
+      end
+      if (value != store_model[16 * p + i]) store_write(16 * p + i, value);
+    end
+  endtask
+
+  task automatic test_cursor();
+    int others [4];
+    int first;
+    int steady;
+    int settle;
+    power_up();
+    scenario_clear();
+
+    // Pair 0 prunes every tap but the cursor, taps 2 and 4 the weakest, and ties among the rest
+    // Pair 1 prunes taps 2 and 4 alone, at equal energies
+    // Pair 2 prunes taps 2 and 4 and one stronger tap
+    // Pair 3 needs tap 4 alone and prunes it with four stronger taps, two of them at equal energies
+    others = '{0, 1, 12, 20};
+    for (int p = 0; p < 4; p++) begin
+      if (p == 3)
+        set_channel(p, 32, 1, 0, 256, 32, 0, 0, 0, 1);
+      else
+        set_channel(p, 32, 1, 32, 256, 32, 0, 0, 0, 1);
+      slc_mode[p] = SLC_DECIDE;
+      err_mode[p] = ERR_SLICER;
+      /*verilator unroll_disable*/
+      for (int k = 0; k < MAX_TAPS; k++) begin
+        cursor_coef[p][k] = (k % 2 == 1) ? 1 : -1;
+        cursor_energy[p][k] = (p == 0) ? 5 + (7 * k) % 20 : 64 + k;
+      end
+      cursor_coef[p][main_cursor] = (p == 3) ? 258 : 264;
+      cursor_coef[p][main_cursor - 1] = (p == 3) ? 0 : -32;
+      cursor_coef[p][main_cursor + 1] = -32;
+      cursor_energy[p][main_cursor] = 255;
+    end
+    cursor_energy[0][main_cursor - 1] = 3;
+    cursor_energy[0][main_cursor + 1] = 4;
+    cursor_energy[1][main_cursor - 1] = 6;
+    cursor_energy[1][main_cursor + 1] = 6;
+    cursor_energy[2][main_cursor - 1] = 2;
+    cursor_energy[2][main_cursor + 1] = 1;
+    cursor_energy[2][10] = 30;
+    cursor_energy[3][main_cursor + 1] = 2;
+    cursor_energy[3][others[0]] = 10;
+    cursor_energy[3][others[1]] = 20;
+    cursor_energy[3][others[2]] = 10;
+    cursor_energy[3][others[3]] = 5;
+
+    // Sets loaded with the LMS and capture stopped, and no decisions until the loads are in
+    reg_write(A_CTRL, CTRL_PRUNE);
+    reg_write(A_ARM_PASSES, 0);
+    reg_write(A_ENERGY_LIMIT, 64);
+    for (int p = 0; p < 4; p++) tx_on[p] = 1'b1;
+    for (int p = 0; p < 4; p++) begin
+      store_cursor_records(p);
+      reg_write(A_LOAD, 16'h0010 | p);
+    end
+    reg_write(A_ARM, 16'h000F);
+    clk_cycles(20);
+    fir_settle_check("after the loads of the channel sets");
+
+    for (int w = 0; w < 16; w++) scen_limit[w] = 64;
+    run_windows(CURSOR_WINDOWS, 1'b1);
+
+    // Windows from the first warning to the first whose mask and warning stay to the end, as read
+    for (int p = 0; p < 4; p++) begin
+      first = 0;
+      for (int w = CURSOR_WINDOWS; w >= 1; w--) if (window_state[p][w][2]) first = w;
+      steady = CURSOR_WINDOWS;
+      for (int w = CURSOR_WINDOWS - 1; w >= 1 && window_mask[p][w] == window_mask[p][CURSOR_WINDOWS]
+                 && window_state[p][w][2] == window_state[p][CURSOR_WINDOWS][2]; w--)
+        steady = w;
+      settle = (first == 0) ? 0 : steady - first + 1;
+      note($sformatf("pair %0d: first warning in window %0d, mask and warning steady from window %0d, %0d windows",
+                     p, first, steady, settle));
+      check(first > 0, $sformatf("pair %0d: no window warns", p));
+      check(steady < CURSOR_WINDOWS, $sformatf("pair %0d: mask or warning still change in the last window", p));
+      check(settle <= 7, $sformatf("pair %0d settles %0d windows after its first warning, more than 7", p, settle));
+      for (int w = 1; w <= CURSOR_WINDOWS; w++)
+        check(window_state[p][w][4] == 1'b0, $sformatf("pair %0d times out in window %0d", p, w));
+      if (p == 0) $display("FIGURE cursor_settle_windows %0d", settle);
+    end
   endtask
 
   // Channels whose errors stay below the tail level
@@ -3041,6 +3255,7 @@ module ffe_tb;
       slc_add_edge[p] = -1;
       sym_count[p] = 0;
       win_sym[p] = 0;
+      win_tail[p] = 0;
       cls_large[p] = 0;
       slicer_decisions[p] = 0;
       symbol_errors[p] = 0;
@@ -3092,6 +3307,7 @@ module ffe_tb;
           "lms": test_lms();
           "prune": test_prune();
           "timeout": test_timeout();
+          "cursor": test_cursor();
           "pairing": test_pairing();
           "histogram": test_histogram();
           "startup": test_startup();
