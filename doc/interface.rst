@@ -629,6 +629,24 @@ A set and a clear in the same cycle leave it set, so the host arms the timed-out
 before it clears the bit. ``rst_n`` clears it. In revision A0 the bit reads 0 and ignores
 writes.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - access or event in revision A1
+     - ``EVENT`` bit 0 after it
+   * - write with bit 0 at 0
+     - unchanged
+   * - write of 1 while any pair's timeout is still on
+     - 1, since the timeout sets the bit again in the next cycle
+   * - another pair times out while the bit is set
+     - 1
+   * - write of 1 once every timed-out pair has been armed
+     - 0, and it stays 0 until a pair times out again
+   * - write of 1 in the cycle in which a pair's timeout rises
+     - 1, the set wins. At the pins this cannot be told from a write one cycle earlier or
+       later, because the timeout then stays on until ``ARM`` or ``rst_n``.
+
 A1 also keeps taps 2 and 4 of a pair unpruned while the pair's warning is set. This acts
 at the FIR taps only. ``MASK_LO`` still shows the prune bits, and ``dfe_data`` is computed
 with those two taps in use.

@@ -2020,6 +2020,13 @@ module ffe_tb;
   int scen_class [4][16];
   int scen_limit [16];
   bit scen_arm [4][16];
+  int scen_event [16];
+  int span_window;
+
+  // EVENT accesses once every pair's window is checked: a read, then each write set and a read
+  localparam int EV_READ = 1;
+  localparam int EV_WRITE_OTHERS = 2;
+  localparam int EV_CLEAR = 4;
   int scen_energy [4][MAX_TAPS];
 
   function automatic int class_large(int cls);
@@ -2105,7 +2112,13 @@ module ffe_tb;
     int next_check;
     int next_poll;
     int poll_pair;
+    int event_window;
+    int status_before;
+    int status_after;
     bit polled;
+    bit span_started;
+    bit span_seen;
+    longint span_start;
     bit warn;
     bit hold;
     bit decided;
@@ -2121,8 +2134,11 @@ module ffe_tb;
       check_step[p] = 0;
     end
     limit_window = 1;
+    event_window = 1;
     next_poll = 0;
     polled = 1'b0;
+    span_started = 1'b0;
+    span_seen = 1'b0;
     checked = 0;
     slc_forget_before = edge_count + 1;
     slc_on = 1'b1;
@@ -2167,6 +2183,25 @@ module ffe_tb;
         continue;
       end
 
+      // Every pair's window checked: the EVENT accesses of that window
+      decided = event_window <= count;
+      for (int p = 0; p < 4; p++)
+        if (seen[p] < event_window || (seen[p] == event_window && check_at[p] >= 0)) decided = 1'b0;
+      if (decided) begin
+        if (scen_event[event_window] != 0)
+          reg_expect(A_EVENT, rm_event, $sformatf("EVENT after window %0d", event_window));
+        if ((scen_event[event_window] & EV_WRITE_OTHERS) != 0) begin
+          reg_write(A_EVENT, 16'hFFFE);
+          reg_expect(A_EVENT, rm_event, $sformatf("EVENT after writing 0xFFFE after window %0d", event_window));
+        end
+        if ((scen_event[event_window] & EV_CLEAR) != 0) begin
+          reg_write(A_EVENT, 16'h0001);
+          reg_expect(A_EVENT, rm_event, $sformatf("EVENT after writing 1 after window %0d", event_window));
+        end
+        event_window++;
+        continue;
+      end
+
       // Checks due, a pair with an arm to follow first, then the oldest
       next_check = -1;
       for (int p = 0; p < 4; p++)
@@ -2184,7 +2219,26 @@ module ffe_tb;
       for (int i = 0; i < 4 && !done && !(polled && next_check >= 0); i++) begin
         poll_pair = (next_poll + i) % 4;
 
-        if (seen[poll_pair] < count && check_at[poll_pair] < 0 && win_sym[poll_pair] >= SENT_SYMBOLS) begin
+        // Writes of 1 to EVENT in place of the polls of pair 0 until its timeout rises, each
+        // between two reads of STATUS, so that one of them is taken around the rise
+        if (poll_pair == 0 && seen[0] + 1 == span_window && predicted[0] && !span_seen) begin
+          if (span_started) begin
+            reg_write(A_EVENT, 16'h0001);
+            reg_read(A_STATUS, status_after);
+            if (status_after[0]) begin
+              span_seen = 1'b1;
+              note($sformatf("pair 0 times out between two STATUS reads %0d cycles apart, with a write of 1 to EVENT between them",
+                             edge_count - span_start));
+            end
+          end else begin
+            reg_read(A_STATUS, status_before);
+            check(!status_before[0], "pair 0 times out before the writes to EVENT start");
+            span_started = 1'b1;
+          end
+          span_start = edge_count;
+          done = 1'b1;
+          next_poll = 1;
+        end else if (seen[poll_pair] < count && check_at[poll_pair] < 0 && win_sym[poll_pair] >= SENT_SYMBOLS) begin
           reg_read(pair_addr(poll_pair, P_WINDOWS), data);
           done = 1'b1;
           next_poll = (poll_pair + 1) % 4;
@@ -2251,14 +2305,18 @@ module ffe_tb;
       clk_cycles(20);
     end
     meas_on = 1'b0;
+    if (span_window > 0)
+      check(span_seen, $sformatf("no STATUS read saw pair 0 time out in window %0d", span_window));
     clk_cycles(40);
     check_status("after the last window");
     fir_settle_check("after the last window");
   endtask
 
   function automatic void scenario_clear();
+    span_window = 0;
     for (int w = 0; w < 16; w++) begin
       scen_limit[w] = 2;
+      scen_event[w] = 0;
       for (int p = 0; p < 4; p++) begin
         scen_class[p][w] = C_HOLD;
         scen_arm[p][w] = 1'b0;
@@ -2367,6 +2425,8 @@ module ffe_tb;
   endtask
 
   // Test timeout
+  localparam int TIMEOUT_WINDOW = 9;
+
   task automatic test_timeout();
     int order [MAX_TAPS];
     int count;
@@ -2405,25 +2465,35 @@ module ffe_tb;
         count++;
       end
 
-    // Pair 2 neither holds nor warns, pair 3 warns with nothing pruned
-    for (int w = 1; w < 16; w++) begin
-      scen_class[2][w] = C_NEUTRAL;
-      scen_class[3][w] = C_WARN;
-    end
+    // Pair 2 prunes two taps a window from window 2 and times out one window after pair 0
+    /*verilator unroll_disable*/
+    for (int k = 0; k < MAX_TAPS; k++) scen_energy[2][k] = 255;
+    count = 0;
+    for (int k = 0; k < taps && count < 18; k++)
+      if (k != main_cursor) begin
+        scen_energy[2][k] = 4 * (count / 2) + (count % 2) + 8;
+        count++;
+      end
+    scen_arm[2][11] = 1'b1;
+
+    // Pair 3 warns with nothing pruned
+    for (int w = 1; w < 16; w++) scen_class[3][w] = C_WARN;
+
+    // EVENT, which A0 reads as 0 whatever is written. In A1 writes of 1 go on around the rise of
+    // pair 0's timeout, a clear while it is on leaves the bit set, so does pair 2's timeout, and
+    // a clear once both are armed leaves it at 0 through the next window.
+    span_window = TIMEOUT_WINDOW;
+    scen_event[TIMEOUT_WINDOW] = EV_READ | EV_CLEAR;
+    scen_event[TIMEOUT_WINDOW + 1] = EV_READ;
+    scen_event[11] = EV_READ | EV_WRITE_OTHERS | EV_CLEAR;
+    scen_event[12] = EV_READ;
 
     setup_window_test();
     run_windows(12, 1'b0);
     check(pm_timeout[0] == 1'b0 && pm_count[0] == 0 && prune_state(0) == 2, "pair 0 model after arm");
     check(pm_count[1] == 7 && !pm_timeout[1] && prune_state(1) == 3, "pair 1 model did not settle at seven");
-
-    // A0 reads EVENT as 0 whatever is written; A1 holds the timeout of pair 0 until a 1 is written
-    check(rm_event == rev_a1, "EVENT model after the timeout of pair 0");
-    reg_expect(A_EVENT, rm_event, "EVENT after the timeout of pair 0");
-    reg_write(A_EVENT, 16'hFFFE);
-    reg_expect(A_EVENT, rm_event, "EVENT after writing 0xFFFE");
-    reg_write(A_EVENT, 16'h0001);
-    check(rm_event == 1'b0, "EVENT model after writing 1 with no timeout on");
-    reg_expect(A_EVENT, 0, "EVENT after writing 1 with no timeout on");
+    check(!pm_timeout[2] && prune_state(2) == 1, "pair 2 model after arm");
+    check(rm_event == 1'b0, "EVENT model at the end");
   endtask
 
   // Test cursor
