@@ -56,7 +56,8 @@ example). Each state names the commit whose run it rests on.
        change. At most 7 windows.
      - Bench run ``prune`` (cursor-only channel settles within 7 windows) and bench run
        ``timeout`` (an oscillating margin must time out).
-     - passed, bench runs ``prune`` and ``timeout`` (commit fecc448)
+     - passed, bench runs ``prune`` and ``timeout`` (commit fecc448); the cursor sides
+       restored first, bench run ``cursor`` settles in 2 windows (commit 9abfabf)
    * - DR-05
      - B
      - The timeout has no reader in A0, so synthesis removes its counters and A1 has no
@@ -159,7 +160,8 @@ drop on the rails and the register port's crossings.
 Second review
 =============
 
-Four more cases were worked through the fixed plan. Each is fixed in the specification.
+Four more cases were worked through the fixed plan, and two more through revision A1. Each
+is settled in the specification or the interface specification.
 
 Restore over all batches
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -241,12 +243,52 @@ before the clusters, and the clusters also reach a point every 20 um along every
 that cells added later have a cluster near them too. Severity B (a requirement's limit),
 fixed in commit f45ee49, covered by our coverage script on the final database.
 
+The cursor override against the restore order
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Take a pair whose channel needs taps 2 and 4 and whose batch prunes all 25 taps but the
+cursor, those two with the lowest energies. In revision A1 the first warning restores the 13
+strongest taps, and the override keeps taps 2 and 4 in use while the warning is set. The
+next window therefore holds and its decision changes nothing, the warning clears, the
+override ends, taps 2 and 4 drop out again and the margin falls. Restores come only every
+second window, and the pair reaches a steady mask and warning 10 windows after its first
+warning, against the bound of 7. The timeout does not fire, because each window without
+change ends the search. A0 took 6 windows on the same case. Severity A, since the pair
+warns in every second window for longer than the timeout is meant to allow, and no timeout
+says so. The restore now takes every pruned tap beside the main cursor first, then the
+strongest of the others, ``ceil(n/2)`` taps in all, or both cursor sides where those are
+more. This changes the A0 RTL after its freeze, so A0's database, its sign-off and the A1
+ECO built on it are to be rebuilt from this RTL. The override then acts only between the
+swap of a warning window and its decision, inside the guard. Fixed in commit 9abfabf and
+covered by bench run ``cursor``. Its four pairs take the margin from channels that need
+taps 2 and 4 (or tap 4 alone) through the slicer model, and prune batches of 25, 2, 3 and 5
+taps. Each settles 2 windows after its first warning on A0 and on A1, where the RTL before
+the fix gives 6 windows on A0 and 10 on A1.
+
+The sticky timeout bit against a clear
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A host that clears ``EVENT`` bit 0 as soon as it reads it, before it arms the pair, finds
+it set again at once, because the bit is set in every cycle in which a timeout is on. Had
+the bit been set only at the rise of a timeout, a clear meeting the rise could have lost the
+event. The interface specification stated neither outcome, and no bench run tried them. Severity B. The set from
+the level, winning over a clear in the same cycle, is kept, since it loses no timeout. The
+interface specification now gives the outcome of each case, and the RTL is unchanged. Bench
+run ``timeout`` covers it in A1 (commit 5455e28): a clear while pair 0's timeout is on
+leaves the bit at 1, pair 2's timeout while it is set leaves it at 1, and a clear once both
+pairs are armed gives 0, which stays through the next window. The cycle in which a write
+acts cannot be seen at the pins, and the bench must not reach inside the design, so it
+cannot place a write in the very cycle of the rise. Writes of 1 go on instead while pair 0
+times out, each between two ``STATUS`` reads, and the rise fell between two reads 416
+cycles apart with one write between them, after which the bit read 1. A bit set at the rise
+of any timeout fails the run at its first ``EVENT`` read.
 
 Mutant survivors
 ================
 
 The mutant check (sign-off's draw of 30 mutants over all modules and 20 in control logic)
-caught 27 of 30 and 19 of 20 in the run of commit 41e471e, where the bars are 26 and 14.
+caught 27 of 30 and 19 of 20 in the run of commit 41e471e, where the bars are 26 and 14, and
+again in the run of commit 5455e28, with the same four survivors.
 One survivor of the first run, a coefficient bit of pair 1 that every trained set happened
 to hold at 1, is now caught by the coefficient bit patterns of bench run ``regs``. These
 four survive, and no bench run reaches them; each is listed here with the reason.
