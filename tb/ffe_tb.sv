@@ -2500,7 +2500,7 @@ module ffe_tb;
   // Every pair has a channel with a first pre- and post-cursor, or a post-cursor alone on pair 3,
   // which taps 2 and 4 cancel with -1/8 each. The other taps hold +-1/256, so that each prune and
   // restore shows at the outputs while the error stays within 20 output LSBs with them all in use.
-  // Without tap 2 or tap 4 a quarter of the errors or more reach the tail level of 32, with both in
+  // Without tap 2 or tap 4 more than a fifth of the errors reach the tail level of 32, with both in
   // use none does, so the margin of each window follows from the FIR outputs and the slicer model
   // alone. The energies are written apart from the coefficients: the bench cannot train a set in
   // which the taps that the channel needs carry the least energy, and the ranking sees only energies.
