@@ -895,6 +895,13 @@ Regions
   1,100, so about 175 um each. Each strip has its pair's ``afe_`` pins level with it on the
   west edge and its ``dfe_`` and ``slc_`` pins level with it on the east edge. The prune
   controller and the loader sit at the east end, beside the cursor taps.
+
+  The strips fix the pins only: the placer is not held to them, and it spreads each pair's
+  taps over the band by their connections. In the A0 build of commit 518da41 the clock gates
+  of taps 2 and 4 lie at about (960 to 1,120, 1,060) um for pair 0, (2,515, 640 to 785) um
+  for pair 1, (830 to 1,000, 835 to 850) um for pair 2 and (1,845 to 2,010, 175 to 195) um
+  for pair 3, and the prune controller's warning copies at (2,150 to 2,180, 675 to 695) um.
+  Revision A1's cursor override is built with that in view (section "Cursor override").
 * North row. The four 2P macros flush with the north edge, orientation R0 so that their
   pins face south, at least 40 um apart. They take 4 x 419.95 + 3 x 40 = 1,800 um, which
   leaves about 900 um in the north-west for the register port, the ``mclk`` logic and the
@@ -1003,16 +1010,28 @@ coverage and the share before detailed placement and on the final database.
 Metal-only revision A1
 ======================
 
-A0 is taped out without the two changes below. A1 adds both as a script on the routed A0
-database, which is not built yet. The A1 RTL is the A0 RTL with three modules replaced by
-their A1 versions in ``rtl_a1/`` (``ffe``, ``ffe_fir`` and ``ffe_regs_file``), so that the
-frozen A0 files stay as they are; ``make bench-a1`` runs every bench run on it with
-``+revision=A1``. Layers below Metal1, cell placement and the clock tree
-stay as in A0. New logic comes only from spares, and only the touched nets are removed and
-routed again, with no cell moved, added or removed. The A1 netlist is proved equivalent to
-the A1 RTL, A1 is signed off on the same targets with A0 as its frozen reference, and an
-XOR of every layer below Metal1 between the two GDS files must be empty. A list of the
-spares used is handed over with A1.
+A1 adds the two changes below to the finished A0 design by a metal-only change. A0's RTL and
+scripts stay as they are, so that make rebuilds A0. The A1 RTL is a patch, ``eco/a1.patch``,
+which make applies to a copy of the A0 RTL in the A1 build folder (it changes ``ffe``,
+``ffe_fir`` and ``ffe_regs_file``); ``make bench-a1`` runs every bench run on that copy with
+``+revision=A1``. The change itself is a script on A0's finished database (routed, hold
+repaired and filled), ``eco/a1_eco.tcl``, run by ``make a1``:
+
+* New logic comes only from the placed spare clusters. No cell is added, removed, moved or
+  resized, and placement, fill, the layers below Metal1 and the clock tree stay as in A0. The
+  script stops with an error if any of that does not hold.
+* Spares are found by query: a gate or flop of a cluster whose inputs are all still on the
+  cluster's tie cells is free, and each new gate takes the free spare of its kind nearest to
+  the cells it connects.
+* Only the nets whose pins changed lose their wires and are routed again, on the signal
+  layers Metal2 to Metal5 (Metal1 for pin access), followed by the antenna check; the router
+  may shift short pieces of neighbouring nets to make room, and the script lists every other
+  net whose wires changed.
+* The script writes the list of spares used, which is kept in ``doc/a1_spares.rst``.
+
+The A1 netlist is proved equal to the A1 RTL, A1 is signed off on the same targets with A0's
+finished design as its frozen start (``signoff/ffe_a1.toml``), and an XOR of every layer
+below Metal1 between the two GDS files (``make a1-xor``) must be empty.
 
 Cursor override
 ~~~~~~~~~~~~~~~
@@ -1020,10 +1039,15 @@ Cursor override
 While a pair's margin warning is set, its two taps beside the main cursor, taps 2 and 4,
 are never pruned. For those taps the prune bit seen by the clock gate and the product
 clear becomes ``prune & ~warn_p``, about 12 gates over the four pairs. ``warn_p`` is taken
-from the prune controller's registered copy at the east end of the FIR band, within about
-150 um of those taps, and not from the margin monitor, which sits 0.9 to 1.6 mm away. The
-path must meet the clock gate's setup and the slew and capacitance limits. The mask
-registers, and so ``MASK_LO`` and the LMS, still see the prune bit itself.
+from the prune controller's registered copy (``u_prune.warn_q``), not from the margin
+monitor. The plan put that copy within about 150 um of the cursor taps; in the placed A0
+design the placer spread the pairs' taps over the FIR band (see "Regions"), and the clock
+gates of taps 2 and 4 lie 0.37 to 1.56 mm from the copies. The ECO therefore puts each AND
+gate beside the tap's prune register, where the prune bit's own wire to its loads starts, and
+the warning reaches the gates through a spare inverter, with a spare ``buf_4`` at the copy when
+the prune registers are more than 300 um away. The path must meet the clock gate's setup and
+the slew and capacitance limits. The mask registers, and so ``MASK_LO`` and the LMS, still
+see the prune bit itself, and the prune registers stay in their scan chains.
 
 Since a restore takes the pruned cursor sides first, the override acts from the swap of a
 warning window until its decision has reached the taps, which is inside the guard, and never
@@ -1036,3 +1060,7 @@ A sticky, write-one-to-clear prune-timeout bit at ``EVENT`` bit 0, which A0 rese
 reads as 0. It is set in each cycle in which any pair's timeout level is 1, taken where
 those levels reach ``u_regs`` for ``STATUS``. Writing 1 clears it, but it sets again at
 once while a timeout is still on, so the host arms the pair first and then clears the bit.
+In the ECO the bit is a spare flop beside the register file, reset by the core reset like its
+neighbours and kept in its scan chain; the address decode, the write strobe, the set and
+clear, and the read through the first read stage (``global_word_q[0]``, which A0 loads with 0
+on an ``EVENT`` read) are spare gates.
