@@ -16,6 +16,8 @@ FIGURES = ["synth_cells", "placed_cells", "cell_area_um2", "macro_area_um2", "di
            "branches_percent", "mutants_percent", "control_mutants_percent",
            "bench_latency_cycles", "bench_fir_outputs_per_valid", "bench_lms_pass_cycles",
            "bench_taps", "lms_pass_ratio"]
+# Figures of a change against its frozen start, printed where the report has a [frozen] check
+FROZEN_FIGURES = ["cells_added", "cells_removed", "cells_resized", "cells_moved", "nets_rerouted"]
 
 
 def main(path):
@@ -46,6 +48,15 @@ def main(path):
         if name not in figures:
             raise SystemExit(f"{path}: figure {name} missing")
         print(f"{name:30} {figures[name]:.6g}")
+    if checks.get("frozen", {}).get("items"):
+        print()
+        print("## Change against the frozen start")
+        for item in checks["frozen"]["items"]:
+            print(f"{item['status'].upper():6} {item['name']:14} {item['text'][:220]}")
+        for name in FROZEN_FIGURES:
+            if name not in figures:
+                raise SystemExit(f"{path}: figure {name} missing")
+            print(f"{name:30} {figures[name]:.6g}")
 
 
 if __name__ == "__main__":
