@@ -10,13 +10,20 @@ chip has to provide and what it gets. The ports and registers are specified in t
 Phalarope-FFE interface specification, and the floorplan and clocking in the
 Phalarope-FFE specification.
 
-Figures given for the A0 build were measured by us on revision A0 as built from the sources of
-commit 49d4d1b in ``build/views_a0``: ``make finish`` (3 min 8 s with 4 threads), ``make
-views``, ``make checks-final`` and the clock report of ``make eco``
-(``build/views_a0/reports/4_2_eco_clocks.txt``). The flow's inputs there are those of the
-signed-off layout of commit f45ee49, and the finished design gave the same utilisation, chain
-lengths and spare figures as that layout. Figures given for the A0 sign-off come from the run
-record "Whole sign-off of A0 at RTL freeze".
+Figures given for the A0 build were measured by us on the A0 build of commit 518da41, that
+is, revision A0 built in ``build/ffe`` from the sources of that commit. The commits after it
+change documents only, so no flow or RTL input differs. They come from ``make views``,
+``make checks-final``, ``make scan-shift`` and the clock report of ``make eco``
+(``build/ffe/reports/4_2_eco_clocks.txt``). Figures given for the A1 build were measured on
+revision A1 as ``make a1`` built it from that A0 database in ``build/ffe_a1``, with ``make
+views``, ``make a1-checks``, the ECO's summary and the same scan and clock reports on its
+final database.
+
+This A0 build is not the signed-off layout of commit f45ee49. The prune controller's RTL
+changed in commit 9abfabf, and the whole flow was run again, so placement, clock tree and
+routing differ from that layout. Outline, keep-out, grid and pin edges are the same. Figures
+given for the A0 sign-off come from the run record "Whole sign-off of A0 at RTL freeze",
+which ran on the layout of commit f45ee49.
 
 
 Views
@@ -29,49 +36,59 @@ A0's go to ``$(BUILD)/views/`` (``BUILD`` is ``build/ffe`` unless given) and A1'
 those of A0 alone. A plain ``make views`` needs A1's final database and GDS, and fails
 where they cannot be made rather than leave A1 out.
 
-Each view is made in a layout session of its own, and each step fails if its file is
-missing or empty. The abstract and each timing model are then checked against the ports of
-the netlist (``scripts/check_views.tcl``): every port has a pin and every pin a port, every signal pin
-lies on its edge and layer, the supply pins are on TopMetal1 alone, nothing is on TopVia2
-or TopMetal2, Metal1 to TopMetal1 are obstructed, and no pin or obstruction enters the
-keep-out. ``make views-check-cases`` feeds that check three damaged abstracts (the keep-out
-closed, an obstruction on TopMetal2, a sample pin moved 100 um inside), and it rejects all
-three on the A0 build.
+Each view is made in a layout session of its own, and each step fails if its file is missing
+or empty. The abstract and each timing model are then checked against the ports of the
+netlist (``scripts/check_views.tcl``): every port has a pin and every pin a port, every
+signal pin lies on its edge and layer, the supply pins are on TopMetal1 alone, nothing is on
+TopVia2 or TopMetal2, Metal1 to TopMetal1 are obstructed, and no pin or obstruction enters
+the keep-out. On both builds every one of these checks passes. ``make views-check-cases``
+feeds that check three damaged abstracts (the keep-out closed, an obstruction on TopMetal2,
+a sample pin moved 100 um inside), and it rejects all three on the A0 build.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 62 18
+   :widths: 20 50 15 15
 
    * - file
      - content
      - size, A0 build
+     - size, A1 build
    * - ``ffe.gds``
      - The final GDS, merged with the standard cells and the SRAM macros.
-     - 120.1 MB
+     - 119.4 MB
+     - 119.4 MB
    * - ``ffe.lef``
      - Abstract: the outline, 213 signal pins, the ``VDD`` and ``VSS`` pins, antenna
        figures of every signal pin, and obstructions.
-     - 119 kB
+     - 116 kB
+     - 116 kB
    * - ``ffe.v``
      - Gate-level netlist without supply pins, fill cells left out. It equals the flow's
        final netlist.
-     - 12.0 MB
+     - 11.9 MB
+     - 11.9 MB
    * - ``ffe_pg.v``
      - The same netlist with ``VDD`` and ``VSS`` ports and every cell's supply pins.
-     - 14.9 MB
+     - 14.7 MB
+     - 14.7 MB
    * - ``ffe_slow.lib``, ``ffe_typ.lib``, ``ffe_fast.lib``
      - Timing models of the func mode at 1.08 V and 125 C, 1.20 V and 25 C, and 1.32 V and
        -40 C (the SRAMs' fast view is at -55 C).
-     - 712 to 718 kB
+     - 714 to 716 kB
+     - 714 to 716 kB
    * - ``ffe_slow.spef``, ``ffe_typ.spef``, ``ffe_fast.spef``
      - Parasitics of the routed block, one file for each corner.
-     - 126.5 MB each
+     - 125.0 MB each
+     - 125.1 MB each
    * - ``ffe_func.sdc``, ``ffe_shift.sdc``, ``ffe_capture.sdc``
      - Constraints of each mode, written out flat on the final layout.
+     - 105 kB each
      - 106 kB each
 
-On the A0 build ``make views`` took 64 to 89 s with 4 threads for its ten sessions, once
-the final database existed. Intermediate files stay in ``views_work/`` beside ``views/``.
+``make views VIEW_BUILDS="build/ffe build/ffe_a1" THREADS=4`` took 3 min 25 s for both
+revisions, about 100 s for each revision's ten sessions, once the final databases existed.
+Other jobs were running on the machine at the time. Intermediate files stay in
+``views_work/`` beside ``views/``.
 
 The three timing models are written in three sessions, each with one corner's libraries and
 parasitics loaded, because with several corners the fast model takes the slow corner's
@@ -80,7 +97,7 @@ that each input's timing depends on its slew alone. Clock insertion delay is ins
 arcs. The timing model leaves out the exceptions that name ``-through`` or ``-to`` points,
 so it may be tighter than the block. As an example, the first entries of three arcs are
 given below, clock-to-output at zero clock slew and a 23.4 fF load, setup and hold at zero
-slews.
+slews. A1's models give the same three arcs to within 0.02 ps.
 
 .. list-table::
    :header-rows: 1
@@ -91,35 +108,37 @@ slews.
      - typical
      - fast
    * - ``clk`` to ``dfe_data[0]`` rising
-     - 3.689 ns
-     - 2.330 ns
-     - 1.546 ns
+     - 3.325 ns
+     - 2.091 ns
+     - 1.408 ns
    * - ``afe_data[0]`` setup to ``clk``
-     - -1.265 ns
-     - -0.815 ns
-     - -0.552 ns
+     - -1.004 ns
+     - -0.659 ns
+     - -0.458 ns
    * - ``afe_data[0]`` hold to ``clk``
-     - 1.571 ns
-     - 1.005 ns
-     - 0.680 ns
+     - 1.303 ns
+     - 0.843 ns
+     - 0.582 ns
+
+The earlier A0 build of commit 49d4d1b gave 3.689, 2.330 and 1.546 ns for the first arc.
+Its placement and clock tree differ, so the chip must take the timing models of the build
+that it receives.
 
 The platform's extraction rules hold a single model, so the three SPEF files carry the same
 values. Sign-off timed the block with that model's capacitance about 11% higher at the slow
-corner and lower at the fast one (the sign-off command's timing notes), so timing at the chip on these views reads the block's
-wires slightly lighter at the slow corner than sign-off did.
+corner and lower at the fast one (the sign-off command's timing notes), so timing at the
+chip on these views reads the block's wires slightly lighter at the slow corner than
+sign-off did.
 
 The SDC files name ports and leaf pins of the block. Their port delays refer, with
 ``-reference_pin``, to the register clock pin nearest the mean clock arrival at both the slow
-and the fast corner: ``u_fir1.tap[14].product_q[9]$_DFF_PP0_/CLK`` for the ``clk`` ports
-and ``u_regs.u_front.wdata_m[7]$_DFFE_PP_/CLK`` for the ``mclk`` ports on the A0 build.
-Shift and capture differ only in the value held on ``scan_en``. The driving cells name no
-library, so each file can be read at any corner. Read back with the slow corner's
-libraries and parasitics, the func file gives the same worst slacks as the project's own
-constraints, +0.32 ns setup and +0.22 ns hold, and with the fast corner's it gives +0.09 ns
-hold (A0 build, nominal wires, so these are not sign-off's figures).
-
-A1 has the same outline, pins, abstract and constraints as A0 and differs only in metal and
-via layers, so the chip takes A1 by swapping the views.
+and the fast corner. On the A0 build that is ``u_fir3.tap[15].sum_q[4]$_DFFE_PP0P_/CLK`` for
+the ``clk`` ports and ``u_regs.u_front.wr_m$_DFFE_PP_/CLK`` for the ``mclk`` ports. Shift
+and capture differ only in the value held on ``scan_en``. The driving cells name no library,
+so each file can be read at any corner. Read back with the slow corner's libraries and
+parasitics, the func file gives the same worst slacks as the project's own constraints,
++0.29 ns setup and +0.20 ns hold, and with the fast corner's it gives +0.09 ns hold (A0 and
+A1 builds alike, nominal wires, so these are not sign-off's figures).
 
 
 Outline, keep-out and pins
@@ -128,15 +147,15 @@ Outline, keep-out and pins
 The outline is twice as wide as tall and was fixed at RTL freeze: 2,670 x 1,335 um,
 3.564 mm2. The keep-out for the AFE trim fuse bank is the southwest corner, a fifth of the
 width by 30% of the height, 534 x 400.5 um (specification, section Floorplan). The block
-has no cells, wires or grid there on any layer, which the final GDS confirms (A0 build),
+has no cells, wires or grid there on any layer, which the final GDS of both builds confirms,
 and the abstract leaves the corner free of pins and obstructions. The abstract's outline is
 still the full rectangle, so the chip's placer must be allowed to put the fuse bank inside
 the block's outline in that corner.
 
 Pins are placed by the floorplan script, each pair's samples and outputs level with its FIR
 strip, pair 0 at the top. Every signal pin is a 0.72 um long stub at the die edge, 0.20 um
-wide. The positions below are read from the abstract (A0 build), in um from the die's
-southwest corner.
+wide. The positions below are the pins' centres read from the abstract, in um from the die's
+southwest corner. They hold for A0 and A1, whose abstracts are the same file byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -151,51 +170,55 @@ southwest corner.
      - ``afe_valid``, ``afe_data``, ``clk``, ``rst_n``
      - 38
      - Metal3
-     - y = 575.7 to 998.4. Pair 0 at 991.5 to 998.2, pair 1 at 798.3 to 907.5, pair 2
-       at 604.3 to 656.4, pair 3 at 575.7 to 583.3, ``clk`` at 778.2, ``rst_n`` at 797.5
+     - y = 411.2 to 1,006.7, 9 pins a pair. Pair 0 at 991.6 to 1,006.7, pair 1 at 798.4
+       to 816.1, pair 2 at 604.4 to 689.2, pair 3 at 411.2 to 418.7, ``clk`` at 778.3,
+       ``rst_n`` at 797.6
    * - east
      - ``dfe_valid``, ``dfe_data``, ``slc_valid``, ``slc_dec``, ``slc_err``
      - 112
      - Metal3
-     - y = 411.1 to 1,144.6, 28 pins a pair. Pair 0 at 991.5 to 1,144.4, pair 1 at 798.3
-       to 970.5, pair 2 at 604.3 to 777.3, pair 3 at 411.1 to 583.3
+     - y = 411.2 to 1,086.5, 28 pins a pair. Pair 0 at 991.6 to 1,086.5, pair 1 at 798.4
+       to 970.6, pair 2 at 604.4 to 777.4, pair 3 at 411.2 to 583.4
    * - north
      - ``reg_*``, ``mclk``, ``mrst_n``
      - 45
      - Metal2
-     - x = 739.6 to 782.0
+     - x = 739.7 to 781.9
    * - south
      - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
      - 18
      - Metal2
-     - x = 1,181.2 to 1,230.3, east of the keep-out
+     - x = 1,181.3 to 1,230.2, east of the keep-out
 
-The chip's sample and output buses for one pair should therefore arrive at the same height.
-The abstract carries the antenna figures of each pin (gate area on all 144 inputs, diffusion
-area on all 69 outputs), so the chip's router can judge its own wires into the block.
+Each pair's lowest sample pin and lowest output pin are at the same height, so the chip's
+sample and output buses for one pair should arrive there. The abstract carries the antenna
+figures of each pin (gate area on all 144 inputs, diffusion area on all 69 outputs), so the
+chip's router can judge its own wires into the block.
 
 
 Power
 =====
 
 The block's supply pins are ``VDD`` and ``VSS``, vertical TopMetal1 straps across its
-height (specification, section Power grid and layers). On the A0 build there are 52 ``VDD``
+height (specification, section Power grid and layers). On both builds there are 52 ``VDD``
 and 53 ``VSS`` straps, each 4 um wide, alternating every 25.2 um (50.4 um between straps
-of one net) from a ``VSS`` strap at x = 30.88 um. They run from y = 7.34 to 1,327 um, and
-the 21 straps west of x = 539 um start at y = 402.14 um, above the keep-out. Inside the block
-the macros' ``VDD!`` and ``VDDARRAY!`` pins are tied to ``VDD`` and ``VSS!`` to ``VSS``.
+of one net) from a ``VSS`` strap at x = 30.88 um. They run from about y = 7 um to 1,327 um,
+and the 21 straps west of x = 539 um start at y = 402.14 um, above the keep-out. Inside the
+block the macros' ``VDD!`` and ``VDDARRAY!`` pins are tied to ``VDD`` and ``VSS!`` to ``VSS``.
 
 The block has nothing on TopVia2 or TopMetal2, so the chip may route TopMetal2 anywhere over
 it. The chip's TopMetal2 straps should run east to west, across the block's straps, and
 join them with TopVia2. TopMetal1 between the straps is obstructed in the abstract and must
 stay free of the chip's wires.
 
-The block's static drop is held to 3% of the supply on each rail (the specification's IR-drop
-limit in the sign-off limits), measured from its TopMetal1 pins with ideal supplies there.
-A0 drops 0.05% (0.63 mV) at 149.5 mW, about 125 mA from 1.2 V, in the block's workload at
-the typical corner (A0 sign-off). The chip's drop from its pads to these pins adds to the
-block's own. Since A1 is held to the same 3%, the chip should reserve that share of its
-total budget for the block and keep its own grid within the rest.
+The block's static drop is held to 3% of the supply on each rail (the specification's
+IR-drop limit in the sign-off limits), measured from its TopMetal1 pins with ideal supplies
+there. A0 dropped 0.05% (0.63 mV) at 149.5 mW, about 125 mA from 1.2 V, in the block's
+workload at the typical corner. That figure is from the earlier A0 sign-off on the layout of
+commit f45ee49, and these notes give no such figure for the A0 build of commit 518da41 or
+for A1. The chip's drop from its pads to these pins adds to the block's own. Since A1 is
+held to the same 3%, the chip should reserve that share of its total budget for the block
+and keep its own grid within the rest.
 
 
 Clocks and resets
@@ -222,7 +245,10 @@ the sign-off limits give them.
 
 The trees add the insertion delay below, from the pin to the registers (A0 build, extracted
 wires). The timing models include it, so at the chip the clock should reach ``clk`` about
-2.2 ns (slow corner) earlier than the registers that exchange data with the block.
+2.05 ns (slow corner) earlier than the registers that exchange data with the block. A1 has
+the same tree cells, with pieces of one tree net routed again (section Revisions). On its
+final database the mean arrival at ``clk``'s sinks is 2 ps later at the slow corner and 1 ps
+later at the fast one, and every other figure of the table is the same.
 
 .. list-table::
    :header-rows: 1
@@ -233,13 +259,13 @@ wires). The timing models include it, so at the chip the clock should reach ``cl
      - slow corner, mean (first to last)
      - fast corner, mean (first to last)
    * - ``clk``
-     - 12,264
-     - 2.221 ns (2.120 to 2.295)
-     - 0.950 ns (0.913 to 0.980)
+     - 12,263
+     - 2.054 ns (1.965 to 2.271)
+     - 0.887 ns (0.851 to 0.973)
    * - ``mclk``
      - 80
-     - 0.979 ns (0.976 to 0.983)
-     - 0.445 ns (0.444 to 0.447)
+     - 1.048 ns (1.043 to 1.077)
+     - 0.457 ns (0.453 to 0.459)
 
 Both resets are active low and may be asserted asynchronously, alone or together, in any
 order. Each is released through a synchroniser inside the block, so the chip needs no
@@ -315,27 +341,101 @@ Scan and test mode
 ==================
 
 All flops of the block, spares included, are scan flops in 8 chains (specification,
-section Scan and spares). On the A0 build the chains hold all 12,342 scan flops, 1,542 or
-1,543 each, so one load at 25 MHz takes 61.7 us. ``scan_in[i]`` feeds chain ``i`` and
+section Scan and spares). On the A0 build the chains hold all 12,341 flops, 1,542 or 1,543
+each, so one load at 25 MHz takes 61.7 us. ``make scan-shift`` flushed a pattern through
+each of the 8 chains of that build's netlist. ``scan_in[i]`` feeds chain ``i`` and
 ``scan_out[i]`` is its end. The chains shift with ``test_mode`` = 1 and ``scan_en`` = 1,
 and capture with ``test_mode`` = 1 and ``scan_en`` = 0. In test mode the reset pins drive
 the flops directly, so the tester controls them. Two lockup latches are already in the
 chains where they pass between the two clock trees. In func mode the chip must hold
-``test_mode`` and ``scan_en`` at 0.
+``test_mode`` and ``scan_en`` at 0. On the A1 build chain 3 is broken, as the section
+Revisions says.
 
 
 Revisions
 =========
 
 A0 is the first tape-out. A1 is a metal-only change of A0 on the same base layers, with two
-additions: taps 2 and 4 of a pair stay in use while its margin warning is set, and
+additions. Taps 2 and 4 of a pair stay in use while its margin warning is set, and
 ``EVENT`` bit 0 becomes a sticky prune-timeout bit. The pins, the outline and the timing
-budgets do not change.
+budgets do not change, so the chip takes A1 by swapping the views.
+
+The A1 build was made by the ECO script on the finished database of the A0 build. It adds,
+removes, moves and resizes no cell. It connects 39 spare cells, routes again the 99 nets
+whose pins changed, and shifts pieces of 12 other nets, one of them a net of the ``clk``
+tree (``clknet_25_132__f_clk``). The router and antenna checks found no violation. The
+views compare as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - view
+     - A1 build against the A0 build
+   * - abstract
+     - The same file, so the same outline, pins, supply straps, antenna figures and
+       obstructions.
+   * - constraints
+     - The same in every mode except the ``-reference_pin`` of the ``clk`` ports, which is
+       ``u_fir2.tap[20].product_q[15]$_DFF_PP0_/CLK`` on A1, since the mean clock arrival
+       moved by 1 to 2 ps.
+   * - timing models
+     - The same arcs. At the slow corner the first entries of 7 of the 213 pins move by more
+       than 10 ps. ``clk`` to ``dfe_data[29]`` is up to 0.10 ns later (0.06 ns typical,
+       0.04 ns fast), because new wires run beside that output's nets, whose own wires are
+       unchanged, and add 6 to 11 fF to them. ``reg_rdata[9]`` is 0.05 ns later,
+       ``dfe_valid[2]`` 0.04 ns later, ``slc_dec[20]`` needs 0.05 ns more setup, and
+       ``afe_data[12]`` needs 0.03 ns more hold.
+   * - netlist, GDS, parasitics
+     - The netlist has the new connections, and the GDS and SPEF the new wires. The XOR of
+       the layers below Metal1 is not part of these notes.
+
+The project's own checks of the finished A1 design (``make a1-checks``) pass on the outline,
+keep-out (GDS included), pin edges, macros, routing layers, utilisation (62.3%) and spare
+coverage. Scan chain 3 fails there. In A0 the prune register of pair 2, tap 4
+(``u_fir2.tap[4].prune_q``) drives the scan input of the next flop of chain 3 through the
+inverter that also feeds its clock gate and clear. The ECO moved that inverter behind the
+new AND gate (``spare_147_gate_3``), so in A1 the chain passes through that gate and loses
+its data whenever pair 2's warning copy holds 1 during a shift. The scan check finds 768 of
+the chain's 1,543 flops, and ``make scan-shift`` on A1's database stops because the chain
+does not trace. Pair 2, tap 4 is the only one of the eight cursor taps whose prune register
+lies on a scan path in this way. A1's views should not be taken for test until the ECO
+leaves that scan connection on the prune register.
 
 
 Revision A1: spares used
 ========================
 
-The list of the spare cells that A1 uses comes from the ECO stage. That stage writes it to
-``doc/a1_spares.rst`` when it builds A1's database, and the list is handed over with A1's
-views.
+The list of spare cells that A1 uses is written by the ECO script when it builds A1's
+database, and is kept in ``doc/a1_spares.rst`` with each cell's instance, kind, place,
+output net and function. On the A1 build it holds 39 cells, summed up below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 54
+
+   * - function
+     - cells
+     - use
+   * - cursor override
+     - 4 ``inv_1``
+     - One a pair, the inverted margin warning for taps 2 and 4.
+   * - cursor override
+     - 8 ``and2_1``
+     - One a cursor tap, beside its prune register. Its output, the prune bit AND the
+       inverted warning, drives the tap's clock gate and clear in place of the prune bit.
+   * - cursor override
+     - 3 ``buf_4``
+     - At the warning copy of pairs 0, 2 and 3, whose prune registers lie 773, 658 and
+       303 um from it (pair 1's lie 189 um away and need none).
+   * - sticky timeout bit
+     - 1 ``sdfrbpq_1``
+     - The bit itself, a spare scan flop beside the register file.
+   * - sticky timeout bit
+     - 10 ``and2_1``, 5 ``mux2_1``, 5 ``or2_1``, 2 ``nor2_1``, 1 ``inv_1``
+     - Address decode, write strobe, set and clear, and the read through the first read
+       stage. The ``mux2_1`` cells serve as AND gates with one input inverted.
+
+Of the 3,228 spares free in the A0 build, 3,189 remain free in A1. The spares still unused
+cover 4.39% of A1's cell area in 269 clusters, and every cell lies within 95.7 um of one
+(``make a1-checks``), which still meets the specification's spare limits.
