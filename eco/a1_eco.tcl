@@ -230,10 +230,104 @@ proc spare_gate {master function inputs output_name {load_points {}}} {
 }
 
 # ---------------------------------------------------------------------------------------------
+# Scan paths
+# A scan input may be fed from a register through buffers and inverters that also feed logic.
+# The change must leave every scan input on the same register and polarity, so each one is
+# traced back before and after the edits.
+
+proc is_repeater {inst} {
+  return [regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]]
+}
+
+proc is_inverter {inst} {
+  return [regexp {^sg13g2_inv_\d+$} [[$inst getMaster] getName]]
+}
+
+proc repeater_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  error "eco: [$inst getName] has no input"
+}
+
+proc scan_sources {} {
+  set sources {}
+  foreach inst [$::block getInsts] {
+    set scan_in [$inst findITerm SCD]
+    if {$scan_in eq "NULL"} continue
+    set net [$scan_in getNet]
+    set inverted 0
+    set source "none"
+    for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq ""} {
+        set source "net [$net getName]"
+        break
+      }
+      set cell [$driver getInst]
+      if {![is_repeater $cell]} {
+        set source "[$cell getName]/[[$driver getMTerm] getName]"
+        break
+      }
+      set inverted [expr {$inverted ^ [is_inverter $cell]}]
+      set net [[repeater_input $cell] getNet]
+    }
+    dict set sources [$inst getName] [list $source $inverted]
+  }
+  return $sources
+}
+
+set scan_sources_before [scan_sources]
+
+# ---------------------------------------------------------------------------------------------
 # Cursor override
-# For each pair: one inverter of the warning copy beside the two prune registers, and one AND
-# gate a tap, next to its prune register, whose output takes every functional load of the
-# register. The register's scan output (SCD pins) stays on the register's own net.
+# For each pair: one inverter of the warning copy beside the two prune registers, and for each
+# cursor tap a gate next to its prune register whose output takes every functional load of the
+# register. Where a buffer or inverter of the prune bit also feeds a scan input, it stays on the
+# register, and its own functional loads move instead: to prune_q & ~warn_q behind a buffer
+# (AND gate), to ~(prune_q & ~warn_q) behind an inverter (NAND gate). Scan inputs stay where
+# they are.
+
+# True if a scan input hangs on the net, directly or through buffers and inverters
+proc reaches_scan {net {depth 0}} {
+  if {$net eq "NULL" || $depth > 8} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      return 1
+    }
+    set cell [$iterm getInst]
+    if {[is_repeater $cell] && [reaches_scan [[output_iterm $cell] getNet] [expr {$depth + 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Functional loads of a net as {iterm inverted}, through the buffers and inverters that feed scan
+proc functional_loads {net inverted} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SCD"} continue
+    set cell [$iterm getInst]
+    set output_net [expr {[is_repeater $cell] ? [[output_iterm $cell] getNet] : "NULL"}]
+    if {$output_net ne "NULL" && [reaches_scan $output_net]} {
+      lappend loads {*}[functional_loads $output_net [expr {$inverted ^ [is_inverter $cell]}]]
+    } else {
+      lappend loads [list $iterm $inverted]
+    }
+  }
+  return $loads
+}
 
 global_route -start_incremental
 
@@ -256,23 +350,33 @@ foreach pair {0 1 2 3} {
   foreach tap $cursor_sides {
     set prune_flop [register "u_fir$pair.tap\[$tap\].prune_q"]
     set prune_q [register_q "u_fir$pair.tap\[$tap\].prune_q"]
-    set loads {}
-    foreach iterm [$prune_q getITerms] {
-      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SCD"} continue
-      lappend loads $iterm
-    }
+    set loads [functional_loads $prune_q 0]
     if {[llength $loads] == 0} {
       error "eco: the prune register of pair $pair, tap $tap has no functional load"
     }
-    set load_points [lmap iterm $loads {centre [$iterm getInst]}]
-    set prune_eff [spare_gate sg13g2_and2_1 "pair $pair, tap $tap: prune bit at the clock gate and clear, prune_q & ~warn_q" \
-      [list A $prune_q B $warn_n] "a1_u_fir${pair}_tap${tap}_prune_eff" [list [centre $prune_flop] [centre $prune_flop]]]
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $prune_eff
+    foreach polarity {0 1} {
+      set moved {}
+      foreach load $loads {
+        if {[lindex $load 1] == $polarity} {
+          lappend moved [lindex $load 0]
+        }
+      }
+      if {[llength $moved] == 0} continue
+      set points [list [centre $prune_flop] [centre $prune_flop]]
+      if {$polarity == 0} {
+        set gate [spare_gate sg13g2_and2_1 "pair $pair, tap $tap: prune bit at the clock gate and clear, prune_q & ~warn_q" \
+          [list A $prune_q B $warn_n] "a1_u_fir${pair}_tap${tap}_prune_eff" $points]
+      } else {
+        set gate [spare_gate sg13g2_nand2_1 "pair $pair, tap $tap: inverted prune bit at the clock gate and clear, ~(prune_q & ~warn_q)" \
+          [list A $prune_q B $warn_n] "a1_u_fir${pair}_tap${tap}_prune_eff_n" $points]
+      }
+      foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $gate
+      }
+      lappend override_report [format "pair %d, tap %2d: warning copy %.0f um from the prune registers, %d %s loads moved" \
+        $pair $tap $warn_distance [llength $moved] [expr {$polarity ? "inverted" : "direct"}]]
     }
-    lappend override_report [format "pair %d, tap %2d: warning copy %.0f um from the prune registers, %d loads moved" \
-      $pair $tap $warn_distance [llength $loads]]
   }
 }
 
@@ -348,7 +452,19 @@ set read_next [spare_gate sg13g2_or2_1 "global_word_q[0] next state with the sti
 connect_pin $read_flop D $read_next
 
 # ---------------------------------------------------------------------------------------------
-# Nothing but connections changed
+# Nothing but connections changed, and every scan input still takes the same register
+
+set scan_changes 0
+dict for {name source} [scan_sources] {
+  if {[dict get $scan_sources_before $name] ne $source} {
+    incr scan_changes
+    puts "eco: scan input of $name now from $source, was [dict get $scan_sources_before $name]"
+  }
+}
+puts "eco: [dict size $scan_sources_before] scan inputs traced, $scan_changes changed"
+if {$scan_changes > 0} {
+  error "eco: the change moved $scan_changes scan inputs"
+}
 
 set cells_after [cell_states]
 set cells_added 0
