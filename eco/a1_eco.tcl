@@ -289,8 +289,8 @@ set scan_sources_before [scan_sources]
 # ---------------------------------------------------------------------------------------------
 # Cursor override
 # For each pair: one inverter of the warning copy beside the two prune registers, and for each
-# cursor tap a gate next to its prune register whose output takes every functional load of the
-# register. Where a buffer or inverter of the prune bit also feeds a scan input, it stays on the
+# cursor tap a gate whose output takes every functional load of the register, placed where the
+# cell that drove those loads in A0 stands (the register, or a buffer or inverter of it). Where a buffer or inverter of the prune bit also feeds a scan input, it stays on the
 # register, and its own functional loads move instead: to prune_q & ~warn_q behind a buffer
 # (AND gate), to ~(prune_q & ~warn_q) behind an inverter (NAND gate). Scan inputs stay where
 # they are.
@@ -313,17 +313,18 @@ proc reaches_scan {net {depth 0}} {
   return 0
 }
 
-# Functional loads of a net as {iterm inverted}, through the buffers and inverters that feed scan
-proc functional_loads {net inverted} {
+# Functional loads of a net as {iterm inverted driver}, through the buffers and inverters that
+# feed scan; driver is the cell that drove the load in A0, where the new gate goes
+proc functional_loads {net inverted driver} {
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SCD"} continue
     set cell [$iterm getInst]
     set output_net [expr {[is_repeater $cell] ? [[output_iterm $cell] getNet] : "NULL"}]
     if {$output_net ne "NULL" && [reaches_scan $output_net]} {
-      lappend loads {*}[functional_loads $output_net [expr {$inverted ^ [is_inverter $cell]}]]
+      lappend loads {*}[functional_loads $output_net [expr {$inverted ^ [is_inverter $cell]}] $cell]
     } else {
-      lappend loads [list $iterm $inverted]
+      lappend loads [list $iterm $inverted $driver]
     }
   }
   return $loads
@@ -350,19 +351,21 @@ foreach pair {0 1 2 3} {
   foreach tap $cursor_sides {
     set prune_flop [register "u_fir$pair.tap\[$tap\].prune_q"]
     set prune_q [register_q "u_fir$pair.tap\[$tap\].prune_q"]
-    set loads [functional_loads $prune_q 0]
+    set loads [functional_loads $prune_q 0 $prune_flop]
     if {[llength $loads] == 0} {
       error "eco: the prune register of pair $pair, tap $tap has no functional load"
     }
     foreach polarity {0 1} {
       set moved {}
+      set points {}
       foreach load $loads {
-        if {[lindex $load 1] == $polarity} {
-          lappend moved [lindex $load 0]
+        lassign $load iterm inverted driver
+        if {$inverted == $polarity} {
+          lappend moved $iterm
+          lappend points [centre $driver] [centre $driver]
         }
       }
       if {[llength $moved] == 0} continue
-      set points [list [centre $prune_flop] [centre $prune_flop]]
       if {$polarity == 0} {
         set gate [spare_gate sg13g2_and2_1 "pair $pair, tap $tap: prune bit at the clock gate and clear, prune_q & ~warn_q" \
           [list A $prune_q B $warn_n] "a1_u_fir${pair}_tap${tap}_prune_eff" $points]
