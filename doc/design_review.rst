@@ -283,6 +283,48 @@ times out, each between two ``STATUS`` reads, and the rise fell between two read
 cycles apart with one write between them, after which the bit read 1. A bit set at the rise
 of any timeout fails the run at its first ``EVENT`` read.
 
+Found later: the A1 change cutting a scan chain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first A1 change moved every load of a cursor tap's prune register, other than scan
+inputs, behind the override gate. In the rebuilt A0 the prune register of pair 2, tap 4
+drives one inverter, and that inverter feeds both the clock gate's logic and the scan input
+of the next flop in chain 3. Moved behind the gate, it passed the chain's data only while
+pair 2's warning copy held 0, so chain 3 broke after 768 of its 1,543 flops: the floorplan
+check of the finished A1 design (``scan_chains``) and the A1 scan shift test failed, while
+sign-off, which does not trace chains, would not have seen it. Severity B (the scan
+requirement). A buffer or inverter of the prune bit that also feeds a scan input now stays
+on the register, and only its functional loads move, behind an AND gate, or a NAND gate
+behind an inverter. The ECO script traces all 12,341 scan inputs back to their register
+before and after the change and stops if one moved; on the old rule it reports the scan input
+of ``u_regs.u_file.wdata_c[8]`` moved. Fixed in commit e3b7688, covered by that trace, by
+``make a1-checks`` and by the A1 scan shift test.
+
+Found later: an override gate driving a long wire
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With that fix, the NAND gate of pair 2's tap 4 was still taken beside the prune register,
+about 1 mm from the loads that the inverter had driven beside the clock gate. The gate then
+drove the whole wire: 179 fF and 1.66 ns of slew at the slow corner, within the cell's
+limits of 0.3 pF and 2.5 ns but far above every other changed net. Severity C (a margin).
+Each gate is now taken near the cell that drove its loads in A0, the register or the
+buffer or inverter, so that the wires keep their A0 drivers' lengths: at most 111 fF and
+0.95 ns on the changed nets, and clock-gate setup at taps 2 and 4 of 1.65 ns or more at the
+slow corner, by the ECO's own extraction. Fixed in commit 93acd05.
+
+Open: neighbouring nets moved by the router
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only the nets whose pins changed lose their wires and are routed again, but the detailed
+router may shift short pieces of other nets to make room, and it has no setting that keeps
+them; marking them dont_touch did not. In the A1 build of commit 93acd05 it shifted pieces of
+10 signal nets beside the new wires, none of them a clock net (an earlier placement of the
+gates also moved one clock net, by 2 ps of insertion delay). The ECO script compares every
+other net's wiring before and after and lists those it finds in its summary; sign-off counts
+them in ``nets_rerouted``. Severity C. This stays open: the way to keep them is to route the
+changed nets in a copy where all other wiring is fixed and splice the result back, which is
+not built.
+
 Mutant survivors
 ================
 
