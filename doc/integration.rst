@@ -12,12 +12,15 @@ Phalarope-FFE specification.
 
 Figures given for the A0 build were measured by us on the A0 build of commit 518da41, that
 is, revision A0 built in ``build/ffe`` from the sources of that commit. The commits after it
-change documents only, so no flow or RTL input differs. They come from ``make views``,
-``make checks-final``, ``make scan-shift`` and the clock report of ``make eco``
+change no input of A0's flow or RTL. They come from ``make views``, ``make checks-final``,
+``make scan-shift`` and the clock report of ``make eco``
 (``build/ffe/reports/4_2_eco_clocks.txt``). Figures given for the A1 build were measured on
-revision A1 as ``make a1`` built it from that A0 database in ``build/ffe_a1``, with ``make
-views``, ``make a1-checks``, the ECO's summary and the same scan and clock reports on its
-final database.
+revision A1 as ``make a1`` built it in ``build/ffe_a1`` from that A0 database, with the ECO
+script of commit 93acd05, which has not changed since. They come from ``make views``,
+``make a1-checks``, the ECO's summary, log and timing report
+(``build/ffe_a1/reports/a1_eco_summary.txt``, ``build/ffe_a1/logs/a1_eco.log`` and
+``build/ffe_a1/reports/a1_eco_timing.txt``) and the scan shift test on A1's netlist. The
+clock report was not taken on A1's final database.
 
 This A0 build is not the signed-off layout of commit f45ee49. The prune controller's RTL
 changed in commit 9abfabf, and the whole flow was run again, so placement, clock tree and
@@ -85,10 +88,10 @@ a sample pin moved 100 um inside), and it rejects all three on the A0 build.
      - 105 kB each
      - 106 kB each
 
-``make views VIEW_BUILDS="build/ffe build/ffe_a1" THREADS=4`` took 3 min 25 s for both
-revisions, about 100 s for each revision's ten sessions, once the final databases existed.
-Other jobs were running on the machine at the time. Intermediate files stay in
-``views_work/`` beside ``views/``.
+``make views VIEW_BUILDS="build/ffe build/ffe_a1" THREADS=4`` took 3 min 25 s for the A0
+build and an earlier A1 build of the same A0 database, about 100 s for each revision's ten
+sessions, once the final databases existed. Other jobs were running on the machine at the
+time. Intermediate files stay in ``views_work/`` beside ``views/``.
 
 The three timing models are written in three sessions, each with one corner's libraries and
 parasitics loaded, because with several corners the fast model takes the slow corner's
@@ -97,7 +100,8 @@ that each input's timing depends on its slew alone. Clock insertion delay is ins
 arcs. The timing model leaves out the exceptions that name ``-through`` or ``-to`` points,
 so it may be tighter than the block. As an example, the first entries of three arcs are
 given below, clock-to-output at zero clock slew and a 23.4 fF load, setup and hold at zero
-slews. A1's models give the same three arcs to within 0.02 ps.
+slews. On the A1 build the setup and hold arcs are the same and the clock-to-output arc is
+2.2 ps later at the slow corner, 1.3 ps at the typical and 0.8 ps at the fast one.
 
 .. list-table::
    :header-rows: 1
@@ -136,9 +140,11 @@ and the fast corner. On the A0 build that is ``u_fir3.tap[15].sum_q[4]$_DFFE_PP0
 the ``clk`` ports and ``u_regs.u_front.wr_m$_DFFE_PP_/CLK`` for the ``mclk`` ports. Shift
 and capture differ only in the value held on ``scan_en``. The driving cells name no library,
 so each file can be read at any corner. Read back with the slow corner's libraries and
-parasitics, the func file gives the same worst slacks as the project's own constraints,
-+0.29 ns setup and +0.20 ns hold, and with the fast corner's it gives +0.09 ns hold (A0 and
-A1 builds alike, nominal wires, so these are not sign-off's figures).
+parasitics, the func file of the A0 build gives the same worst slacks as the project's own
+constraints, +0.29 ns setup and +0.20 ns hold, and with the fast corner's it gives +0.09 ns
+hold (nominal wires, so these are not sign-off's figures). On the A1 build the project's
+own constraints give the same three slacks (the ECO's log), and A1's func file was not read
+back.
 
 
 Outline, keep-out and pins
@@ -246,9 +252,10 @@ the sign-off limits give them.
 The trees add the insertion delay below, from the pin to the registers (A0 build, extracted
 wires). The timing models include it, so at the chip the clock should reach ``clk`` about
 2.05 ns (slow corner) earlier than the registers that exchange data with the block. A1 has
-the same tree cells, with pieces of one tree net routed again (section Revisions). On its
-final database the mean arrival at ``clk``'s sinks is 2 ps later at the slow corner and 1 ps
-later at the fast one, and every other figure of the table is the same.
+the same tree cells and tree wires, and no clock net is routed again. Its new wires pass
+beside 237 of the 2,405 clock nets and change their capacitance by at most 1.4 fF (A0 and
+A1 SPEF compared). The table was not measured again on A1, whose timing models carry its own
+insertion delay.
 
 .. list-table::
    :header-rows: 1
@@ -343,28 +350,39 @@ Scan and test mode
 All flops of the block, spares included, are scan flops in 8 chains (specification,
 section Scan and spares). On the A0 build the chains hold all 12,341 flops, 1,542 or 1,543
 each, so one load at 25 MHz takes 61.7 us. ``make scan-shift`` flushed a pattern through
-each of the 8 chains of that build's netlist. ``scan_in[i]`` feeds chain ``i`` and
-``scan_out[i]`` is its end. The chains shift with ``test_mode`` = 1 and ``scan_en`` = 1,
+each of the 8 chains of that build's netlist. The A1 build has the same chains. Its ECO
+traced all 12,341 scan inputs before and after the change and found none moved,
+``make a1-checks`` reached all 12,341 flops in 8 chains of 1,542 or 1,543, and the scan
+shift test flushed each of the 8 chains of A1's netlist. ``scan_in[i]`` feeds chain ``i``
+and ``scan_out[i]`` is its end. The chains shift with ``test_mode`` = 1 and ``scan_en`` = 1,
 and capture with ``test_mode`` = 1 and ``scan_en`` = 0. In test mode the reset pins drive
 the flops directly, so the tester controls them. Two lockup latches are already in the
 chains where they pass between the two clock trees. In func mode the chip must hold
-``test_mode`` and ``scan_en`` at 0. On the A1 build chain 3 is broken, as the section
-Revisions says.
+``test_mode`` and ``scan_en`` at 0.
 
 
 Revisions
 =========
 
-A0 is the first tape-out. A1 is a metal-only change of A0 on the same base layers, with two
+A0 is the first revision. A1 is a metal-only change of A0 on the same base layers, with two
 additions. Taps 2 and 4 of a pair stay in use while its margin warning is set, and
 ``EVENT`` bit 0 becomes a sticky prune-timeout bit. The pins, the outline and the timing
 budgets do not change, so the chip takes A1 by swapping the views.
 
 The A1 build was made by the ECO script on the finished database of the A0 build. It adds,
-removes, moves and resizes no cell. It connects 39 spare cells, routes again the 99 nets
-whose pins changed, and shifts pieces of 12 other nets, one of them a net of the ``clk``
-tree (``clknet_25_132__f_clk``). The router and antenna checks found no violation. The
-views compare as below.
+removes, moves and resizes no cell. It connects 40 of the 3,228 free spare cells, routes
+again the 104 nets whose pins changed, and shifts pieces of 10 other nets, none of them a
+clock net. The router and antenna checks found no violation, and every one of the 12,341
+scan inputs still takes the register that it took in A0. The ECO's own check of fanout
+reports one net above the cells' limit of 8: ``u_regs.u_file.addr_c[4]`` drives 9 loads in
+A1, the 8 of A0 and the new ``EVENT`` decode gate. With the ECO's own extraction at the slow
+corner, the clock gates of taps 2 and 4 have 1.65 ns or more of setup slack in every pair,
+and no changed net carries more than 111 fF or has more than 0.95 ns of slew. Its worst
+slacks on the project's constraints are those of A0, +0.29 ns setup and +0.20 ns hold at the
+slow corner and +0.09 ns hold at the fast one.
+
+The views compare as below (A0 build and A1 build, files in ``build/ffe/views`` and
+``build/ffe_a1/views``).
 
 .. list-table::
    :header-rows: 1
@@ -373,34 +391,96 @@ views compare as below.
    * - view
      - A1 build against the A0 build
    * - abstract
-     - The same file, so the same outline, pins, supply straps, antenna figures and
-       obstructions.
+     - The same file byte for byte, so the same outline, pins, supply straps, antenna
+       figures and obstructions.
    * - constraints
-     - The same in every mode except the ``-reference_pin`` of the ``clk`` ports, which is
-       ``u_fir2.tap[20].product_q[15]$_DFF_PP0_/CLK`` on A1, since the mean clock arrival
-       moved by 1 to 2 ps.
+     - In each of the func, shift and capture files the only change is the
+       ``-reference_pin`` of the 332 port delays of ``clk``, which is
+       ``u_fir2.tap[20].product_q[14]$_DFF_PP0_/CLK`` on A1. The tree's wires are the same,
+       but their coupling changes (section Clocks and resets), and another register is now
+       nearest the mean clock arrival. The ``mclk`` ports keep
+       ``u_regs.u_front.wr_m$_DFFE_PP_/CLK``.
    * - timing models
-     - The same arcs. At the slow corner the first entries of 7 of the 213 pins move by more
-       than 10 ps. ``clk`` to ``dfe_data[29]`` is up to 0.10 ns later (0.06 ns typical,
-       0.04 ns fast), because new wires run beside that output's nets, whose own wires are
-       unchanged, and add 6 to 11 fF to them. ``reg_rdata[9]`` is 0.05 ns later,
-       ``dfe_valid[2]`` 0.04 ns later, ``slc_dec[20]`` needs 0.05 ns more setup, and
-       ``afe_data[12]`` needs 0.03 ns more hold.
-   * - netlist, GDS, parasitics
-     - The netlist has the new connections, and the GDS and SPEF the new wires. The XOR of
-       the layers below Metal1 is not part of these notes.
+     - The same pins and arcs. In each arc that moves, every entry of the table moves by
+       about the same amount. The pins whose arcs move by more than 10 ps are given in the
+       next table, 6 at the slow corner and 4 at the typical and fast corners. The input
+       capacitance of ``slc_dec[14]`` grows by 11.5 fF, from 160.1 to 171.6 fF at the slow
+       corner, and that of every other pin changes by less than 1 fF.
+   * - netlist
+     - The same ports, cells and cell kinds. The 40 spare cells are connected, and 32 other
+       cells have one input moved: 31 loads of the cursor taps' prune bits and the D input
+       of ``u_regs.u_file.global_word_q[0]``. ``ffe_pg.v`` changes in the same way.
+   * - GDS
+     - The new and shifted wires, 119.41 MB against 119.36 MB. The XOR of every layer below
+       Metal1 between the two GDS files is ``make a1-xor``, which ``make signoff`` runs.
+       These notes give no result of it.
+   * - parasitics
+     - 39 new nets, 93,142 against 93,103. The total capacitance of 4,804 nets changes, by
+       more than 1 fF on 200 of them and by more than 5 fF on 48. Most of these nets keep
+       their own wires and change by their coupling to the new wires beside them.
+
+The timing models move through that coupling. A net on the way to each of
+``reg_rdata[9]``, ``dfe_data[21]`` and ``dfe_data[29]`` gains 11.1, 9.0 and 4.8 fF, and
+the net from the input buffer of ``afe_data[12]`` to its register loses 8.4 fF, so that
+sample arrives earlier and needs less setup and more hold. The port net of ``slc_dec[14]``
+gains 11.5 fF. The table gives, for each arc that moves by more than 10 ps at some corner,
+the largest change of any entry, rise and fall together (A1 build less A0 build). The
+largest is ``mclk`` to ``reg_rdata[9]``, 64 ps later at the slow corner, which is small
+against that port's 16 ns budget. The chip must still take A1's own timing models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 16 16 16
+
+   * - pin
+     - arc
+     - slow
+     - typical
+     - fast
+   * - ``reg_rdata[9]``
+     - ``mclk`` to output
+     - +64 ps
+     - +41 ps
+     - +25 ps
+   * - ``dfe_data[21]``
+     - ``clk`` to output
+     - +53 ps
+     - +34 ps
+     - +21 ps
+   * - ``dfe_data[29]``
+     - ``clk`` to output
+     - +32 ps
+     - +20 ps
+     - +12 ps
+   * - ``afe_data[12]``
+     - setup to ``clk``
+     - -30 ps
+     - -19 ps
+     - -12 ps
+   * - ``afe_data[12]``
+     - hold to ``clk``
+     - +28 ps
+     - +17 ps
+     - +11 ps
+   * - ``afe_data[11]``
+     - setup to ``clk``
+     - -13 ps
+     - -8 ps
+     - -5 ps
+   * - ``afe_data[11]``
+     - hold to ``clk``
+     - +12 ps
+     - +7 ps
+     - +5 ps
+   * - ``reg_rdata[2]``
+     - ``mclk`` to output
+     - -12 ps
+     - -7 ps
+     - -4 ps
 
 The project's own checks of the finished A1 design (``make a1-checks``) pass on the outline,
-keep-out (GDS included), pin edges, macros, routing layers, utilisation (62.3%) and spare
-coverage. Scan chain 3 fails there. In A0 the prune register of pair 2, tap 4
-(``u_fir2.tap[4].prune_q``) drives the scan input of the next flop of chain 3 through the
-inverter that also feeds its clock gate and clear. The ECO moved that inverter behind the
-new AND gate (``spare_147_gate_3``), so in A1 the chain passes through that gate and loses
-its data whenever pair 2's warning copy holds 1 during a shift. The scan check finds 768 of
-the chain's 1,543 flops, and ``make scan-shift`` on A1's database stops because the chain
-does not trace. Pair 2, tap 4 is the only one of the eight cursor taps whose prune register
-lies on a scan path in this way. A1's views should not be taken for test until the ECO
-leaves that scan connection on the prune register.
+keep-out (GDS included), pin edges, macros, routing layers, scan chains, utilisation (62.3%)
+and spare coverage.
 
 
 Revision A1: spares used
@@ -408,7 +488,8 @@ Revision A1: spares used
 
 The list of spare cells that A1 uses is written by the ECO script when it builds A1's
 database, and is kept in ``doc/a1_spares.rst`` with each cell's instance, kind, place,
-output net and function. On the A1 build it holds 39 cells, summed up below.
+output net and function. On the A1 build it holds 40 cells, 16 for the cursor override and
+24 for the sticky timeout bit, summed up below.
 
 .. list-table::
    :header-rows: 1
@@ -422,8 +503,16 @@ output net and function. On the A1 build it holds 39 cells, summed up below.
      - One a pair, the inverted margin warning for taps 2 and 4.
    * - cursor override
      - 8 ``and2_1``
-     - One a cursor tap, beside its prune register. Its output, the prune bit AND the
-       inverted warning, drives the tap's clock gate and clear in place of the prune bit.
+     - One a cursor tap. Its output, the prune bit AND the inverted warning, drives the
+       tap's clock gate and clear in place of the prune bit. Each is taken near the cell
+       that drove those loads in A0, the prune register or a buffer or inverter of its bit.
+   * - cursor override
+     - 1 ``nand2_1``
+     - Pair 2, tap 4, the inverted override. In A0 that prune register drives one
+       inverter, and the buffer and inverters behind it carry the bit's loads and the scan
+       input of ``u_regs.u_file.wdata_c[8]``. They stay on the register for the scan input.
+       The NAND gate takes the 7 loads of the inverted bit, and the tap's AND gate the 5
+       loads of the true one.
    * - cursor override
      - 3 ``buf_4``
      - At the warning copy of pairs 0, 2 and 3, whose prune registers lie 773, 658 and
@@ -436,6 +525,8 @@ output net and function. On the A1 build it holds 39 cells, summed up below.
      - Address decode, write strobe, set and clear, and the read through the first read
        stage. The ``mux2_1`` cells serve as AND gates with one input inverted.
 
-Of the 3,228 spares free in the A0 build, 3,189 remain free in A1. The spares still unused
-cover 4.39% of A1's cell area in 269 clusters, and every cell lies within 95.7 um of one
-(``make a1-checks``), which still meets the specification's spare limits.
+By kind, the 40 cells are 18 ``and2_1``, 5 ``inv_1``, 5 ``mux2_1``, 5 ``or2_1``,
+3 ``buf_4``, 2 ``nor2_1``, 1 ``nand2_1`` and 1 ``sdfrbpq_1``. Of the 3,228 spares free in
+the A0 build, 3,188 remain free in A1. The spares still unused cover 4.39% of A1's cell area
+in 269 clusters, and every cell lies within 95.7 um of one (``make a1-checks``), which still
+meets the specification's spare limits.
