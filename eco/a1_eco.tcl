@@ -212,6 +212,47 @@ proc net_point {net} {
   return [centre [[lindex [$net getITerms] 0] getInst]]
 }
 
+# Fanout: the cells' Liberty allows 8 loads a driver. A net that already has 8 gets a spare
+# buffer near the new gate, which takes over the net's load nearest to it; the new gate then
+# hangs on the buffer, and the net keeps 8 loads.
+set fanout_limit 8
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return [expr {[llength $loads] + [llength [$net getBTerms]]}]
+}
+
+proc net_with_room {net point} {
+  global fanout_limit
+  if {[net_loads $net] < $fanout_limit} {
+    return $net
+  }
+  set nearest ""
+  foreach iterm [$net getITerms] {
+    set cell [$iterm getInst]
+    if {[$iterm isOutputSignal] || [[$cell getMaster] isBlock] || [[$iterm getMTerm] getName] in {CLK SCD SCE RESET_B}} continue
+    set d [distance [centre $cell] $point]
+    if {$nearest eq "" || $d < $nearest_distance} {
+      set nearest $iterm
+      set nearest_distance $d
+    }
+  }
+  if {$nearest eq ""} {
+    error "eco: [$net getName] has [net_loads $net] loads and none that a buffer can take"
+  }
+  set moved_name "[[$nearest getInst] getName]/[[$nearest getMTerm] getName]"
+  $nearest disconnect
+  set relief [spare_gate sg13g2_buf_4 "fanout: [$net getName] buffered for $moved_name and the change's gate" \
+    [list A $net] "a1_fanout_[llength $::used_spares]" [list $point [centre [$nearest getInst]]]]
+  $nearest connect $relief
+  return $relief
+}
+
 # A gate from the nearest free spare: inputs as {pin net ...}, output on a new net.
 # Pins not named keep their tie. The spare is taken nearest to the mean of its input drivers
 # and of the extra points given (the loads it will drive).
@@ -220,9 +261,10 @@ proc spare_gate {master function inputs output_name {load_points {}}} {
   foreach {pin net} $inputs {
     lappend points [net_point $net]
   }
-  set inst [take_spare $master [mean_point $points] $function]
+  set point [mean_point $points]
+  set inst [take_spare $master $point $function]
   foreach {pin net} $inputs {
-    connect_pin $inst $pin $net
+    connect_pin $inst $pin [net_with_room $net [centre $inst]]
   }
   set output [new_net $output_name]
   connect_pin $inst [[[output_iterm $inst] getMTerm] getName] $output
@@ -647,11 +689,12 @@ foreach corner {slow fast} {
 }
 sta::redirect_file_end
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+set electrical_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
 foreach corner {slow fast} {
   puts [format "%s corner: worst setup slack %.3f ns, worst hold slack %.3f ns" $corner \
     [expr {[sta::worst_slack_scene [get_scenes $corner] max] * 1e9}] [expr {[sta::worst_slack_scene [get_scenes $corner] min] * 1e9}]]
 }
-puts "eco: $router_violations router violations, $antenna_violations antenna violations"
-if {$router_violations > 0 || $antenna_violations > 0} {
-  error "eco: the routed A1 design has $router_violations router and $antenna_violations antenna violations"
+puts "eco: $router_violations router violations, $antenna_violations antenna violations, $electrical_violations slew, load and fanout violations"
+if {$router_violations > 0 || $antenna_violations > 0 || $electrical_violations > 0} {
+  error "eco: the routed A1 design has $router_violations router, $antenna_violations antenna and $electrical_violations slew, load and fanout violations"
 }
