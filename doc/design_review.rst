@@ -312,12 +312,24 @@ buffer or inverter, so that the wires keep their A0 drivers' lengths: at most 11
 0.95 ns on the changed nets, and clock-gate setup at taps 2 and 4 of 1.65 ns or more at the
 slow corner, by the ECO's own extraction. Fixed in commit 93acd05.
 
+Found later: a decode input past the fanout limit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The EVENT decode takes every bit of the register file's address. In the rebuilt A0,
+``u_regs.u_file.addr_c[4]`` already drove 8 loads, the cells' fanout limit, so the decode's
+NOR gate made 9; the ECO's own report listed it as a violation, and sign-off's electrical
+check fails on it. The change guarded ``state[1]`` by hand but had no rule for every net it
+adds a load to. Severity B (a sign-off limit). A net that already drives 8 loads now hands
+its nearest load and the new gate to a spare ``buf_4``, and the ECO stops on any slew, load
+or fanout violation; with the guard taken out it stops on this one. Fixed in commit
+b7da9a5.
+
 Open: neighbouring nets moved by the router
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Only the nets whose pins changed lose their wires and are routed again, but the detailed
 router may shift short pieces of other nets to make room, and it has no setting that keeps
-them; marking them dont_touch did not. In the A1 build of commit 93acd05 it shifted pieces of
+them; marking them dont_touch did not. In the A1 build of commit b7da9a5 it shifted pieces of
 10 signal nets beside the new wires, none of them a clock net (an earlier placement of the
 gates also moved one clock net, by 2 ps of insertion delay). The ECO script compares every
 other net's wiring before and after and lists those it finds in its summary; sign-off counts

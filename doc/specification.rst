@@ -1027,6 +1027,12 @@ repaired and filled), ``eco/a1_eco.tcl``, run by ``make a1``:
   layers Metal2 to Metal5 (Metal1 for pin access), followed by the antenna check; the router
   may shift short pieces of neighbouring nets to make room, and the script lists every other
   net whose wires changed.
+* Every scan input keeps the register and polarity that it had in A0, traced through
+  buffers and inverters before and after the change; a buffer or inverter of a prune bit that
+  also feeds a scan input stays on the register.
+* No net may pass the cells' fanout limit of 8: a net that already drives 8 loads hands its
+  nearest load and the new gate to a spare buffer. The script stops on any slew, load or
+  fanout violation after its own extraction.
 * The script writes the list of spares used, which is kept in ``doc/a1_spares.rst``.
 
 The A1 netlist is proved equal to the A1 RTL, A1 is signed off on the same targets with A0's
