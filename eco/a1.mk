@@ -61,7 +61,7 @@ a1-synth: $(A1_RTL_DIR)/.patched
 # Equivalence of the A1 netlist with the A1 RTL, by the project's equivalence target
 .PHONY: a1-equivalence
 a1-equivalence: $(A1_RTL_DIR)/.patched $(A1_BUILD)/final.odb
-	$(MAKE) --no-print-directory equivalence EQCHECK_ODB=$(A1_BUILD)/final.odb \
+	$(MAKE) --no-print-directory equivalence EQUIV_ODB=$(A1_BUILD)/final.odb \
 	  EQUIV_VERILOG_FILES="$(A1_VERILOG_FILES)" EQUIV_RTL_NAME="the revision A1 RTL in $(A1_RTL_DIR)"
 
 # XOR of every layer below Metal1 between A0's and A1's GDS, and the case it must fail on:
