@@ -16,11 +16,12 @@ change no input of A0's flow or RTL. They come from ``make views``, ``make check
 ``make scan-shift`` and the clock report of ``make eco``
 (``build/ffe/reports/4_2_eco_clocks.txt``). Figures given for the A1 build were measured on
 revision A1 as ``make a1`` built it in ``build/ffe_a1`` from that A0 database, with the ECO
-script of commit 93acd05, which has not changed since. They come from ``make views``,
+script of commit b7da9a5, which has not changed since. They come from ``make views``,
 ``make a1-checks``, the ECO's summary, log and timing report
 (``build/ffe_a1/reports/a1_eco_summary.txt``, ``build/ffe_a1/logs/a1_eco.log`` and
-``build/ffe_a1/reports/a1_eco_timing.txt``) and the scan shift test on A1's netlist. The
-clock report was not taken on A1's final database.
+``build/ffe_a1/reports/a1_eco_timing.txt``, the last read with
+``scripts/a1_eco_figures.py``) and the scan shift test on A1's netlist. The clock report was
+not taken on A1's final database.
 
 This A0 build is not the signed-off layout of commit f45ee49. The prune controller's RTL
 changed in commit 9abfabf, and the whole flow was run again, so placement, clock tree and
@@ -252,10 +253,10 @@ the sign-off limits give them.
 The trees add the insertion delay below, from the pin to the registers (A0 build, extracted
 wires). The timing models include it, so at the chip the clock should reach ``clk`` about
 2.05 ns (slow corner) earlier than the registers that exchange data with the block. A1 has
-the same tree cells and tree wires, and no clock net is routed again. Its new wires pass
-beside 237 of the 2,405 clock nets and change their capacitance by at most 1.4 fF (A0 and
-A1 SPEF compared). The table was not measured again on A1, whose timing models carry its own
-insertion delay.
+the same tree cells and tree wires, and no clock net is routed again. The wires that A1 adds
+or moves pass beside 255 of the 2,405 clock nets and change their capacitance by at most
+1.4 fF (A0 and A1 SPEF compared). The table was not measured again on A1, whose timing
+models carry its own insertion delay.
 
 .. list-table::
    :header-rows: 1
@@ -370,16 +371,25 @@ additions. Taps 2 and 4 of a pair stay in use while its margin warning is set, a
 budgets do not change, so the chip takes A1 by swapping the views.
 
 The A1 build was made by the ECO script on the finished database of the A0 build. It adds,
-removes, moves and resizes no cell. It connects 40 of the 3,228 free spare cells, routes
-again the 104 nets whose pins changed, and shifts pieces of 10 other nets, none of them a
+removes, moves and resizes no cell. It connects 41 of the 3,228 free spare cells, routes
+again the 106 nets whose pins changed, and shifts pieces of 10 other nets, none of them a
 clock net. The router and antenna checks found no violation, and every one of the 12,341
-scan inputs still takes the register that it took in A0. The ECO's own check of fanout
-reports one net above the cells' limit of 8: ``u_regs.u_file.addr_c[4]`` drives 9 loads in
-A1, the 8 of A0 and the new ``EVENT`` decode gate. With the ECO's own extraction at the slow
-corner, the clock gates of taps 2 and 4 have 1.65 ns or more of setup slack in every pair,
-and no changed net carries more than 111 fF or has more than 0.95 ns of slew. Its worst
-slacks on the project's constraints are those of A0, +0.29 ns setup and +0.20 ns hold at the
-slow corner and +0.09 ns hold at the fast one.
+scan inputs still takes the register that it took in A0.
+
+The cells' fanout limit is 8, and ``u_regs.u_file.addr_c[4]`` already drives 8 loads in A0.
+The new ``EVENT`` decode gate would be its ninth, so the ECO connects a spare
+``sg13g2_buf_4`` (``spare_148_gate_9``) to the net in place of the A0 load nearest that
+gate, the inverter ``_075274_``, and the buffer drives that inverter and the decode gate.
+The net keeps its 8 loads, and the ECO's check of slew, load and fanout reports no
+violation.
+
+With the ECO's own extraction, the clock gates of taps 2 and 4 have 1.65 ns or more of setup
+slack at the slow corner in every pair and 0.24 ns or more of hold slack at the fast one. At
+the slow corner the sticky bit's flop and ``u_regs.u_file.global_word_q[0]``, whose input
+now carries that bit, have 1.93 and 0.86 ns of setup slack, and no new net carries more than
+111 fF or has more than 0.95 ns of slew. The worst slacks on the project's constraints are
+those of A0, +0.29 ns setup and +0.20 ns hold at the slow corner and +0.09 ns hold at the
+fast one.
 
 The views compare as below (A0 build and A1 build, files in ``build/ffe/views`` and
 ``build/ffe_a1/views``).
@@ -403,29 +413,37 @@ The views compare as below (A0 build and A1 build, files in ``build/ffe/views`` 
    * - timing models
      - The same pins and arcs. In each arc that moves, every entry of the table moves by
        about the same amount. The pins whose arcs move by more than 10 ps are given in the
-       next table, 6 at the slow corner and 4 at the typical and fast corners. The input
+       next table, 7 at the slow corner and 4 at the typical and fast corners. The input
        capacitance of ``slc_dec[14]`` grows by 11.5 fF, from 160.1 to 171.6 fF at the slow
-       corner, and that of every other pin changes by less than 1 fF.
+       corner, that of ``scan_in[4]`` by 1.5 fF, and that of every other pin changes by
+       less than 1 fF.
    * - netlist
-     - The same ports, cells and cell kinds. The 40 spare cells are connected, and 32 other
-       cells have one input moved: 31 loads of the cursor taps' prune bits and the D input
-       of ``u_regs.u_file.global_word_q[0]``. ``ffe_pg.v`` changes in the same way.
+     - The same ports, cells and cell kinds. The 41 spare cells are connected, and 33 other
+       cells have one input moved: 31 loads of the cursor taps' prune bits, the inverter
+       ``_075274_``, now on the buffer of ``u_regs.u_file.addr_c[4]``, and the D input of
+       ``u_regs.u_file.global_word_q[0]``. ``ffe_pg.v`` changes in the same way.
    * - GDS
      - The new and shifted wires, 119.41 MB against 119.36 MB. The XOR of every layer below
        Metal1 between the two GDS files is ``make a1-xor``, which ``make signoff`` runs.
        These notes give no result of it.
    * - parasitics
-     - 39 new nets, 93,142 against 93,103. The total capacitance of 4,804 nets changes, by
-       more than 1 fF on 200 of them and by more than 5 fF on 48. Most of these nets keep
-       their own wires and change by their coupling to the new wires beside them.
+     - 40 new nets, 93,143 against 93,103. The total capacitance of 5,376 other nets
+       changes, by more than 1 fF on 191 of them and by more than 5 fF on 47. Only 76 of
+       them have new wires, the 66 routed again and the 10 shifted. The others keep their
+       own wires and change by their coupling to the new wires beside them.
 
-The timing models move through that coupling. A net on the way to each of
-``reg_rdata[9]``, ``dfe_data[21]`` and ``dfe_data[29]`` gains 11.1, 9.0 and 4.8 fF, and
-the net from the input buffer of ``afe_data[12]`` to its register loses 8.4 fF, so that
-sample arrives earlier and needs less setup and more hold. The port net of ``slc_dec[14]``
-gains 11.5 fF. The table gives, for each arc that moves by more than 10 ps at some corner,
-the largest change of any entry, rise and fall together (A1 build less A0 build). The
-largest is ``mclk`` to ``reg_rdata[9]``, 64 ps later at the slow corner, which is small
+The timing models move through that coupling. The register output nets of
+``reg_rdata[9]`` and ``dfe_data[21]`` gain 11.1 and 9.0 fF, and the two nets between the
+register and the output buffer of ``dfe_data[29]`` gain 4.8 and 5.0 fF. On the way to
+``dfe_data[28]`` an inverter's output net gains 1.3 fF, and the register output net of
+``reg_rdata[2]`` loses 2.1 fF. The nets from the input buffers of ``afe_data[12]`` and
+``afe_data[11]`` to their registers lose 8.4 and 3.7 fF, so those samples arrive earlier
+and need less setup and more hold. The port nets of ``slc_dec[14]`` and ``scan_in[4]`` gain
+11.5 and 1.5 fF. The table gives, for each arc that moves by more than 10 ps at some corner,
+the largest change of any entry, rise and fall together (A1 build less A0 build). Some of
+A1's tables use other slew points than A0's, the falling output of ``dfe_data[29]`` at the
+slow corner among them, and these are compared at the points that both have. The largest
+change is ``mclk`` to ``reg_rdata[9]``, 64 ps later at the slow corner, which is small
 against that port's 16 ns budget. The chip must still take A1's own timing models.
 
 .. list-table::
@@ -442,16 +460,16 @@ against that port's 16 ns budget. The chip must still take A1's own timing model
      - +64 ps
      - +41 ps
      - +25 ps
+   * - ``dfe_data[29]``
+     - ``clk`` to output
+     - +58 ps
+     - +34 ps
+     - +21 ps
    * - ``dfe_data[21]``
      - ``clk`` to output
      - +53 ps
      - +34 ps
      - +21 ps
-   * - ``dfe_data[29]``
-     - ``clk`` to output
-     - +32 ps
-     - +20 ps
-     - +12 ps
    * - ``afe_data[12]``
      - setup to ``clk``
      - -30 ps
@@ -477,6 +495,11 @@ against that port's 16 ns budget. The chip must still take A1's own timing model
      - -12 ps
      - -7 ps
      - -4 ps
+   * - ``dfe_data[28]``
+     - ``clk`` to output
+     - +10 ps
+     - +6 ps
+     - +4 ps
 
 The project's own checks of the finished A1 design (``make a1-checks``) pass on the outline,
 keep-out (GDS included), pin edges, macros, routing layers, scan chains, utilisation (62.3%)
@@ -488,8 +511,8 @@ Revision A1: spares used
 
 The list of spare cells that A1 uses is written by the ECO script when it builds A1's
 database, and is kept in ``doc/a1_spares.rst`` with each cell's instance, kind, place,
-output net and function. On the A1 build it holds 40 cells, 16 for the cursor override and
-24 for the sticky timeout bit, summed up below.
+output net and function. On the A1 build it holds 41 cells, 16 for the cursor override and
+25 for the sticky timeout bit, summed up below.
 
 .. list-table::
    :header-rows: 1
@@ -521,12 +544,17 @@ output net and function. On the A1 build it holds 40 cells, 16 for the cursor ov
      - 1 ``sdfrbpq_1``
      - The bit itself, a spare scan flop beside the register file.
    * - sticky timeout bit
+     - 1 ``buf_4``
+     - On ``u_regs.u_file.addr_c[4]``, which drives 8 loads in A0. It takes over the
+       inverter ``_075274_`` and drives it and the decode gate of ``addr_c[5:4]``, so that
+       the net stays within the fanout limit of 8.
+   * - sticky timeout bit
      - 10 ``and2_1``, 5 ``mux2_1``, 5 ``or2_1``, 2 ``nor2_1``, 1 ``inv_1``
      - Address decode, write strobe, set and clear, and the read through the first read
        stage. The ``mux2_1`` cells serve as AND gates with one input inverted.
 
-By kind, the 40 cells are 18 ``and2_1``, 5 ``inv_1``, 5 ``mux2_1``, 5 ``or2_1``,
-3 ``buf_4``, 2 ``nor2_1``, 1 ``nand2_1`` and 1 ``sdfrbpq_1``. Of the 3,228 spares free in
-the A0 build, 3,188 remain free in A1. The spares still unused cover 4.39% of A1's cell area
+By kind, the 41 cells are 18 ``and2_1``, 5 ``inv_1``, 5 ``mux2_1``, 5 ``or2_1``,
+4 ``buf_4``, 2 ``nor2_1``, 1 ``nand2_1`` and 1 ``sdfrbpq_1``. Of the 3,228 spares free in
+the A0 build, 3,187 remain free in A1. The spares still unused cover 4.38% of A1's cell area
 in 269 clusters, and every cell lies within 95.7 um of one (``make a1-checks``), which still
 meets the specification's spare limits.
