@@ -146,8 +146,10 @@ example). Each state names the commit whose run it rests on.
      - The prune controller at the east end keeps a registered copy of each warning, and
        the change takes it there.
      - A1 sign-off: slew, capacitance and clock-gate setup at taps 2 and 4 of each pair.
-     - open: the A1 RTL keeps the override on ``warn_q`` of the prune controller and passes
-       ``make bench-a1`` (commit 0e39d71); the ECO and the A1 sign-off are not built
+     - closed by the release run (commit e28b7e5): the placer spread the cursor taps
+       0.37 to 1.56 mm from the warning copies, so the gates stand at the prune registers'
+       drivers with spare buffers on the long warning wires; clock-gate setup at taps 2 and
+       4 is 1.65 ns or more at slow, new nets at most 111 fF and 0.95 ns, A1 sign-off passes
 
 The review also checked these and found them sound: latency of 5 edges at any ``TAPS``,
 one output per valid, the transposed sum order, forwarding over two updates in flight,

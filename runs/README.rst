@@ -87,6 +87,28 @@ is standard cells without fill, macros excluded.
      - 0
      - 95,915 placed
      - 1,546,419
+   * - release_a0
+     - e28b7e5
+     - 26
+     - RTL change 9abfabf, routed, hold ECO, GDS; whole sign-off (release run)
+     - +0.294
+     - 0
+     - +0.086
+     - 0 (11 gcell edges over adjusted capacity, all with free tracks)
+     - 0
+     - 95,411 placed
+     - 1,547,807
+   * - release_a1
+     - e28b7e5
+     - 26
+     - metal-only ECO of release_a0, GDS; whole sign-off (release run)
+     - +0.294
+     - 0
+     - +0.086
+     - not global-routed again
+     - 0
+     - 95,411 placed, 41 spares used
+     - 1,547,807
 
 Records:
 
@@ -96,7 +118,13 @@ Records:
 * ``signoff_a0_freeze.rst``: the whole sign-off of A0 at RTL freeze, on freeze_taps26, and the
   confirming run that passed (``signoff_a0_pass.txt``), with the first run's
   excerpt ``signoff_a0_freeze.txt`` and the recorded figures ``signoff.csv``.
+* ``signoff_release_1_0.rst``: release 1.0, ``make signoff`` on a clean checkout, both
+  revisions signed off, with the excerpts ``signoff_release_a0.txt``,
+  ``signoff_release_a1.txt`` and ``signoff_release_a1_eco.txt``.
 
 Clean-checkout CI: ``bash .ci/run`` on a fresh clone of commit 0e39d71, with an empty HOME
 and eight threads, passed all 16 steps in about 20 minutes (1,220 s of steps, the
 sign-off of design, bench, coverage and mutants taking 394 s of them).
+
+Clean-checkout CI of commit e3b7688: ``bash .ci/run`` with an empty HOME and four threads,
+while the release run shared the machine, passed all 21 steps in 32.5 minutes.

@@ -1,19 +1,39 @@
 name,figure,value
+ffe,bench_cursor_settle_windows,2
 ffe,bench_fir_outputs_per_valid,1
 ffe,bench_latency_cycles,5
 ffe,bench_lms_pass_cycles,1662
 ffe,bench_taps,26
-ffe,cell_area_um2,1.54642e+06
+ffe,cell_area_um2,1.54781e+06
 ffe,core_area_um2,3.50174e+06
 ffe,die_area_um2,3.56445e+06
-ffe,excepted_endpoints,47160
+ffe,excepted_endpoints,47164
 ffe,exceptions,22
-ffe,hold_slack_ns,0.074237
+ffe,hold_slack_ns,0.085867
 ffe,lms_pass_ratio,0.998798
 ffe,max_delays_ns,46.25
 ffe,period_ns,6.25
-ffe,power_mw,149.495
-ffe,setup_slack_ns,0.315459
-ffe,synth_cells,79200
-ffe,timed_endpoints,109096
-ffe,wire_length_um,3.78835e+06
+ffe,power_mw,148.16
+ffe,setup_slack_ns,0.294341
+ffe,synth_cells,79052
+ffe,timed_endpoints,109099
+ffe,wire_length_um,3.745e+06
+ffe_a1,bench_cursor_settle_windows,2
+ffe_a1,bench_fir_outputs_per_valid,1
+ffe_a1,bench_latency_cycles,5
+ffe_a1,bench_lms_pass_cycles,1662
+ffe_a1,bench_taps,26
+ffe_a1,cell_area_um2,1.54781e+06
+ffe_a1,core_area_um2,3.50174e+06
+ffe_a1,die_area_um2,3.56445e+06
+ffe_a1,excepted_endpoints,47168
+ffe_a1,exceptions,22
+ffe_a1,hold_slack_ns,0.085867
+ffe_a1,lms_pass_ratio,0.998798
+ffe_a1,max_delays_ns,46.25
+ffe_a1,period_ns,6.25
+ffe_a1,power_mw,148.166
+ffe_a1,setup_slack_ns,0.294378
+ffe_a1,synth_cells,79316
+ffe_a1,timed_endpoints,109105
+ffe_a1,wire_length_um,3.75441e+06
