@@ -4,11 +4,14 @@ SHELL := /bin/bash
 BUILD ?= build/ffe
 THREADS ?= 8
 export DIE_WIDTH ?=
+export PIN_PLACEMENT ?=
 
 include flow/config.mk
 include $(PLATFORM_DIR)/config.mk
 include tools/tools.mk
 include eco/a1.mk
+include b0/b0.mk
+include tools/in_compare.mk
 include tools/equivalence.mk
 include tools/fourstate.mk
 include tools/scan_shift.mk
@@ -31,7 +34,7 @@ define hash_inputs
 endef
 
 SYNTH_INPUTS = $(VERILOG_FILES) $(SDC_FILE) $(SDC_SHARED) flow/config.mk tools/tools.mk tools/synth.tcl tools/synth_report.tcl
-FLOORPLAN_INPUTS = $(BUILD)/synth.v $(SDC_FILE) $(SDC_SHARED) flow/settings.tcl flow/floorplan.tcl flow/cell_overhang.py flow/pdn.tcl flow/scan.tcl
+FLOORPLAN_INPUTS = $(BUILD)/synth.v $(SDC_FILE) $(SDC_SHARED) flow/settings.tcl flow/floorplan.tcl flow/cell_overhang.py flow/pdn.tcl flow/scan.tcl $(PIN_PLACEMENT)
 PLACE_INPUTS = $(BUILD)/floorplan.hash $(SDC_FILE) $(SDC_SHARED) flow/settings.tcl flow/place.tcl flow/scan.tcl flow/spares.tcl
 
 $(BUILD)/synth.hash: FORCE
@@ -110,3 +113,4 @@ signoff:
 	bash scripts/run_signoff.sh
 include flow/back_end.mk
 include flow/views.mk
+include flow/abstract.mk

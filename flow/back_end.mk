@@ -72,3 +72,15 @@ checks-final: $(BUILD)/final.gds
 	  env CHECK_STAGE=final $(call run_openroad,scripts/check_$$check.tcl) 2>&1 | grep -v '^\[INFO' || status=1; \
 	done; \
 	exit $$status
+
+# Clock gates: enable setup, and the fanout and slew of each gated branch, at the slow corner and
+# at the typical one, where sign-off holds clock pins to their slew limit
+$(BUILD)/reports/%_gates.txt: $(BUILD)/%.odb scripts/report_gated_clocks.tcl
+	mkdir -p $(@D)
+	rm -f $@.tmp
+	for corner in slow typ; do \
+	  env CHECK_STAGE=$* GATE_CORNER=$$corner GATE_REPORT=$@.tmp $(call run_openroad,scripts/report_gated_clocks.tcl) \
+	    > $(BUILD)/logs/$*_gates_$$corner.log 2>&1 || { tail -20 $(BUILD)/logs/$*_gates_$$corner.log; exit 1; }; \
+	done
+	mv $@.tmp $@
+	grep -A1 'clock gates,' $@

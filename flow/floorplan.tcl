@@ -201,7 +201,12 @@ set test_x [expr {$keepout_width + 2 * ($capture_width + $capture_gap)}]
 set test_pins [concat scan_en test_mode [bus_bits scan_in 0 7] [bus_bits scan_out 0 7]]
 set_io_pin_constraint -pin_names $test_pins -region bottom:[expr {$test_x + $macro_halo}]-[expr {$test_x + $capture_gap - $macro_halo}]
 
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# A later revision for the same place in the chip takes its pins from a placement file instead
+if {[info exists ::env(PIN_PLACEMENT)] && $::env(PIN_PLACEMENT) ne ""} {
+  source $::env(PIN_PLACEMENT)
+} else {
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+}
 
 # Power grid
 source flow/pdn.tcl

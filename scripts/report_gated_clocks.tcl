@@ -1,0 +1,116 @@
+# Clock gates at one corner: enable setup slack, and the fanout and slew of each gated branch
+
+set results $::env(RESULTS_DIR)
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "3_cts"}]
+set corner [expr {[info exists ::env(GATE_CORNER)] ? $::env(GATE_CORNER) : "slow"}]
+set gate_master sg13g2_slgcp_1
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $lib
+}
+read_def $results/$stage.def
+source flow/settings.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $signal_layers
+
+# Parasitics of the routed wires, or estimates on a placement
+if {[design_is_routed]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set wires "extracted wires"
+} else {
+  estimate_parasitics -placement
+  set wires "placement estimates"
+}
+
+set block [ord::get_db_block]
+set report [open $::env(GATE_REPORT) a]
+proc print {line} {
+  puts $line
+  puts $::report $line
+}
+
+# Sinks of a gated branch, through the tree's buffers and inverters
+proc branch {net} {
+  set registers 0
+  set gates 0
+  set nets 1
+  set fanout_max 0
+  set slew_max 0.0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    incr loads
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set slew_max [expr {max($slew_max, [get_property $pin slew_max])}]
+    if {[regexp {^sg13g2_(sdf|df|dl)} [$master getName]]} {
+      incr registers
+    } elseif {[$master getName] eq $::gate_master} {
+      incr gates
+    } elseif {[regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lassign [branch [$out getNet]] sub_registers sub_gates sub_nets sub_fanout sub_slew
+          incr registers $sub_registers
+          incr gates $sub_gates
+          incr nets $sub_nets
+          set fanout_max [expr {max($fanout_max, $sub_fanout)}]
+          set slew_max [expr {max($slew_max, $sub_slew)}]
+        }
+      }
+    } else {
+      error "gated branch of [$net getName] ends on [$inst getName] ([$master getName])"
+    }
+  }
+  set fanout_max [expr {max($fanout_max, $loads)}]
+  return [list $registers $gates $nets $fanout_max $slew_max]
+}
+
+print "Clock gates of $stage at the $corner corner, $wires, times in ns"
+print ""
+print [format "%-58s %8s %9s %5s %6s %7s %7s" gate setup registers nets fanout slew level]
+
+set count 0
+set worst_setup ""
+set worst_fanout 0
+set worst_slew 0.0
+set total_registers 0
+set lines {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $gate_master} continue
+  incr count
+  set name [$inst getName]
+  set setup [get_property [get_pins $name/GATE] slack_max]
+  set gclk [[$inst findITerm GCLK] getNet]
+  if {$gclk eq "NULL"} {
+    error "clock gate $name drives nothing"
+  }
+  lassign [branch $gclk] registers gates nets fanout slew
+  set level [get_property [get_pins $name/CLK] arrival_max_rise]
+  lappend lines [list $setup $name $registers $nets $fanout $slew $level]
+  if {$worst_setup eq "" || $setup < $worst_setup} {
+    set worst_setup $setup
+  }
+  set worst_fanout [expr {max($worst_fanout, $fanout)}]
+  set worst_slew [expr {max($worst_slew, $slew)}]
+  incr total_registers $registers
+}
+foreach line [lsort -real -index 0 $lines] {
+  lassign $line setup name registers nets fanout slew level
+  print [format "%-58s %8.3f %9d %5d %6d %7.3f %7.3f" $name $setup $registers $nets $fanout $slew $level]
+}
+print ""
+print "$count clock gates, $total_registers registers behind them"
+print [format "worst enable setup slack %.3f ns, largest fanout of a gated net %d, largest slew in a gated branch %.3f ns" \
+  $worst_setup $worst_fanout $worst_slew]
+print ""
+close $report
