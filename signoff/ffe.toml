@@ -1,5 +1,5 @@
 # Revision A0 of level ffe
-include = "signoff/ffe.limits.toml"
+include = ["signoff/ffe.limits.toml", "signoff/ffe_power_sources.toml"]
 design = "design.json"
 patience = 3
 

@@ -1,6 +1,6 @@
 # Revision A1 of level ffe: the metal-only ECO of the finished A0 design
 # (the specification's section "Revision A1"). Built by `make a1`; A0 is the frozen start.
-include = "signoff/ffe_a1.limits.toml"
+include = ["signoff/ffe_a1.limits.toml", "signoff/ffe_power_sources.toml"]
 design = "build/ffe_a1/design.json"
 patience = 3
 

@@ -1,6 +1,6 @@
 # Revision B0 of level ffe: A1's function with clock gates and a circular pairing buffer
 # (the specification's section "Revision B0"). Built by `make b0` in build/ffe_b0.
-include = "signoff/ffe_b0.limits.toml"
+include = ["signoff/ffe_b0.limits.toml", "signoff/ffe_power_sources.toml"]
 design = "build/ffe_b0/design.json"
 patience = 3
 
