@@ -13,6 +13,7 @@ include eco/a1.mk
 include b0/b0.mk
 include tools/in_compare.mk
 include tools/equivalence.mk
+include tools/cross_equivalence.mk
 include tools/fourstate.mk
 include tools/scan_shift.mk
 include tools/bench_a1.mk
