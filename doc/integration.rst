@@ -215,17 +215,92 @@ block the macros' ``VDD!`` and ``VDDARRAY!`` pins are tied to ``VDD`` and ``VSS!
 
 The block has nothing on TopVia2 or TopMetal2, so the chip may route TopMetal2 anywhere over
 it. The chip's TopMetal2 straps should run east to west, across the block's straps, and
-join them with TopVia2. TopMetal1 between the straps is obstructed in the abstract and must
-stay free of the chip's wires.
+join each strap of their own net with TopVia2 where they cross it. TopMetal1 between the
+straps is obstructed in the abstract and must stay free of the chip's wires.
+
+Our drop figures assume the TopMetal2 plan below, and the chip's grid over the block should
+be no coarser. ``VSS`` and ``VDD`` straps, each at least 10 um wide, alternate 100 um apart,
+so each net repeats every 200 um. Heights are the straps' centre lines, measured from the
+block's south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 15 30
+
+   * - net
+     - chip straps at y (um)
+     - straps
+     - crossings with the block's straps
+   * - ``VSS``
+     - 67.5, 267.5, 467.5, 667.5, 867.5, 1,067.5, 1,267.5
+     - 7
+     - 349
+   * - ``VDD``
+     - 167.5, 367.5, 567.5, 767.5, 967.5, 1,167.5
+     - 6
+     - 292
+
+The plan is centred on the block's mid-height (667.5 um), so the ends of the block's straps
+beyond their last crossing, which are fed from one side only, are about 60 um long on
+``VSS`` and 160 um on ``VDD`` (65 and 165 um at the south ends of the straps that start above
+the keep-out). Every strap of the block crosses at least four chip straps of
+its net, including the 21 straps that start above the keep-out (five ``VSS`` or four ``VDD``
+crossings each). At 10 um the supply straps take a tenth of the TopMetal2 over the block and
+leave the rest to the chip's signals. A chip grid placed differently should get its own
+feed points and a new IR run, and ``scripts/power_sources.py`` takes the pitch and both
+offsets for that.
+
+The crossings are the IR check's feed points. ``make power-sources`` writes them from A0's
+routed DEF into ``signoff/ffe_power_sources.toml``, which the sign-off configurations of
+A0, A1 and B0 include. ``make power-sources-check`` writes the list again from the routed
+DEF of each revision and fails if it differs from the committed one. It gave the same list
+for all three, since they share their supply pins. ``make power-sources-case`` gives the
+generator a plan of one strap a net every 2 mm, which leaves the western straps without a
+feed, and the generator refuses it.
 
 The block's static drop is held to 3% of the supply on each rail (the specification's
-IR-drop limit in the sign-off limits), measured from its TopMetal1 pins with ideal supplies
-there. A0 dropped 0.05% (0.63 mV) at 149.5 mW, about 125 mA from 1.2 V, in the block's
-workload at the typical corner. That figure is from the earlier A0 sign-off on the layout of
-commit f45ee49, and these notes give no such figure for the A0 build of commit 518da41 or
-for A1. The chip's drop from its pads to these pins adds to the block's own. Since A1 is
-held to the same 3%, the chip should reserve that share of its total budget for the block
-and keep its own grid within the rest.
+IR-drop limit in the sign-off limits). The sign-off IR check takes ideal supplies at the
+feed points and the power of the block's workload at the typical corner. Fed at the chip's
+crossings, the worse rail of each released build drops about 0.1 mV more than with the
+default feed, in which every TopMetal1 strap is fed over its whole length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 12 14 14 28
+
+   * - build
+     - feed
+     - power
+     - ``VDD`` drop
+     - ``VSS`` drop
+     - run
+   * - A0 and A1
+     - every TopMetal1 strap over its whole length
+     - 148.2 mW
+     - 0.055% (0.67 mV) on the worse rail
+     -
+     - the release sign-off of commit e28b7e5 (run record "Release 1.0: make signoff on a
+       clean checkout")
+   * - A0
+     - the 641 crossings above
+     - 148.16 mW
+     - 0.064% (0.77 mV)
+     - 0.057% (0.68 mV)
+     - ``signoff run signoff/ffe.toml --only ir`` into ``build/abstract/ir_a0``, with the
+       configuration of commit e579b1d
+   * - A1
+     - the 641 crossings above
+     - 148.17 mW
+     - 0.064% (0.77 mV)
+     - 0.057% (0.68 mV)
+     - ``signoff run signoff/ffe_a1.toml --only ir`` into ``build/abstract/ir_a1``, with the
+       configuration of commit e579b1d
+
+The worst points lie along the keep-out: on ``VDD`` at (8.6, 411.9) um, just above its
+north-west corner at the west edge, and on ``VSS`` at (552.9, 370.2) um, just east of its
+north-east corner. The chip's drop from its pads to these crossings, its TopMetal2 straps included, adds to
+the block's own. Since every revision is held to the same 3%, the chip should reserve that
+share of its total budget for the block and keep its own grid within the rest.
 
 
 Clocks and resets
