@@ -1070,3 +1070,139 @@ In the ECO the bit is a spare flop beside the register file, reset by the core r
 neighbours and kept in its scan chain; the address decode, the write strobe, the set and
 clear, and the read through the first read stage (``global_word_q[0]``, which A0 loads with 0
 on an ``EVENT`` read) are spare gates.
+
+
+Revision B0
+===========
+
+B0 is the next all-layer stepping. It keeps A1's function exactly (every port, register and
+reset behaviour, and the bench with ``+revision=A1`` passes on it unchanged) and brings the
+power at the sustained workload down from A1's 148.17 mW to at most 125.9 mW. Most of A1's power
+is clock: a scan flop that is clocked in every cycle takes about 6 uW whatever its data, and
+7,478 of A1's 12,341 flops hold their value through a multiplexer while clocked in every cycle.
+B0 stops the clock of such banks with clock gates and turns the pairing delay line into a
+circular buffer.
+
+The B0 RTL is A1's RTL with one more patch, ``b0/power.patch``, which make applies to a copy
+in ``build/ffe_b0`` (``make b0-rtl``), so ``rtl/`` and ``eco/`` still rebuild A0 and A1 exactly.
+``make b0`` takes it through the A0 flow, with the signal pins placed where A1 has them
+(``flow/pins_a1.tcl``, written from A1's finished layout by ``make pin-placement``). The
+outline, keep-out, macros and their places, grid and supply pins come from the same floorplan
+script, so B0 drops into A1's place in the chip.
+
+Clock gates
+~~~~~~~~~~~
+
+Every gate is an ``ffe_cg`` whose test enable is ``scan_en`` or the core reset, so in shift
+every gated flop is clocked, in capture the gates see their functional enables, and while the
+core reset is asserted every gated flop sees clock edges like the flops of the running clock.
+The last point matters to a simulator that starts in two states, where a reset that is low from
+time zero has no falling edge: a flop whose clock is stopped would then never take its reset
+value (see "Found later: gated flops in a reset from time zero" in the design review). Each enable is a decode of
+registers of the same module, mostly of one register stage that already served the bank
+(``load_wr_q`` and ``load_index_q`` of a tap group, the store's read valid, the state of the
+LMS), so it settles early in the cycle. The latch of the gate then needs it before the gate's
+own clock rises, which is the insertion delay of the tree above the gate, about 2.1 ns, not the
+period. A gate drives at most 8 flops directly. A larger bank gets its own subtree, which the
+tree builder makes below the gate with the same fanout limit.
+
+.. list-table:: Clock gates of B0 (TAPS = 26)
+   :header-rows: 1
+
+   * - bank
+     - gates
+     - flops
+     - enable
+   * - tap sum register
+     - 104
+     - 2,164
+     - the valid of the tap group's products
+   * - shadow coefficients of a store word (two taps)
+     - 52
+     - 1,040
+     - the group's coefficient write to that word
+   * - active coefficients of a store word (two taps)
+     - 52
+     - 1,040
+     - the commit of the word's tap group
+   * - pairing buffer entry, low and high part
+     - 168
+     - 756
+     - the entry is the one being written
+   * - LMS coefficient ring of a lane
+     - 4
+     - 364
+     - the ring shifts
+   * - LMS sample line and decisions
+     - 1
+     - 240
+     - the line shifts
+   * - LMS write-back word
+     - 1
+     - 64
+     - the merge state takes the read word
+   * - LMS pass results of a pair
+     - 4
+     - 128
+     - the pass of that pair finishes
+   * - prune energies of a store word
+     - 13
+     - 233
+     - the store returns that word to the prune controller
+   * - prune mask of a pair
+     - 4
+     - 104
+     - a decision for the pair is applied
+   * - restored taps of a pair
+     - 4
+     - 100
+     - a decision under warning, or an arm
+   * - window statistics of a pair
+     - 4
+     - 112
+     - the histogram halves swap
+   * - readout results of a pair
+     - 4
+     - 120
+     - the readout of the closed half finishes
+   * - register-file control registers
+     - 1
+     - 83
+     - a register write
+   * - register-file store data
+     - 1
+     - 64
+     - a register write, or store read data
+   * - register-file read words
+     - 1
+     - 33
+     - the select step of a read
+
+The product gates of A0 (104 gates, 1,872 flops) keep ``scan_en`` alone on their test enable,
+as in A1. Synthesis drops the flops that never change (the restored bit of the main cursor, one energy
+bit), which is why some counts are below the register widths.
+
+Pairing buffer
+~~~~~~~~~~~~~~
+
+Each pair keeps the last 21 pin registers of its sample and valid in 21 entries written in turn
+at a write pointer, instead of a 21-stage shift line. Entry ``(write - 1 - j) mod 21`` holds what
+stage ``j`` of the line held, so the sample for a slicer delay ``L`` is read at
+``(write - 5 - L) mod 21``. A second pointer runs 5 entries behind the write pointer, so the read
+index is that pointer less ``L``, plus 21 if the difference is negative. A delay above 16 reads
+nothing, as in A1. Every entry resets to zero with the core reset, so after a reset or a change
+of delay the pairs and drops are those of A1 to the cycle. Only the entry being written is
+clocked, which is 9 of the 189 flops of a pair.
+
+What stays ungated
+~~~~~~~~~~~~~~~~~~
+
+* The spare flops stay on running ``clk`` leaves, in their chains, as the spares need for a
+  later metal-only change. Gating their two-flop clusters would also break the fanout rule above.
+* Pin registers, pipeline stages, counters and state registers load in most cycles or are
+  too small to pay for a gate. The tap sum registers load in 25 of 32 cycles at the sustained
+  rate and were gated only after a measurement showed the gain (see the run record of B0).
+* The register handshake's payload and read-data registers stay as in A1, because they are
+  the destinations and sources of the ``mclk`` crossings.
+* The LMS product registers and the select stage load in every cycle of a pass and are held
+  at zero otherwise. Gating them would change what they hold between passes.

@@ -154,6 +154,17 @@ proc stitch_scan_chains {chain_count lockup_master_name band_height} {
       set net [odb::dbNet_create $block "scan_in\[$chain\]"]
       $scan_in connect $net
     }
+    # A chain's first flop can lie far from its pin, and sign-off wants a buffer at every port
+    # that switches, so with SCAN_IN_BUFFERS set the pin drives a buffer of its own.
+    if {[info exists ::env(SCAN_IN_BUFFERS)] && $::env(SCAN_IN_BUFFERS) eq "1"} {
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_in_buffer_$chain"]
+      [$buffer findITerm A] connect $net
+      set net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+      [$buffer findITerm X] connect $net
+      set pin_box [$scan_in getBBox]
+      $buffer setLocation [$pin_box xMin] [expr {[$pin_box yMax] + 10000}]
+      $buffer setPlacementStatus PLACED
+    }
     set previous ""
     foreach inst $members {
       if {$previous ne "" && $domain($previous) ne $domain($inst)} {

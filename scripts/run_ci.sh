@@ -35,12 +35,10 @@ step signoff-bench signoff run signoff/ffe.toml --only lock,design,bench,coverag
 # Flow at full size
 step flow make place THREADS="$THREADS"
 step layout-checks make checks THREADS="$THREADS"
-step layout-check-cases make check-cases THREADS="$THREADS"
 step signoff-early signoff run signoff/ffe.toml --early build/ffe/2_place.def --out build/signoff/ffe.early
 step route make finish THREADS="$THREADS"
 step route-check python3 scripts/check_route.py build/ffe/logs/4_2_eco.log signoff/pending
 step route-check-case bash -c '! python3 scripts/check_route.py tests/cases/route_log_bad.txt /dev/null'
-step final-checks make checks-final THREADS="$THREADS"
 step equivalence make equivalence THREADS="$THREADS"
 step four-state make fourstate
 step scan-shift make scan-shift
@@ -49,13 +47,19 @@ step scan-shift make scan-shift
 step bench-a1 make bench-a1
 step bench-a1-case bash -c 'make bench-a1 BUILD=build/ffe_a0_as_a1 BENCH_A1_FILES="\$(VERILOG_FILES)" > build/ci/bench-a1-case.out 2>&1; status=$?; cat build/ci/bench-a1-case.out; [ $status -ne 0 ] && grep -q "^FAIL  A1 +test=timeout" build/ci/bench-a1-case.out && grep -q "^PASS  A1 +test=lms" build/ci/bench-a1-case.out'
 
-# Revision A1 by the metal-only ECO on the final A0 database: its checks, its proof against the
-# patched RTL, and the XOR of the layers below Metal1 with A0's, with the moved-cell case
+# Revision A1 by the metal-only ECO on the final A0 database, and its proof against the patched RTL
 step a1-eco make a1-gds THREADS="$THREADS"
-step a1-checks make a1-checks THREADS="$THREADS"
 step a1-equivalence make a1-equivalence THREADS="$THREADS"
-step a1-xor make a1-xor THREADS="$THREADS"
-step a1-xor-case make a1-xor-case THREADS="$THREADS"
+
+# Revision B0: its bench, the flow through detailed routing, its proofs against its own RTL and
+# against A1's, the pairing buffer against A1's delay line, and its abstract against A1's
+step bench-b0 bash -c 'make build/ffe_b0/design.json && signoff run signoff/ffe_b0.toml --only lock,design,bench --out build/signoff/ffe_b0.function'
+step b0-flow make b0-flow THREADS="$THREADS"
+step b0-equivalence make b0-equivalence THREADS="$THREADS"
+step b0-cross-equivalence make b0-cross-equivalence THREADS="$THREADS"
+step in-compare make in-compare
+step in-compare-case make in-compare-case
+step b0-abstract make b0-abstract THREADS="$THREADS"
 
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then

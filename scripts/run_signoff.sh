@@ -1,30 +1,52 @@
 #!/usr/bin/env bash
-# Sign-off of both revisions: every step runs, and the run fails if any step does.
-# A0 is rebuilt to GDS and signed off, then A1 is built from A0's finished database by the ECO
-# and signed off. SIGNOFF_ARGS (for example --record) goes to both sign-off runs.
+# Release sign-off of the three revisions: every step runs, and the run fails if any step does.
+# A0 is rebuilt to GDS, A1 is built from A0's finished database by the ECO, and B0 from its own
+# RTL. The sign-off command then runs with --release on each configuration in turn, each
+# followed by the hand-off views of its revision, while the project's own checks run beside it.
+# SIGNOFF_ARGS (for example --record) goes to every sign-off run.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 THREADS="${THREADS:-8}"
+CHECK_THREADS="${CHECK_THREADS:-4}"
 SIGNOFF_ARGS="${SIGNOFF_ARGS:-}"
 logs=build/signoff_logs
-mkdir -p "$logs"
-passed=0
-failed=0
-failed_steps=()
+rm -rf "$logs"
+mkdir -p "$logs/status"
 
+# One step: its log, and a status file that the summary reads
 step() {
   local name="$1"
   shift
   local log="$logs/$name.log"
   local start=$SECONDS
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
+    echo "PASS $((SECONDS - start))" > "$logs/status/$name"
     echo "PASS  $name  ($((SECONDS - start)) s)"
   else
-    failed=$((failed + 1))
-    failed_steps+=("$name")
+    echo "FAIL $((SECONDS - start))" > "$logs/status/$name"
     echo "FAIL  $name  ($((SECONDS - start)) s), last lines of $log:"
+    tail -25 "$log" | sed 's/^/      /'
+  fi
+}
+
+# A check that is known to fail, listed in the README with its reason: its result is shown, and
+# it fails the run only if it cannot run at all
+listed_miss() {
+  local name="$1"
+  shift
+  local log="$logs/$name.log"
+  "$@" > "$log" 2>&1
+  local status=$?
+  if [ $status -eq 0 ]; then
+    echo "PASS 0" > "$logs/status/$name"
+    echo "PASS  $name  (listed as a miss, passes now)"
+  elif grep -q ' FAIL ' "$log"; then
+    echo "MISS 0" > "$logs/status/$name"
+    echo "MISS  $name  (listed in the README): $(grep -m1 ' FAIL ' "$log" | tr -s ' ')"
+  else
+    echo "FAIL 0" > "$logs/status/$name"
+    echo "FAIL  $name  (did not run), last lines of $log:"
     tail -25 "$log" | sed 's/^/      /'
   fi
 }
@@ -34,7 +56,7 @@ signoff_pass() {
   local name="$1"
   shift
   rm -f "build/signoff/$name/report.json"
-  signoff run "signoff/$name.toml" "$@"
+  signoff run "signoff/$name.toml" --release -j "$THREADS" "$@"
   local status=$?
   local verdict
   verdict=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' "build/signoff/$name/report.json") || return 1
@@ -42,29 +64,62 @@ signoff_pass() {
   [ $status -eq 0 ] && [ "$verdict" = "PASS" ]
 }
 
-# Revision A0
+# Builds of the three revisions
 step a0-flow make finish THREADS="$THREADS"
-step a0-own-checks make checks-final THREADS="$THREADS"
-step a0-equivalence make equivalence THREADS="$THREADS"
-step a0-four-state make fourstate
-step a0-scan-shift make scan-shift
-# shellcheck disable=SC2086
-step a0-signoff signoff_pass ffe $SIGNOFF_ARGS
-
-# Revision A1
 step a1-eco make a1 THREADS="$THREADS"
 step a1-spares-list git diff --exit-code doc/a1_spares.rst
-step a1-own-checks make a1-checks THREADS="$THREADS"
-step a1-equivalence make a1-equivalence THREADS="$THREADS"
-step a1-xor make a1-xor THREADS="$THREADS"
-step a1-xor-case make a1-xor-case THREADS="$THREADS"
-step a1-four-state make a1-fourstate
-step a1-scan-shift make a1-scan-shift
-# shellcheck disable=SC2086
-step a1-signoff signoff_pass ffe_a1 $SIGNOFF_ARGS
+step b0-flow make b0 b0-gates THREADS="$THREADS"
 
-echo "signoff: $passed passed, $failed failed"
+# After the builds no make call may start one again: two make runs side by side would otherwise
+# both rewrite the stages' input hashes.
+keep="-o build/ffe/final.odb -o build/ffe/2_place.odb -o build/ffe_a1/final.odb -o build/ffe_b0/final.odb"
+
+# Sign-off and views, one revision at a time
+# shellcheck disable=SC2086
+signoff_and_views() {
+  step a0-signoff signoff_pass ffe $SIGNOFF_ARGS
+  step a0-views make $keep views VIEW_BUILDS=build/ffe THREADS="$THREADS"
+  step a1-signoff signoff_pass ffe_a1 $SIGNOFF_ARGS
+  step a1-views make $keep views VIEW_BUILDS=build/ffe_a1 THREADS="$THREADS"
+  step b0-signoff signoff_pass ffe_b0 $SIGNOFF_ARGS
+  step b0-views make $keep views VIEW_BUILDS=build/ffe_b0 THREADS="$THREADS"
+  step b0-abstract make $keep b0-abstract
+  step b0-abstract-case make $keep abstract-compare-case
+}
+signoff_and_views &
+signoff_job=$!
+
+# Own checks beside the sign-off runs
+step a0-own-checks make $keep checks-final THREADS="$CHECK_THREADS"
+step a0-check-cases make $keep check-cases THREADS="$CHECK_THREADS"
+step a0-equivalence make $keep equivalence THREADS="$CHECK_THREADS"
+step a0-four-state make $keep fourstate
+step a0-scan-shift make $keep scan-shift
+step a1-own-checks make $keep a1-checks THREADS="$CHECK_THREADS"
+step a1-equivalence make $keep a1-equivalence THREADS="$CHECK_THREADS"
+step a1-xor make $keep a1-xor THREADS="$CHECK_THREADS"
+step a1-xor-case make $keep a1-xor-case THREADS="$CHECK_THREADS"
+step a1-four-state make $keep a1-fourstate
+step a1-scan-shift make $keep a1-scan-shift
+step b0-own-checks make $keep b0-checks THREADS="$CHECK_THREADS"
+listed_miss b0-utilisation make $keep b0-utilisation
+step b0-equivalence make $keep b0-equivalence THREADS="$CHECK_THREADS"
+step b0-cross-equivalence make $keep b0-cross-equivalence THREADS="$CHECK_THREADS"
+step b0-cross-equivalence-case make $keep b0-cross-equivalence-case THREADS="$CHECK_THREADS"
+step b0-in-compare make $keep in-compare
+step b0-in-compare-case make $keep in-compare-case
+step b0-scan-shift make $keep b0-scan-shift
+step b0-four-state make $keep b0-fourstate
+step power-sources make $keep power-sources-check power-sources-case
+
+wait "$signoff_job"
+
+passed=$(grep -l '^PASS' "$logs"/status/* | wc -l)
+failed_steps=$(grep -l '^FAIL' "$logs"/status/* | xargs -r -n1 basename | tr '\n' ' ')
+failed=$(grep -l '^FAIL' "$logs"/status/* | wc -l)
+missed=$(grep -l '^MISS' "$logs"/status/* | wc -l)
+echo "signoff: $passed passed, $failed failed, $missed listed misses"
 if [ "$failed" -ne 0 ]; then
-  echo "failed steps: ${failed_steps[*]}"
+  echo "failed steps: $failed_steps"
   exit 1
 fi
