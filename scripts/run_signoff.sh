@@ -3,13 +3,15 @@
 # A0 is rebuilt to GDS, A1 is built from A0's finished database by the ECO, and B0 from its own
 # RTL. The sign-off command then runs with --release on each configuration in turn, each
 # followed by the hand-off views of its revision, while the project's own checks run beside it.
-# SIGNOFF_ARGS (for example --record) goes to every sign-off run.
+# SIGNOFF_MODE is --release by default. The sign-off command compares a release with the figures
+# of runs/signoff.csv and refuses to write them in the same run, so SIGNOFF_MODE=--record renews
+# that file in a run of its own.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 THREADS="${THREADS:-8}"
 CHECK_THREADS="${CHECK_THREADS:-4}"
-SIGNOFF_ARGS="${SIGNOFF_ARGS:-}"
+SIGNOFF_MODE="${SIGNOFF_MODE:---release}"
 logs=build/signoff_logs
 rm -rf "$logs"
 mkdir -p "$logs/status"
@@ -56,7 +58,7 @@ signoff_pass() {
   local name="$1"
   shift
   rm -f "build/signoff/$name/report.json"
-  signoff run "signoff/$name.toml" --release -j "$THREADS" "$@"
+  signoff run "signoff/$name.toml" "$SIGNOFF_MODE" -j "$THREADS"
   local status=$?
   local verdict
   verdict=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' "build/signoff/$name/report.json") || return 1
@@ -75,13 +77,12 @@ step b0-flow make b0 b0-gates THREADS="$THREADS"
 keep="-o build/ffe/final.odb -o build/ffe/2_place.odb -o build/ffe_a1/final.odb -o build/ffe_b0/final.odb"
 
 # Sign-off and views, one revision at a time
-# shellcheck disable=SC2086
 signoff_and_views() {
-  step a0-signoff signoff_pass ffe $SIGNOFF_ARGS
+  step a0-signoff signoff_pass ffe
   step a0-views make $keep views VIEW_BUILDS=build/ffe THREADS="$THREADS"
-  step a1-signoff signoff_pass ffe_a1 $SIGNOFF_ARGS
+  step a1-signoff signoff_pass ffe_a1
   step a1-views make $keep views VIEW_BUILDS=build/ffe_a1 THREADS="$THREADS"
-  step b0-signoff signoff_pass ffe_b0 $SIGNOFF_ARGS
+  step b0-signoff signoff_pass ffe_b0
   step b0-views make $keep views VIEW_BUILDS=build/ffe_b0 THREADS="$THREADS"
   step b0-abstract make $keep b0-abstract
   step b0-abstract-case make $keep abstract-compare-case
