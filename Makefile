@@ -6,6 +6,7 @@ THREADS ?= 8
 export DIE_WIDTH ?=
 export PIN_PLACEMENT ?=
 export SCAN_IN_BUFFERS ?=
+export KEEP_PORT_BUFFERS ?=
 
 include flow/config.mk
 include $(PLATFORM_DIR)/config.mk
@@ -46,7 +47,7 @@ $(BUILD)/floorplan.hash: $(BUILD)/synth.v FORCE
 	$(call hash_inputs,$(FLOORPLAN_INPUTS),DIE_WIDTH=$(DIE_WIDTH))
 
 $(BUILD)/place.hash: $(BUILD)/floorplan.hash FORCE
-	$(call hash_inputs,$(PLACE_INPUTS),SCAN_IN_BUFFERS=$(SCAN_IN_BUFFERS))
+	$(call hash_inputs,$(PLACE_INPUTS),SCAN_IN_BUFFERS=$(SCAN_IN_BUFFERS) KEEP_PORT_BUFFERS=$(KEEP_PORT_BUFFERS))
 
 # Synthesis
 $(BUILD)/synth.v: $(BUILD)/synth.hash

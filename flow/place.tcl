@@ -28,6 +28,24 @@ write_db $results/2_1_global_place.odb
 # from the nearest cluster.
 buffer_ports -inputs -outputs
 
+# With KEEP_PORT_BUFFERS set, the port buffers are kept from the repairs, which can otherwise
+# take a port buffer out on a short path and leave the port on its logic.
+if {[info exists ::env(KEEP_PORT_BUFFERS)] && $::env(KEEP_PORT_BUFFERS) eq "1"} {
+  set kept 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+        incr kept
+      }
+    }
+  }
+  puts "port buffers kept from repair: $kept"
+}
+
 # Spare clusters on a grid, and beside the cursor taps and the register file
 set rows [row_list]
 set core [$block getCoreArea]

@@ -164,6 +164,9 @@ proc stitch_scan_chains {chain_count lockup_master_name band_height} {
       set pin_box [$scan_in getBBox]
       $buffer setLocation [$pin_box xMin] [expr {[$pin_box yMax] + 10000}]
       $buffer setPlacementStatus PLACED
+      if {[info exists ::env(KEEP_PORT_BUFFERS)] && $::env(KEEP_PORT_BUFFERS) eq "1"} {
+        $buffer setDoNotTouch 1
+      }
     }
     set previous ""
     foreach inst $members {
