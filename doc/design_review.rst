@@ -368,8 +368,143 @@ four survive, and no bench run reaches them; each is listed here with the reason
    * - ``u_mgn0.last_write_data[12]`` stuck at 0
      - A histogram half is cleared before each window of 2,048 symbols, so no bin count
        exceeds 2,048 and bits 12 to 15 of the forwarded count are always 0.
+   * - ``u_mgn1.tail_last_count`` is never reset (B0 only)
+     - In B0 this register sits behind the window gate, which is open while the core reset is
+       asserted, and its input is ``tail_count``, which is itself held at 0 by the reset. The
+       register therefore loads 0 at every reset edge, with or without its own reset. B0's draw
+       (commit 072a86b) caught 28 of 30 and 19 of 20, with this one, the ``valid_s1_q`` flop and
+       ``core_up`` surviving.
    * - ``core_up`` stuck at 1
      - The ``mclk`` synchroniser of ``core_up`` is itself cleared by the core reset, and
        ``core_up`` rises three ``clk`` edges after ``rst_n``, long before the two ``mclk``
        edges that release the synchroniser. Only a core clock much slower than ``mclk``,
        outside the specification, would let the register port answer early.
+
+
+Review of revision B0
+=====================
+
+Section "Revision B0" of the specification and the B0 limits were worked through once more
+before B0 was built, looking for faults in normal operation, at limits and mode changes, and
+against the budgets. The plan and the limits were changed as stated, and no requirement was
+eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 5 30 28 22 8
+
+   * - id
+     - sev
+     - failing case
+     - fix
+     - covered by
+     - state
+   * - DR-15
+     - B
+     - With only a bound on ``power_mw``, the power check takes its mode, corner and workload
+       from the project's configuration. At the slow corner A1's unchanged netlist reads about
+       119 mW and would pass with no saving, and so would a capture-mode or lighter run. The
+       bound of 126.0 mW was 14.98% below 148.2 mW.
+     - The B0 limits fix the power measurement: functional mode, typical corner, the whole
+       ``+test=workload +revision=A1`` run, at most 125.9 mW (15% below A1's 148.17 mW).
+     - B0 sign-off's power check with those settings.
+     - passed: 114.11 mW in the whole B0 sign-off of commit 072a86b, whose power report names mode func, corner typ_1p20V_25C and the workload run
+   * - DR-16
+     - B
+     - A gate on a bank of 9 or 10 flops drives ten clock pins and about 100 um of wire, 40 to
+       45 fF, which gives 175 to 190 ps of slew from the kit's gate, over the fanout of 8
+       and the clock slew limit, and the tree builder may leave so small a net unbuffered.
+     - A gate drives at most 8 flops in one row, or a bank large enough for a subtree of its
+       own (two taps of one store word, 20 flops). A buffer entry of 9 flops takes two gates.
+     - Fanout and slew of every gated branch after the tree and on the finished design
+       (``make b0-gates``), and sign-off's electrical and clock checks.
+     - passed: 522 gates, no gated net over 8 loads, gated-branch slew at most 0.152 ns at slow and 0.103 ns at typical on the finished B0 of commit 072a86b; sign-off's electrical and clock checks pass
+   * - DR-17
+     - C
+     - Gating the two-flop spare clusters breaks the bank rule above, saves about 2.2 mW
+       rather than 3.5 once the gate's own clock pin is counted, needs a tie for a later
+       change, and leaves no spare flop on a running ``clk`` leaf, against the specification.
+     - The spare flops stay ungated, as in A1.
+     - Spare check on B0 (``make b0-checks``): spare flops on running leaves and in the
+       chains, coverage at least 2% and within 100 um.
+     - passed: 538 spare flops, none behind a clock gate, all in the 8 chains; coverage 4.61% and 97.4 um on the finished B0 of commit 072a86b
+   * - DR-18
+     - B
+     - Entry ``k`` of the circular buffer holds stage ``(write - k) mod 21`` of the shift line,
+       a mapping that moves every cycle, so a register-for-register proof of B0 against A1
+       reports a difference, and the locked bench cannot gain cases for a delay change or a
+       reset.
+     - The cross-revision proof takes ``u_in`` as a black box at its ports. A unit testbench
+       compares A1's and B0's ``ffe_in`` cycle by cycle, with the delay changed and
+       ``rst_n`` asserted in traffic, and must fail on a read one entry off.
+     - ``make in-compare`` and ``make in-compare-case`` in CI, ``make b0-cross-equivalence``.
+     - passed: ``make in-compare`` (6 seeds of 20,000 cycles) and its case, and the cross-revision proof in 262 s with ``u_in`` boxed (CI of commit d0ea6b0); the proof needs B0's ``scan_en`` pin on A1's box and ``race: hold`` (see below)
+   * - DR-19
+     - C
+     - The baseline did not add up: 147.42 mW of groups against 148.2, with A0's figures used
+       for A1, and the plan's list not in order of gain.
+     - The baseline is A1's own release-run power check (148.17 mW) and its groups; the list
+       is in order of gain.
+     - B0 run record: power by group from A1's and B0's power reports, before and after.
+     - passed: ``runs/signoff_b0.rst``, groups from the A1 release build and the B0 run of commit 072a86b
+
+Checked and found sound in the same pass: the buffer depth of 21 holds the same samples as
+the shift line for every delay, through a delay change and a reset, with the read index taken
+modulo 21; a latch gate enabled by the register that drove A1's hold multiplexer loads in the
+same cycle; registered enables keep about 3 ns of setup at slow with the gate 2 ns up the
+tree; scan shift opens every gate through ``scan_en`` and capture sees the functional
+enables; A1's cursor override meets the gate setup; the locked die area, macro area,
+uncertainties and port budgets match the plan.
+
+Found later: gated flops in a reset from time zero
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first B0 RTL gave every new gate ``scan_en`` alone as its test enable. It passed every
+bench run in the project's four-state simulator, where the core reset falls from X to 0 at
+time zero, but sign-off runs the bench in a two-state simulator, where that reset is simply
+low from the start and has no falling edge. A flop whose gate is closed then sees no edge at
+all while the reset is asserted and never takes its reset value: the control registers read
+0 instead of their defaults, and 10 of the 15 bench runs failed in the first B0 sign-off.
+Severity A for the sign-off, none in silicon, where the reset is a level. Each new gate's
+enable is now its bank's enable or the core reset, so every gated flop is clocked while the
+reset is asserted (one inverter of the reset in each module instance, and one OR gate for each
+enable). A first fix put the reset on the gates' test enable; the bench then passed, but the
+equivalence tool reads a gate as an enable only while its test enable is held, and the
+cross-revision proof failed. The four-state simulator could not have shown the fault; CI now
+runs sign-off's own bench on the B0 RTL.
+
+The reset term also meets the cross-revision proof at the end of the reset. The core reset
+leaves through the two-flop reset synchroniser, so it ends just after a clock edge, and
+sign-off times its removal at every register. At that edge a gated register is still held in
+reset, as in A1, but a proof that counts the edge as one after the reset sees B0 load its bank
+one cycle early. The proof therefore takes ``race: hold`` (the edge at which a clear ends does
+not count), which is what the synchroniser guarantees.
+
+Found later: a scan input without a buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Scan ports are stitched after the port buffers are inserted. In A0 and A1 every scan input
+happened to get a repair buffer for its long wire, but in B0 ``scan_in[1]`` drove its chain's
+first flop directly, and sign-off's electrical check wants a buffer at every port that
+switches. Severity B. With ``SCAN_IN_BUFFERS=1``, which only B0's flow sets so that A0 and A1
+rebuild exactly, the stitching puts a buffer of its own at each scan input.
+
+Found later: port buffers taken out by the repairs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the scan-input buffers in place, the next B0 sign-off failed the same check on
+``scan_in[7]`` and ``slc_dec[11]``. The setup repairs of the placement and clock-tree stages
+remove a buffer where that shortens a path, and they had taken out these two port buffers. A0
+and A1 happen to keep all of theirs. Severity B. With ``KEEP_PORT_BUFFERS=1``, again set by B0's
+flow only, every port buffer and scan-input buffer is marked dont_touch as soon as it is
+inserted; hold repair still adds its delay cells behind them.
+
+Open: utilisation of B0 in A1's outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+B0 must fit A1's place in the chip, so its outline is A1's, which was sized at RTL freeze for
+62% utilisation with spares. The clock gates replace about 7,800 hold multiplexers, and B0
+synthesises to about 68,200 cells against A1's 79,316, so the same outline is less full:
+60.3% finished with the keep-out excluded (56.8% in sign-off's reading), from 84,839 placed cells. Severity C. The requirement's figure is not met by B0 and stays listed; a smaller
+outline would break the drop-in rule, and filling the core would add cells that serve no
+function.

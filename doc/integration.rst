@@ -581,6 +581,26 @@ keep-out (GDS included), pin edges, macros, routing layers, scan chains, utilisa
 and spare coverage.
 
 
+Revision B0
+===========
+
+B0 takes A1's place in the chip. Its function, ports, registers and reset behaviour are A1's,
+and its pins are placed from A1's finished layout, so its abstract equals A1's in outline,
+pins (names, layers, shapes and positions) and supply pins, and differs only in obstructions
+and antenna figures (``make b0-abstract`` on the B0 build of commit 072a86b). Sign-off's
+frozen check also holds B0's ports, pin shapes, pin order and outline to A1's. The chip takes
+B0 by swapping the views, as for A1.
+
+At the sustained workload B0 takes 114.11 mW against A1's 148.17 mW, of which the clock
+network is 25.52 mW. The static drop fed at the TopMetal2 crossings above is 0.051% (0.62 mV) on the worse rail. The
+worst slacks on the project's constraints are +0.221 ns setup at the slow corner and
++0.071 ns hold at the fast one. The ``clk`` insertion delay grows to 2.19 ns in sign-off's
+reading (A1 2.05 ns), because the clock gates add a cell to each gated branch, so the port
+budgets, which count from the mean clock arrival at the port registers, are met against that
+arrival. The chip's clock tree should be balanced to B0's timing views, not to A1's. The
+scan chains keep 8 chains, now of 1,547 or 1,548 flops, and each scan input drives a buffer
+of its own.
+
 Revision A1: spares used
 ========================
 

@@ -1093,12 +1093,13 @@ script, so B0 drops into A1's place in the chip.
 Clock gates
 ~~~~~~~~~~~
 
-Every gate is an ``ffe_cg`` whose test enable is ``scan_en`` or the core reset, so in shift
-every gated flop is clocked, in capture the gates see their functional enables, and while the
-core reset is asserted every gated flop sees clock edges like the flops of the running clock.
-The last point matters to a simulator that starts in two states, where a reset that is low from
-time zero has no falling edge: a flop whose clock is stopped would then never take its reset
-value (see "Found later: gated flops in a reset from time zero" in the design review). Each enable is a decode of
+Every gate is an ``ffe_cg`` with its test enable on ``scan_en``, so in shift every gated flop
+is clocked and in capture the gates see their functional enables. Each gate's enable is its
+bank's enable or the core reset, so while the core reset is asserted every gated flop sees clock
+edges like the flops of the running clock. That matters to a simulator that starts in two
+states, where a reset that is low from time zero has no falling edge, and a flop whose clock is
+stopped would never take its reset value (see "Found later: gated flops in a reset from time
+zero" in the design review). Each enable is a decode of
 registers of the same module, mostly of one register stage that already served the bank
 (``load_wr_q`` and ``load_index_q`` of a tap group, the store's read valid, the state of the
 LMS), so it settles early in the cycle. The latch of the gate then needs it before the gate's
@@ -1178,8 +1179,7 @@ tree builder makes below the gate with the same fanout limit.
      - 33
      - the select step of a read
 
-The product gates of A0 (104 gates, 1,872 flops) keep ``scan_en`` alone on their test enable,
-as in A1. Synthesis drops the flops that never change (the restored bit of the main cursor, one energy
+The product gates of A0 (104 gates, 1,872 flops) keep their enable as in A1. Synthesis drops the flops that never change (the restored bit of the main cursor, one energy
 bit), which is why some counts are below the register widths.
 
 Pairing buffer
@@ -1193,6 +1193,17 @@ index is that pointer less ``L``, plus 21 if the difference is negative. A delay
 nothing, as in A1. Every entry resets to zero with the core reset, so after a reset or a change
 of delay the pairs and drops are those of A1 to the cycle. Only the entry being written is
 clocked, which is 9 of the 189 flops of a pair.
+
+Since the buffer's entries do not correspond one to one with the stages of A1's line, no
+register-for-register proof covers ``u_in``. A unit testbench of ours (``make in-compare``)
+drives A1's and B0's ``ffe_in`` from the same random stimulus and compares every output at every
+clock edge from the first reset on. Both start from random register contents, the valids
+alternate between dense and sparse traffic, ``slicer_delay`` is changed in traffic to every
+value from 0 to 31, and ``rst_n`` is asserted and released at random points of the cycle. The
+testbench fails if any delay value, paired or dropped output, or reset in traffic was not
+exercised, and a copy of B0 whose read is one entry off must fail it (``make
+in-compare-case``). The rest of B0 is proved equal to A1 with ``u_in`` as a black box and the
+clock gates read as enables (``make b0-cross-equivalence``).
 
 What stays ungated
 ~~~~~~~~~~~~~~~~~~

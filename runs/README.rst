@@ -109,6 +109,17 @@ is standard cells without fill, macros excluded.
      - 0
      - 95,411 placed, 41 spares used
      - 1,547,807
+   * - b0
+     - 072a86b
+     - 26
+     - revision B0, GDS; whole sign-off with ``--record``
+     - +0.221
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 84,839 placed
+     - 1,481,859
 
 Records:
 
@@ -118,6 +129,8 @@ Records:
 * ``signoff_a0_freeze.rst``: the whole sign-off of A0 at RTL freeze, on freeze_taps26, and the
   confirming run that passed (``signoff_a0_pass.txt``), with the first run's
   excerpt ``signoff_a0_freeze.txt`` and the recorded figures ``signoff.csv``.
+* ``signoff_b0.rst``: revision B0, its power by group before and after, the clock gates, and
+  what failed on the way, with the excerpt ``signoff_b0.txt`` and the layout ``ffe_b0_routed.png``.
 * ``signoff_release_1_0.rst``: release 1.0, ``make signoff`` on a clean checkout, both
   revisions signed off, with the excerpts ``signoff_release_a0.txt``,
   ``signoff_release_a1.txt`` and ``signoff_release_a1_eco.txt``.
@@ -128,3 +141,6 @@ sign-off of design, bench, coverage and mutants taking 394 s of them).
 
 Clean-checkout CI of commit e3b7688: ``bash .ci/run`` with an empty HOME and four threads,
 while the release run shared the machine, passed all 21 steps in 32.5 minutes.
+
+Clean-checkout CI of commit 072a86b: ``bash .ci/run`` with an empty HOME and six threads,
+while a B0 sign-off shared the machine, passed all 23 steps in 33 minutes (1,989 s).

@@ -37,3 +37,22 @@ ffe_a1,setup_slack_ns,0.294378
 ffe_a1,synth_cells,79316
 ffe_a1,timed_endpoints,109105
 ffe_a1,wire_length_um,3.75441e+06
+ffe_b0,bench_cursor_settle_windows,2
+ffe_b0,bench_fir_outputs_per_valid,1
+ffe_b0,bench_latency_cycles,5
+ffe_b0,bench_lms_pass_cycles,1662
+ffe_b0,bench_taps,26
+ffe_b0,cell_area_um2,1.48186e+06
+ffe_b0,core_area_um2,3.50174e+06
+ffe_b0,die_area_um2,3.56445e+06
+ffe_b0,excepted_endpoints,49000
+ffe_b0,exceptions,22
+ffe_b0,hold_slack_ns,0.071139
+ffe_b0,lms_pass_ratio,0.998798
+ffe_b0,max_delays_ns,46.25
+ffe_b0,period_ns,6.25
+ffe_b0,power_mw,114.112
+ffe_b0,setup_slack_ns,0.220668
+ffe_b0,synth_cells,68290
+ffe_b0,timed_endpoints,110722
+ffe_b0,wire_length_um,3.64894e+06

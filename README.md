@@ -5,11 +5,27 @@ single-port 1000BASE-T PHY, built as one flat block (`ffe`) in IHP SG13G2 at 160
 of the four pairs has a 26-tap transposed FIR with per-tap clock gating. A shared shadow LMS
 trains on captured bursts, and a prune controller drops the weakest taps while the error
 margin holds and restores them when it falls. The block holds 13 SRAM macros: eight capture
-buffers, four error histograms and one coefficient store.
+buffers, four error histograms and one coefficient store. Revision B0, the next all-layer
+stepping, keeps A1's function and pins and gates the clock of every bank that A1 clocks while
+it holds.
 
 ![Routed layout of revision A0](runs/ffe_routed.png)
 
-## Release 1.0
+## Release 1.1: revision B0 (in progress)
+
+Revision B0 is **signed off** on its own: the whole `signoff run signoff/ffe_b0.toml
+--record` on the build of commit `072a86b` gave SIGNOFF PASS (every check passed; record wrote B0's figures to `runs/signoff.csv`), with 114.11 mW at the
+sustained workload against the bound of 125.9 mW (run record `runs/signoff_b0.rst`, excerpt
+`runs/signoff_b0.txt`). Its RTL is A1's with `b0/power.patch` applied to a copy (`make
+b0-rtl`); `make b0` builds it into `build/ffe_b0` with A1's pins. A0 and A1 are unchanged:
+their RTL, patch and ECO are as released, and a rebuild of A0 from the current scripts gives
+the same final DEF as release 1.0.
+
+Release 1.1 itself is not finished: the one clean-checkout `make signoff` that rebuilds A0,
+A1 and B0 and runs `signoff run --release` on all three (about 2.5 hours) has not been run on
+the current commit. See "Open".
+
+## Release 1.0 (A0 and A1)
 
 Release 1.0: both revisions are **signed off** by one `make signoff` on
 a clean checkout of commit `e28b7e5` (the later commits change documents and run records
@@ -33,34 +49,39 @@ passed, both sign-offs with SIGNOFF PASS and nothing pending (run record
 
 ## Targets and results
 
-"Release run" figures come from the sign-off reports of the release run above; "checks"
-from the project's own steps of the same run (`make checks-final`, `make a1-checks`,
+For A0 and A1, "release run" figures come from the sign-off reports of release 1.0 and
+"checks" from the project's own steps of the same run (`make checks-final`, `make a1-checks`,
 `make scan-shift`, `make fourstate`, `make equivalence`, `make a1-equivalence`, `make a1-xor`).
-The run table is `runs/README.rst`.
+Their IR drop at the chip's TopMetal2 crossings comes from `signoff run --only ir` on the
+released builds (integration notes, section "Power"). For B0, every figure comes from the
+whole B0 sign-off of commit `072a86b` (`runs/signoff_b0.rst`) and from `make b0-checks`,
+`make b0-gates`, `make b0-equivalence`, `make b0-cross-equivalence`, `make in-compare`, `make
+b0-scan-shift` and `make b0-fourstate` on the same build. The run table is `runs/README.rst`.
 
-| target | specification | A0 | A1 | source |
-|---|---|---|---|---|
-| core clock `clk` | 6.25 ns, slow corner, 3% setup uncertainty, 5% OCV | +0.294 ns worst setup slack over all modes and corners | +0.294 ns | release run |
-| hold | 50 ps uncertainty, every corner | +0.086 ns worst hold slack (fast corner) | +0.086 ns | release run |
-| management clock `mclk`, scan clock | 40 ns | met in every mode; shift and capture +16.7 ns | the same; shift and capture +16.7 ns | release run |
-| latency, sample to output | at most 7 cycles | 5 | 5 | bench, release run |
-| FIR throughput | one output per accepted sample | 1.000 in every bench run | 1.000 | release run |
-| LMS pass | at most 256 x TAPS / 4 = 1,664 cycles | 1,662 (ratio 0.9988) | 1,662 | bench, release run |
-| prune settling | at most 7 windows at 26 taps, no timeout | 2 windows after the first warning (bench run `cursor`) | 2 windows | release run |
-| size | about 110,000 placed cells, TAPS 12 to 26 | TAPS 26, the largest allowed: 79,052 cells synthesized, 95,411 placed; the planned 110,000 is corrected to this measured size | 79,316 cells synthesized from the patched RTL; the same 95,411 placed cells | release run |
-| SRAM macros | 13, 505,588 um2 | 13, 505,588 um2 | the same | release run |
-| outline | twice as wide as tall, 62% utilisation with spares, fixed at RTL freeze; die 3,564,400 to 3,564,500 um2 | 2,670 x 1,335 um (3,564,450 um2); 62.3% finished (keep-out excluded), 58.6% by sign-off's reading | the same | checks, release run |
-| keep-out | southwest, 0.2 W x 0.3 H, all layers | 534 x 400.5 um, empty on every layer of the GDS | the same | checks |
-| routing layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | signals on Metal2 to Metal5, grid on Metal1, Metal5 and TopMetal1 | the same | checks, release run |
-| router, DRC, LVS | no violation | 0 router markers; DRC and LVS pass (kit deck, extra rules off, density not checked) | the same: 0 router markers, DRC and LVS pass | release run |
-| IR drop | 3% per rail | 0.055% (0.67 mV) at 148.2 mW (static, ideal supplies on the TopMetal1 pins) | 0.055% at 148.2 mW | release run |
-| clock tree | fanout 8, SRAM clocks no later than their registers | `clk`: 12,263 sinks, insertion 1.97 to 2.27 ns, skew 0.306 ns at slow by the project's clock report (sign-off: latency 2.05 ns, skew 0.293 ns); `mclk`: 80 sinks, 1.04 to 1.08 ns; every SRAM clocked 0.27 to 0.40 ns ahead of its registers | the same tree (frozen check); sign-off latency 2.05 ns, skew 0.293 ns | clock report of the build, release run |
-| scan | full scan, 8 chains | 12,341 flops in 8 chains of 1,542 to 1,543, 2 lockup latches, each chain flushed in a gate-level shift test | the same chains; all 12,341 scan inputs keep their A0 register; shift test passes | checks |
-| spares | at least 2% of cell area, every cell within 100 um | 4.41% of cell area in 269 clusters, farthest cell 95.7 um | 41 spares used; those still unused 4.38% of cell area in 269 clusters, farthest cell 95.7 um | checks |
-| equivalence | final netlist equal to the RTL | proved (scan held off), and sign-off's equiv and rtl | the A1 netlist proved equal to the patched RTL, and sign-off's equiv and rtl | checks, release run |
-| coverage | lines and branches | 99.6% of lines, 98.9% of branches | 99.6% of lines, 98.9% of branches (A1 bench) | release run |
-| mutants | sign-off's bars, 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20; four survivors listed with reasons in the design review | 27 of 30 and 20 of 20 | release run |
-| metal-only change | no cell added, removed or moved; layers below Metal1, placement and clock tree unchanged | (A1 only) | 0 cells added, removed, resized or moved; ports, pins, outline, placement, base layers and clock tree unchanged; 41 spares used, 116 nets rerouted by sign-off's count; XOR of the 10 layers below Metal1 empty | release run, checks |
+| target | specification | A0 | A1 | B0 | source |
+|---|---|---|---|---|---|
+| core clock `clk` | 6.25 ns, slow corner, 3% setup uncertainty, 5% OCV | +0.294 ns worst setup slack over all modes and corners | +0.294 ns | +0.221 ns | release run |
+| hold | 50 ps uncertainty, every corner | +0.086 ns worst hold slack (fast corner) | +0.086 ns | +0.071 ns | release run |
+| management clock `mclk`, scan clock | 40 ns | met in every mode; shift and capture +16.7 ns | the same; shift and capture +16.7 ns | met in every mode | release run |
+| latency, sample to output | at most 7 cycles | 5 | 5 | 5 | bench, release run |
+| FIR throughput | one output per accepted sample | 1.000 in every bench run | 1.000 | 1.000 | release run |
+| LMS pass | at most 256 x TAPS / 4 = 1,664 cycles | 1,662 (ratio 0.9988) | 1,662 | 1,662 | bench, release run |
+| prune settling | at most 7 windows at 26 taps, no timeout | 2 windows after the first warning (bench run `cursor`) | 2 windows | 2 windows | release run |
+| size | about 110,000 placed cells, TAPS 12 to 26 | TAPS 26, the largest allowed: 79,052 cells synthesized, 95,411 placed; the planned 110,000 is corrected to this measured size | 79,316 cells synthesized from the patched RTL; the same 95,411 placed cells | 68,290 cells synthesized from A1's RTL with the power patch, 84,839 placed; the clock gates replace about 7,800 hold multiplexers | release run |
+| SRAM macros | 13, 505,588 um2 | 13, 505,588 um2 | the same | the same macros in the same places | release run |
+| outline | twice as wide as tall, 62% utilisation with spares, fixed at RTL freeze; die 3,564,400 to 3,564,500 um2 | 2,670 x 1,335 um (3,564,450 um2); 62.3% finished (keep-out excluded), 58.6% by sign-off's reading | the same | the same outline; 60.3% finished (keep-out excluded), a listed miss, see "Open" | checks, release run |
+| keep-out | southwest, 0.2 W x 0.3 H, all layers | 534 x 400.5 um, empty on every layer of the GDS | the same | empty on every layer of the GDS | checks |
+| routing layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | signals on Metal2 to Metal5, grid on Metal1, Metal5 and TopMetal1 | the same | the same | checks, release run |
+| router, DRC, LVS | no violation | 0 router markers; DRC and LVS pass (kit deck, extra rules off, density not checked) | the same: 0 router markers, DRC and LVS pass | 0 router markers, DRC and LVS pass | release run |
+| IR drop | 3% per rail | 0.055% (0.67 mV) at 148.2 mW with every TopMetal1 strap fed; 0.064% (VDD) and 0.057% (VSS) fed at the chip's TopMetal2 crossings | the same | 0.051% (0.62 mV) on the worse rail fed at the chip's TopMetal2 crossings at 114.11 mW | release run |
+| power | at most 125.9 mW for B0, at the workload, functional mode, typical corner | 148.16 mW | 148.17 mW | 114.11 mW | release run, B0 run |
+| clock tree | fanout 8, SRAM clocks no later than their registers | `clk`: 12,263 sinks, insertion 1.97 to 2.27 ns, skew 0.306 ns at slow by the project's clock report (sign-off: latency 2.05 ns, skew 0.293 ns); `mclk`: 80 sinks, 1.04 to 1.08 ns; every SRAM clocked 0.27 to 0.40 ns ahead of its registers | the same tree (frozen check); sign-off latency 2.05 ns, skew 0.293 ns | sign-off latency 2.19 ns, skew 0.247 ns; 522 clock gates with 8,518 registers behind them, no gated net over 8 loads, gated-branch slew at most 0.152 ns at slow and 0.103 ns at typical, enable setup at least 2.445 ns at slow | clock report of the build, release run |
+| scan | full scan, 8 chains | 12,341 flops in 8 chains of 1,542 to 1,543, 2 lockup latches, each chain flushed in a gate-level shift test | the same chains; all 12,341 scan inputs keep their A0 register; shift test passes | 12,382 flops in 8 chains of 1,547 to 1,548, each chain flushed in a gate-level shift test; four-state reset test of the netlist passes | checks |
+| spares | at least 2% of cell area, every cell within 100 um | 4.41% of cell area in 269 clusters, farthest cell 95.7 um | 41 spares used; those still unused 4.38% of cell area in 269 clusters, farthest cell 95.7 um | 4.61% of cell area in 269 clusters, farthest cell 97.4 um; all 538 spare flops on ungated clk leaves | checks |
+| equivalence | final netlist equal to the RTL | proved (scan held off), and sign-off's equiv and rtl | the A1 netlist proved equal to the patched RTL, and sign-off's equiv and rtl | the B0 netlist proved equal to the B0 RTL, and sign-off's equiv and rtl; the B0 RTL proved equal to A1's outside `u_in`, and `u_in` compared with A1's by the unit testbench | checks, release run |
+| coverage | lines and branches | 99.6% of lines, 98.9% of branches | 99.6% of lines, 98.9% of branches (A1 bench) | 99.6% of lines, 98.9% of branches | release run |
+| mutants | sign-off's bars, 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20; four survivors listed with reasons in the design review | 27 of 30 and 20 of 20 | 28 of 30 and 19 of 20; survivors listed in the design review | release run |
+| metal-only change | no cell added, removed or moved; layers below Metal1, placement and clock tree unchanged | (A1 only) | 0 cells added, removed, resized or moved; ports, pins, outline, placement, base layers and clock tree unchanged; 41 spares used, 116 nets rerouted by sign-off's count; XOR of the 10 layers below Metal1 empty | (A1 only; B0 is an all-layer stepping whose abstract equals A1's in outline, pins and supply pins, and sign-off's frozen check holds ports, pins, pin order and outline to A1's) | release run, checks |
 
 ## Building and testing
 
@@ -68,37 +89,45 @@ The test command is
 
     bash .ci/run
 
-which runs `make ci`: the reference model's self-test and the documents, `signoff run
-signoff/ffe.toml --only lock,design,bench,coverage,mutants`, the flow at full size from RTL
-through detailed routing with the project's layout checks and their failing cases, the
-early sign-off of the placed design, the routed-design gate, the final-design checks, the
-equivalence proof, the four-state reset simulation and the scan shift test, the A1 bench
-(`make bench-a1`, and the A0 RTL that it must reject), and the A1 ECO with its checks, its
-equivalence proof, the XOR below Metal1 and the XOR's failing case (a GDS with one cell
-moved). `build/` should be a link to a folder outside the checkout. The time of the last
-clean-checkout run is in the run table.
+which runs `make ci` (`scripts/run_ci.sh`): the reference model's self-test and the
+documents, `signoff run signoff/ffe.toml --only lock,design,bench,coverage,mutants`, A0's flow
+at full size from RTL through detailed routing with its layout checks, the early sign-off of
+the placed design and the routed-design gate, A0's equivalence proof, four-state reset
+simulation and scan shift test, the A1 bench and the A0 RTL that it must reject, the A1 ECO and
+its equivalence proof, and for B0 sign-off's bench on its RTL (`signoff run
+signoff/ffe_b0.toml --only lock,design,bench`), its flow through detailed routing and GDS, its
+netlist proof, the cross-revision proof against A1, the unit comparison of the pairing buffer
+with its failing case, and the abstract comparison with A1. `build/` should be a link to a
+folder outside the checkout. The slow checks that repeat what CI already builds were moved to
+`make signoff`: A0's layout check cases and final-design checks, A1's checks, its XOR and the
+XOR's failing case, and the cross-revision proof's failing case.
 
 The sign-off command of the project is
 
     make signoff
 
-(`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`). It rebuilds A0 to GDS, runs its own
-checks, equivalence, four-state and scan shift steps and the whole `signoff run
-signoff/ffe.toml`, then builds A1 (`make a1`: patch, synthesis of the patched RTL, ECO,
-GDS), checks that `doc/a1_spares.rst` is the list the ECO wrote, and runs A1's own checks
-(spare coverage by the spares still unused), its equivalence proof, the XOR and its failing
-case, the four-state and scan shift steps and the whole `signoff run signoff/ffe_a1.toml`.
-It fails if any step fails, and takes about 82 minutes with eight threads.
+(`scripts/run_signoff.sh`). It rebuilds A0 to GDS, A1 by the ECO (`make a1`) and B0 (`make b0
+b0-gates`), then runs `signoff run --release` on `signoff/ffe.toml`, `signoff/ffe_a1.toml` and
+`signoff/ffe_b0.toml` one after another, each followed by `make views` for its revision and,
+for B0, the abstract comparison and its failing case. Beside those runs it runs every own
+check of the three revisions: layout checks and their cases, equivalence proofs, four-state
+and scan shift tests, A1's XOR and its case, B0's cross-revision proof and its case, the unit
+comparison of the pairing buffer and its case, and the IR feed points. B0's utilisation check
+runs as a listed miss. The sign-off command refuses to write `runs/signoff.csv` in a release
+run, so `make signoff SIGNOFF_MODE=--record` renews it in a run of its own. It fails if any
+step fails.
 
 Main targets: `make synth floorplan place cts route eco finish` build A0's stages into
 `build/ffe`, each redone only when the content of its inputs changes; `make checks`,
 `make checks-final`, `make report`, `make picture` and `make congestion-map` check and
 show them. `make a1` builds A1 into `build/ffe_a1`, and `make a1-checks`, `make
 a1-equivalence`, `make a1-xor`, `make a1-scan-shift` and `make a1-fourstate` check it.
-`make views` builds the hand-off views of both revisions into `build/ffe/views` and
-`build/ffe_a1/views`: GDS, abstract LEF, the netlist with and without supply pins, Liberty
-and SPEF at the slow, typical and fast corners, and the SDC of each mode (integration notes,
-section "Views"). No view, netlist, GDS or SPEF is committed.
+`make b0` builds B0 into `build/ffe_b0`, `make b0-gates` reports its clock gates, and `make
+b0-checks`, `make b0-equivalence`, `make b0-cross-equivalence`, `make in-compare`, `make
+b0-abstract`, `make b0-scan-shift` and `make b0-fourstate` check it. `make views` builds the
+hand-off views (`VIEW_BUILDS` names the build folders): GDS, abstract LEF, the netlist with and
+without supply pins, Liberty and SPEF at the slow, typical and fast corners, and the SDC of each
+mode (integration notes, section "Views"). No view, netlist, GDS or SPEF is committed.
 
 The project needs the machine's `signoff` command and the synthesis, layout, simulation and
 equivalence tools listed in `tools/README.rst`, with the IHP SG13G2 PDK and the
@@ -110,18 +139,36 @@ OpenROAD-flow-scripts platform for it, KLayout's Python module (`$PYTHON_EXE`) a
 |---|---|
 | `rtl/` | Verilog, one module per file, top `ffe` (revision A0) |
 | `eco/` | revision A1: the RTL patch, the metal-only ECO script and its make include |
-| `tb/` | self-checking testbench `ffe_tb` (`+revision=A1` for A1) |
+| `b0/` | revision B0: the power patch on A1's RTL and its make include |
+| `tb/` | self-checking testbench `ffe_tb` (`+revision=A1` for A1 and B0), locked |
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
+| `tests/` | the unit comparison bench of the pairing buffer, failing cases of the own checks, a netlist top for the four-state test |
 | `constraints/` | SDC for the modes `func`, `shift` and `capture` |
 | `flow/` | floorplan, grid, scan, placement, clock tree, routing, finishing and view stages |
 | `scripts/` | the project's own checks, reports, CI and sign-off runs |
 | `tools/` | tool-specific make includes, synthesis script and tool notes |
-| `signoff/` | sign-off configurations of A0 and A1, locked limits and open items |
+| `signoff/` | sign-off configurations of A0, A1 and B0, locked limits, IR feed points and open items |
 | `doc/` | specification, interface, design review, integration notes, A1's spares |
 | `runs/` | run table, run records and layout pictures |
 
 ## Open
 
+- Release 1.1 is not finished. The clean-checkout `make signoff` with `--release` on A0, A1
+  and B0, with the views of all three, has not been run on the current commit. Of its parts,
+  B0's whole sign-off passed (above), `signoff run signoff/ffe_a1.toml --release` passed on the
+  released A1 build with the default IR feed (SIGNOFF PASS, 31 checks), and the IR check of A0
+  and A1 at the TopMetal2 crossings passed in runs of its own. A0 with `--release` has not been
+  run here; the A0 and A1 sign-offs with the crossings as feed points have only been run for
+  their IR check.
+- B0's utilisation is 60.3% in A1's outline, against the 62% that the outline was sized for:
+  the clock gates removed about 7,800 hold multiplexers, and the drop-in rule keeps the outline
+  (design review, "Open: utilisation of B0 in A1's outline"). `make b0-utilisation` fails on it
+  and `make signoff` shows it as a listed miss.
+- The cross-revision proof holds only with the core reset's end at a clock edge not counting
+  (`race: hold`), which the reset synchroniser gives; a tool that counts that edge finds the
+  gates open in the last reset cycle. It also needs B0's `scan_en` pin added to A1's box of
+  `u_in`, since the tool pairs a black box only with one of the same pins (design review, DR-18).
+- Three mutants survive in B0 (u_mgn1.tail_last_count is never reset; u_fir2.group[1].valid_s1_q is never reset; core_up stuck at 1), each listed with its reason in the design review.
 - A1's ECO routes only the nets whose pins changed (106), but the router shifted short pieces
   of 10 neighbouring signal nets to make room, none a clock net; it has no setting that keeps
   them (design review, "Open: neighbouring nets moved by the router"). Sign-off counts them
@@ -140,7 +187,5 @@ OpenROAD-flow-scripts platform for it, KLayout's Python module (`$PYTHON_EXE`) a
   timeout rises) is not placed to the cycle by the bench, which sees only the pins; bench run
   `timeout` shows the bit set after writes of 1 that straddle the rise (design review, "The
   sticky timeout bit against a clear").
-- The hand-off views are built and checked (`make views`, and `make views-check-cases` on
-  damaged abstracts), but are not part of `make signoff` or CI. The platform's extraction
-  rules hold one RC model, so the three SPEF files are the same and the timing models use
-  nominal wires (integration notes, section "Views").
+- The platform's extraction rules hold one RC model, so the three SPEF files of each revision are
+  the same and the timing models use nominal wires (integration notes, section "Views").
