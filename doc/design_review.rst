@@ -344,7 +344,11 @@ Mutant survivors
 
 The mutant check (sign-off's draw of 30 mutants over all modules and 20 in control logic)
 caught 27 of 30 and 19 of 20 in the run of commit 41e471e, where the bars are 26 and 14, and
-again in the run of commit 5455e28, with the same four survivors.
+again in the run of commit 5455e28, with the same four survivors. A1's draw caught 20 of 20
+control mutants in release 1.0 and 19 of 20 in the release 1.1 run (commit 9f0a4c9), where
+``core_up`` stuck at 1 survives as it does in A0; its other survivors are A0's three. Why the
+release 1.0 draw of A1 had no survivor in control logic was not found, since that run's
+mutant list was not kept.
 One survivor of the first run, a coefficient bit of pair 1 that every trained set happened
 to hold at 1, is now caught by the coefficient bit patterns of bench run ``regs``. These
 four survive, and no bench run reaches them; each is listed here with the reason.
@@ -505,6 +509,6 @@ Open: utilisation of B0 in A1's outline
 B0 must fit A1's place in the chip, so its outline is A1's, which was sized at RTL freeze for
 62% utilisation with spares. The clock gates replace about 7,800 hold multiplexers, and B0
 synthesises to about 68,200 cells against A1's 79,316, so the same outline is less full:
-60.3% finished with the keep-out excluded (56.8% in sign-off's reading), from 84,839 placed cells. Severity C. The requirement's figure is not met by B0 and stays listed; a smaller
+60.3% finished with the keep-out excluded (56.8% in sign-off's reading), from 84,839 placed instances, the 13 macros included. Severity C. The requirement's figure is not met by B0 and stays listed; a smaller
 outline would break the drop-in rule, and filling the core would add cells that serve no
 function.

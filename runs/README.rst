@@ -118,8 +118,19 @@ is standard cells without fill, macros excluded.
      - +0.071
      - 0
      - 0
-     - 84,839 placed
+     - 84,826 placed
      - 1,481,859
+   * - release_1_1
+     - 9f0a4c9
+     - 26
+     - A0 rebuilt, A1 by the ECO, B0 rebuilt, GDS and views; whole sign-off of each with ``--release``
+     - +0.294 (A0, A1), +0.221 (B0)
+     - 0
+     - +0.086 (A0, A1), +0.071 (B0)
+     - A0: as release_a0; B0: as b0
+     - 0
+     - 95,411 (A0, A1), 84,826 (B0) placed
+     - 1,547,807 (A0, A1), 1,481,859 (B0)
 
 Records:
 
@@ -131,6 +142,10 @@ Records:
   excerpt ``signoff_a0_freeze.txt`` and the recorded figures ``signoff.csv``.
 * ``signoff_b0.rst``: revision B0, its power by group before and after, the clock gates, and
   what failed on the way, with the excerpt ``signoff_b0.txt`` and the layout ``ffe_b0_routed.png``.
+* ``signoff_release_1_1.rst``: release 1.1, ``make signoff`` with ``--release`` on a clean
+  checkout, A0, A1 and B0 signed off and their views built, with the excerpts
+  ``signoff_release_1_1_a0.txt``, ``signoff_release_1_1_a1.txt`` and
+  ``signoff_release_1_1_b0.txt``.
 * ``signoff_release_1_0.rst``: release 1.0, ``make signoff`` on a clean checkout, both
   revisions signed off, with the excerpts ``signoff_release_a0.txt``,
   ``signoff_release_a1.txt`` and ``signoff_release_a1_eco.txt``.

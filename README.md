@@ -11,19 +11,30 @@ it holds.
 
 ![Routed layout of revision A0](runs/ffe_routed.png)
 
-## Release 1.1: revision B0 (in progress)
+## Release 1.1: revisions A0, A1 and B0
 
-Revision B0 is **signed off** on its own: the whole `signoff run signoff/ffe_b0.toml
---record` on the build of commit `072a86b` gave SIGNOFF PASS (every check passed; record wrote B0's figures to `runs/signoff.csv`), with 114.11 mW at the
-sustained workload against the bound of 125.9 mW (run record `runs/signoff_b0.rst`, excerpt
-`runs/signoff_b0.txt`). Its RTL is A1's with `b0/power.patch` applied to a copy (`make
-b0-rtl`); `make b0` builds it into `build/ffe_b0` with A1's pins. A0 and A1 are unchanged:
-their RTL, patch and ECO are as released, and a rebuild of A0 from the current scripts gives
-the same final DEF as release 1.0.
+Release 1.1 is **signed off** by one `make signoff` (with its default `--release`) on a clean
+checkout of commit `9f0a4c9`, with `build/` linked to an empty folder and an empty HOME. It
+rebuilt A0 to GDS, A1 by the ECO and B0 from its own RTL, ran `signoff run --release` on
+`signoff/ffe.toml`, `signoff/ffe_a1.toml` and `signoff/ffe_b0.toml`, built the hand-off views
+of all three revisions, compared B0's abstract with A1's, and ran the project's own checks:
+32 steps passed, none failed, and B0's utilisation check missed as listed (see "Open"). All
+three sign-offs gave SIGNOFF PASS with nothing pending, in 78 minutes in all (run record
+`runs/signoff_release_1_1.rst`, excerpts `runs/signoff_release_1_1_a0.txt`,
+`runs/signoff_release_1_1_a1.txt` and `runs/signoff_release_1_1_b0.txt`). Later commits change
+documents and run records only.
 
-Release 1.1 itself is not finished: the one clean-checkout `make signoff` that rebuilds A0,
-A1 and B0 and runs `signoff run --release` on all three (about 2.5 hours) has not been run on
-the current commit. See "Open".
+- **Revision B0**, the all-layer stepping for power: A1's function and pins, with 522 clock
+  gates on the banks that A1 clocks while they hold and the pairing delay line as a circular
+  buffer. 114.11 mW at the sustained workload against the bound of 125.9 mW and A1's
+  148.17 mW. Its RTL is A1's with `b0/power.patch` applied to a copy (`make b0-rtl`); `make b0`
+  builds it into `build/ffe_b0` with A1's pins. Its first whole sign-off, with `--record`, on
+  the build of commit `072a86b`, is in `runs/signoff_b0.rst` with the power by group, the
+  clock gates and what failed on the way; the release run gave the same figures.
+- **A0 and A1** are unchanged: their RTL, patch and ECO are as released, A0's final DEF is
+  byte for byte that of release 1.0, and their sign-off excerpts equal release 1.0's but for
+  the IR drop, now fed at the chip's TopMetal2 crossings, and A1's control mutants (19 of 20
+  here, 20 of 20 in release 1.0; the survivor is `core_up`, which A0's draw also leaves).
 
 ## Release 1.0 (A0 and A1)
 
@@ -49,14 +60,14 @@ passed, both sign-offs with SIGNOFF PASS and nothing pending (run record
 
 ## Targets and results
 
-For A0 and A1, "release run" figures come from the sign-off reports of release 1.0 and
-"checks" from the project's own steps of the same run (`make checks-final`, `make a1-checks`,
-`make scan-shift`, `make fourstate`, `make equivalence`, `make a1-equivalence`, `make a1-xor`).
-Their IR drop at the chip's TopMetal2 crossings comes from `signoff run --only ir` on the
-released builds (integration notes, section "Power"). For B0, every figure comes from the
-whole B0 sign-off of commit `072a86b` (`runs/signoff_b0.rst`) and from `make b0-checks`,
-`make b0-gates`, `make b0-equivalence`, `make b0-cross-equivalence`, `make in-compare`, `make
-b0-scan-shift` and `make b0-fourstate` on the same build. The run table is `runs/README.rst`.
+"Release run" figures come from the sign-off reports of the release 1.1 run
+(`runs/signoff_release_1_1.rst`), which for A0 and A1 equal those of release 1.0 except where
+a cell says so, and "checks" from the project's own steps of the same run (`make
+checks-final`, `make a1-checks`, `make b0-checks`, `make b0-gates`, the equivalence proofs,
+`make b0-cross-equivalence`, `make in-compare`, the scan shift and four-state tests, `make
+a1-xor`, `make b0-abstract`). The IR drop is fed at the chip's TopMetal2 crossings
+(integration notes, section "Power"). B0's first whole sign-off, of commit `072a86b`
+(`runs/signoff_b0.rst`), gave the same B0 figures. The run table is `runs/README.rst`.
 
 | target | specification | A0 | A1 | B0 | source |
 |---|---|---|---|---|---|
@@ -67,20 +78,20 @@ b0-scan-shift` and `make b0-fourstate` on the same build. The run table is `runs
 | FIR throughput | one output per accepted sample | 1.000 in every bench run | 1.000 | 1.000 | release run |
 | LMS pass | at most 256 x TAPS / 4 = 1,664 cycles | 1,662 (ratio 0.9988) | 1,662 | 1,662 | bench, release run |
 | prune settling | at most 7 windows at 26 taps, no timeout | 2 windows after the first warning (bench run `cursor`) | 2 windows | 2 windows | release run |
-| size | about 110,000 placed cells, TAPS 12 to 26 | TAPS 26, the largest allowed: 79,052 cells synthesized, 95,411 placed; the planned 110,000 is corrected to this measured size | 79,316 cells synthesized from the patched RTL; the same 95,411 placed cells | 68,290 cells synthesized from A1's RTL with the power patch, 84,839 placed; the clock gates replace about 7,800 hold multiplexers | release run |
+| size | about 110,000 placed cells, TAPS 12 to 26 | TAPS 26, the largest allowed: 79,052 cells synthesized, 95,411 placed; the planned 110,000 is corrected to this measured size | 79,316 cells synthesized from the patched RTL; the same 95,411 placed cells | 68,290 cells synthesized from A1's RTL with the power patch, 84,826 placed; the clock gates replace about 7,800 hold multiplexers | release run |
 | SRAM macros | 13, 505,588 um2 | 13, 505,588 um2 | the same | the same macros in the same places | release run |
 | outline | twice as wide as tall, 62% utilisation with spares, fixed at RTL freeze; die 3,564,400 to 3,564,500 um2 | 2,670 x 1,335 um (3,564,450 um2); 62.3% finished (keep-out excluded), 58.6% by sign-off's reading | the same | the same outline; 60.3% finished (keep-out excluded), a listed miss, see "Open" | checks, release run |
 | keep-out | southwest, 0.2 W x 0.3 H, all layers | 534 x 400.5 um, empty on every layer of the GDS | the same | empty on every layer of the GDS | checks |
 | routing layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | signals on Metal2 to Metal5, grid on Metal1, Metal5 and TopMetal1 | the same | the same | checks, release run |
 | router, DRC, LVS | no violation | 0 router markers; DRC and LVS pass (kit deck, extra rules off, density not checked) | the same: 0 router markers, DRC and LVS pass | 0 router markers, DRC and LVS pass | release run |
-| IR drop | 3% per rail | 0.055% (0.67 mV) at 148.2 mW with every TopMetal1 strap fed; 0.064% (VDD) and 0.057% (VSS) fed at the chip's TopMetal2 crossings | the same | 0.051% (0.62 mV) on the worse rail fed at the chip's TopMetal2 crossings at 114.11 mW | release run |
+| IR drop | 3% per rail | 0.064% (0.77 mV) on VDD and 0.057% on VSS at 148.2 mW, fed at the chip's TopMetal2 crossings (release 1.0, with every TopMetal1 strap fed: 0.055%) | the same | 0.0515% (0.62 mV) on VSS and 0.0496% on VDD at 114.1 mW | release run |
 | power | at most 125.9 mW for B0, at the workload, functional mode, typical corner | 148.16 mW | 148.17 mW | 114.11 mW | release run, B0 run |
-| clock tree | fanout 8, SRAM clocks no later than their registers | `clk`: 12,263 sinks, insertion 1.97 to 2.27 ns, skew 0.306 ns at slow by the project's clock report (sign-off: latency 2.05 ns, skew 0.293 ns); `mclk`: 80 sinks, 1.04 to 1.08 ns; every SRAM clocked 0.27 to 0.40 ns ahead of its registers | the same tree (frozen check); sign-off latency 2.05 ns, skew 0.293 ns | sign-off latency 2.19 ns, skew 0.247 ns; 522 clock gates with 8,518 registers behind them, no gated net over 8 loads, gated-branch slew at most 0.152 ns at slow and 0.103 ns at typical, enable setup at least 2.445 ns at slow | clock report of the build, release run |
+| clock tree | fanout 8, SRAM clocks no later than their registers | `clk`: 12,263 sinks, insertion 1.97 to 2.27 ns, skew 0.306 ns at slow by the project's clock report (sign-off: latency 2.05 ns, skew 0.293 ns); `mclk`: 80 sinks, 1.04 to 1.08 ns; every SRAM clocked 0.27 to 0.40 ns ahead of its registers | the same tree (frozen check); sign-off latency 2.05 ns, skew 0.293 ns | sign-off latency 2.19 ns, skew 0.247 ns; 522 clock gates with 8,518 registers behind them, no gated net over 8 loads, gated-branch slew at most 0.152 ns at slow and 0.103 ns at typical, enable setup at least 2.414 ns at slow and 3.745 ns at typical | clock report of the build, release run |
 | scan | full scan, 8 chains | 12,341 flops in 8 chains of 1,542 to 1,543, 2 lockup latches, each chain flushed in a gate-level shift test | the same chains; all 12,341 scan inputs keep their A0 register; shift test passes | 12,382 flops in 8 chains of 1,547 to 1,548, each chain flushed in a gate-level shift test; four-state reset test of the netlist passes | checks |
 | spares | at least 2% of cell area, every cell within 100 um | 4.41% of cell area in 269 clusters, farthest cell 95.7 um | 41 spares used; those still unused 4.38% of cell area in 269 clusters, farthest cell 95.7 um | 4.61% of cell area in 269 clusters, farthest cell 97.4 um; all 538 spare flops on ungated clk leaves | checks |
 | equivalence | final netlist equal to the RTL | proved (scan held off), and sign-off's equiv and rtl | the A1 netlist proved equal to the patched RTL, and sign-off's equiv and rtl | the B0 netlist proved equal to the B0 RTL, and sign-off's equiv and rtl; the B0 RTL proved equal to A1's outside `u_in`, and `u_in` compared with A1's by the unit testbench | checks, release run |
 | coverage | lines and branches | 99.6% of lines, 98.9% of branches | 99.6% of lines, 98.9% of branches (A1 bench) | 99.6% of lines, 98.9% of branches | release run |
-| mutants | sign-off's bars, 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20; four survivors listed with reasons in the design review | 27 of 30 and 20 of 20 | 28 of 30 and 19 of 20; survivors listed in the design review | release run |
+| mutants | sign-off's bars, 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20; four survivors listed with reasons in the design review | 27 of 30 and 19 of 20, the survivors A0's four (release 1.0's draw: 27 of 30 and 20 of 20) | 28 of 30 and 19 of 20; survivors listed in the design review | release run |
 | metal-only change | no cell added, removed or moved; layers below Metal1, placement and clock tree unchanged | (A1 only) | 0 cells added, removed, resized or moved; ports, pins, outline, placement, base layers and clock tree unchanged; 41 spares used, 116 nets rerouted by sign-off's count; XOR of the 10 layers below Metal1 empty | (A1 only; B0 is an all-layer stepping whose abstract equals A1's in outline, pins and supply pins, and sign-off's frozen check holds ports, pins, pin order and outline to A1's) | release run, checks |
 
 ## Building and testing
@@ -153,13 +164,6 @@ OpenROAD-flow-scripts platform for it, KLayout's Python module (`$PYTHON_EXE`) a
 
 ## Open
 
-- Release 1.1 is not finished. The clean-checkout `make signoff` with `--release` on A0, A1
-  and B0, with the views of all three, has not been run on the current commit. Of its parts,
-  B0's whole sign-off passed (above), `signoff run signoff/ffe_a1.toml --release` passed on the
-  released A1 build with the default IR feed (SIGNOFF PASS, 31 checks), and the IR check of A0
-  and A1 at the TopMetal2 crossings passed in runs of its own. A0 with `--release` has not been
-  run here; the A0 and A1 sign-offs with the crossings as feed points have only been run for
-  their IR check.
 - B0's utilisation is 60.3% in A1's outline, against the 62% that the outline was sized for:
   the clock gates removed about 7,800 hold multiplexers, and the drop-in rule keeps the outline
   (design review, "Open: utilisation of B0 in A1's outline"). `make b0-utilisation` fails on it
@@ -177,7 +181,7 @@ OpenROAD-flow-scripts platform for it, KLayout's Python module (`$PYTHON_EXE`) a
   FIR band, so the cursor taps' clock gates lie 0.37 to 1.56 mm from the warning copies. The
   ECO puts the override gates at the prune registers' drivers and buffers the long warning
   wires; clock-gate setup at taps 2 and 4 of every pair is at least 1.65 ns at the slow corner and the changed nets carry at most 111 fF and 0.95 ns of slew (the ECO's own extraction), and A1's whole sign-off passes slack and electrical, so DR-14 is closed by the release run.
-- Four mutants survive in A0 and A1 alike (a pipeline flop without reset, a store request
+- Four mutants survive in A0 and in A1's release 1.1 draw alike (a pipeline flop without reset, a store request
   level while the LMS waits, a histogram count bit above 2,048, and `core_up` stuck at 1);
   each is shown unreachable by the bench within the specification, with the reason, in
   `doc/design_review.rst`. The bars are met.
