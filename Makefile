@@ -14,6 +14,7 @@ include tools/tools.mk
 include eco/a1.mk
 include b0/b0.mk
 include tools/in_compare.mk
+include tools/event_bit.mk
 include tools/equivalence.mk
 include tools/cross_equivalence.mk
 include tools/fourstate.mk

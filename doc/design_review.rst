@@ -285,6 +285,16 @@ times out, each between two ``STATUS`` reads, and the rise fell between two read
 cycles apart with one write between them, after which the bit read 1. A bit set at the rise
 of any timeout fails the run at its first ``EVENT`` read.
 
+The same-cycle case is placed to the cycle by a unit bench of the register file (``make
+event-bit``, ``tests/event_bit_tb.sv``, on A1's and on B0's RTL): it drives the timeout inputs
+directly, takes the cycle in which a write acts from the unit's write strobe, and for each
+pair puts a timeout of one cycle from four cycles before to four cycles after a write of 1.
+The bit must read 0 after a timeout before the write and 1 after one in the write's cycle or
+later; the bench also reads the other rows of the interface specification's table and the
+clear by ``rst_n``. Both revisions pass (82 reads, 4 of them after a write in the cycle of a
+timeout). ``make event-bit-case`` runs it on A1 with the clear winning over the set, and the
+bench rejects that copy at exactly the four same-cycle reads.
+
 Found later: the A1 change cutting a scan chain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -46,6 +46,8 @@ step scan-shift make scan-shift
 # Revision A1 RTL: its bench, and the A0 RTL, which that bench must reject
 step bench-a1 make bench-a1
 step bench-a1-case bash -c 'make bench-a1 BUILD=build/ffe_a0_as_a1 BENCH_A1_FILES="\$(VERILOG_FILES)" > build/ci/bench-a1-case.out 2>&1; status=$?; cat build/ci/bench-a1-case.out; [ $status -ne 0 ] && grep -q "^FAIL  A1 +test=timeout" build/ci/bench-a1-case.out && grep -q "^PASS  A1 +test=lms" build/ci/bench-a1-case.out'
+step event-bit make event-bit
+step event-bit-case make event-bit-case
 
 # Revision A1 by the metal-only ECO on the final A0 database, and its proof against the patched RTL
 step a1-eco make a1-gds THREADS="$THREADS"

@@ -102,6 +102,8 @@ step a1-xor make $keep a1-xor THREADS="$CHECK_THREADS"
 step a1-xor-case make $keep a1-xor-case THREADS="$CHECK_THREADS"
 step a1-four-state make $keep a1-fourstate
 step a1-scan-shift make $keep a1-scan-shift
+step a1-event-bit make $keep event-bit
+step a1-event-bit-case make $keep event-bit-case
 step b0-own-checks make $keep b0-checks THREADS="$CHECK_THREADS"
 listed_miss b0-utilisation make $keep b0-utilisation
 step b0-equivalence make $keep b0-equivalence THREADS="$CHECK_THREADS"

@@ -105,7 +105,8 @@ documents, `signoff run signoff/ffe.toml --only lock,design,bench,coverage,mutan
 at full size from RTL through detailed routing with its layout checks, the early sign-off of
 the placed design and the routed-design gate, A0's equivalence proof, four-state reset
 simulation and scan shift test, the A1 bench and the A0 RTL that it must reject, the A1 ECO and
-its equivalence proof, and for B0 sign-off's bench on its RTL (`signoff run
+its equivalence proof, the unit bench of the sticky timeout bit at `EVENT` bit 0 on A1's
+and B0's register file and its failing case, and for B0 sign-off's bench on its RTL (`signoff run
 signoff/ffe_b0.toml --only lock,design,bench`), its flow through detailed routing and GDS, its
 netlist proof, the cross-revision proof against A1, the unit comparison of the pairing buffer
 with its failing case, and the abstract comparison with A1. `build/` should be a link to a
@@ -122,7 +123,7 @@ b0-gates`), then runs `signoff run --release` on `signoff/ffe.toml`, `signoff/ff
 `signoff/ffe_b0.toml` one after another, each followed by `make views` for its revision and,
 for B0, the abstract comparison and its failing case. Beside those runs it runs every own
 check of the three revisions: layout checks and their cases, equivalence proofs, four-state
-and scan shift tests, A1's XOR and its case, B0's cross-revision proof and its case, the unit
+and scan shift tests, A1's XOR and its case, the unit bench of the sticky timeout bit and its case, B0's cross-revision proof and its case, the unit
 comparison of the pairing buffer and its case, and the IR feed points. B0's utilisation check
 runs as a listed miss. The sign-off command refuses to write `runs/signoff.csv` in a release
 run, so `make signoff SIGNOFF_MODE=--record` renews it in a run of its own. It fails if any
@@ -132,7 +133,7 @@ Main targets: `make synth floorplan place cts route eco finish` build A0's stage
 `build/ffe`, each redone only when the content of its inputs changes; `make checks`,
 `make checks-final`, `make report`, `make picture` and `make congestion-map` check and
 show them. `make a1` builds A1 into `build/ffe_a1`, and `make a1-checks`, `make
-a1-equivalence`, `make a1-xor`, `make a1-scan-shift` and `make a1-fourstate` check it.
+a1-equivalence`, `make a1-xor`, `make a1-scan-shift`, `make a1-fourstate` and `make event-bit` (A1 and B0) check it.
 `make b0` builds B0 into `build/ffe_b0`, `make b0-gates` reports its clock gates, and `make
 b0-checks`, `make b0-equivalence`, `make b0-cross-equivalence`, `make in-compare`, `make
 b0-abstract`, `make b0-scan-shift` and `make b0-fourstate` check it. `make views` builds the
@@ -153,7 +154,7 @@ OpenROAD-flow-scripts platform for it, KLayout's Python module (`$PYTHON_EXE`) a
 | `b0/` | revision B0: the power patch on A1's RTL and its make include |
 | `tb/` | self-checking testbench `ffe_tb` (`+revision=A1` for A1 and B0), locked |
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
-| `tests/` | the unit comparison bench of the pairing buffer, failing cases of the own checks, a netlist top for the four-state test |
+| `tests/` | the unit comparison bench of the pairing buffer, the unit bench of the sticky timeout bit, failing cases of the own checks, a netlist top for the four-state test |
 | `constraints/` | SDC for the modes `func`, `shift` and `capture` |
 | `flow/` | floorplan, grid, scan, placement, clock tree, routing, finishing and view stages |
 | `scripts/` | the project's own checks, reports, CI and sign-off runs |
@@ -187,9 +188,5 @@ OpenROAD-flow-scripts platform for it, KLayout's Python module (`$PYTHON_EXE`) a
   `doc/design_review.rst`. The bars are met.
 - DRC ran the kit's deck without its extra rules and without density, as sign-off runs it
   on a design of this size; the SRAMs are black boxes to it.
-- The sticky timeout bit's same-cycle case (a write of 1 to `EVENT` in the very cycle a
-  timeout rises) is not placed to the cycle by the bench, which sees only the pins; bench run
-  `timeout` shows the bit set after writes of 1 that straddle the rise (design review, "The
-  sticky timeout bit against a clear").
 - The platform's extraction rules hold one RC model, so the three SPEF files of each revision are
   the same and the timing models use nominal wires (integration notes, section "Views").
