@@ -354,11 +354,11 @@ Mutant survivors
 
 The mutant check (sign-off's draw of 30 mutants over all modules and 20 in control logic)
 caught 27 of 30 and 19 of 20 in the run of commit 41e471e, where the bars are 26 and 14, and
-again in the run of commit 5455e28, with the same four survivors. A1's draw caught 20 of 20
-control mutants in release 1.0 and 19 of 20 in the release 1.1 run (commit 9f0a4c9), where
-``core_up`` stuck at 1 survives as it does in A0; its other survivors are A0's three. Why the
-release 1.0 draw of A1 had no survivor in control logic was not found, since that run's
-mutant list was not kept.
+again in the run of commit 5455e28, with the same four survivors. A1's draw is not the same
+from run to run: it caught 20 of 20 control mutants in release 1.0 and in the release 1.1 run
+of commit 1e8da02, where mutant 110 was the prune controller's ``applying`` inverted in pair 3,
+and 19 of 20 in the run of commit 9f0a4c9, where mutant 110 was ``core_up`` stuck at 1, which
+survives as it does in A0. A1's other survivors are A0's three in every run.
 One survivor of the first run, a coefficient bit of pair 1 that every trained set happened
 to hold at 1, is now caught by the coefficient bit patterns of bench run ``regs``. These
 four survive, and no bench run reaches them; each is listed here with the reason.

@@ -288,7 +288,7 @@ default feed, in which every TopMetal1 strap is fed over its whole length.
      - 0.057% (0.68 mV)
      - ``signoff run signoff/ffe.toml --only ir`` into ``build/abstract/ir_a0``, with the
        configuration of commit e579b1d, and the same in the release sign-off of commit
-       9f0a4c9 (run record "Release 1.1: make signoff on a clean checkout")
+       1e8da02 (run record "Release 1.1: make signoff on a clean checkout")
    * - A1
      - the 641 crossings above
      - 148.17 mW
@@ -296,13 +296,13 @@ default feed, in which every TopMetal1 strap is fed over its whole length.
      - 0.057% (0.68 mV)
      - ``signoff run signoff/ffe_a1.toml --only ir`` into ``build/abstract/ir_a1``, with the
        configuration of commit e579b1d, and the same in the release sign-off of commit
-       9f0a4c9 (run record "Release 1.1: make signoff on a clean checkout")
+       1e8da02 (run record "Release 1.1: make signoff on a clean checkout")
    * - B0
      - the 641 crossings above
      - 114.11 mW
      - 0.0496% (0.60 mV)
      - 0.0515% (0.62 mV)
-     - the release sign-off of commit 9f0a4c9; B0's sign-off of commit 072a86b read the same
+     - the release sign-off of commit 1e8da02; B0's sign-off of commit 072a86b read the same
        0.0515% on the worse rail
 
 In A0 and A1 the worst points lie along the keep-out: on ``VDD`` at (8.6, 411.9) um, just above its

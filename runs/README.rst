@@ -121,7 +121,7 @@ is standard cells without fill, macros excluded.
      - 84,826 placed
      - 1,481,859
    * - release_1_1
-     - 9f0a4c9
+     - 1e8da02
      - 26
      - A0 rebuilt, A1 by the ECO, B0 rebuilt, GDS and views; whole sign-off of each with ``--release``
      - +0.294 (A0, A1), +0.221 (B0)
@@ -159,3 +159,7 @@ while the release run shared the machine, passed all 21 steps in 32.5 minutes.
 
 Clean-checkout CI of commit 072a86b: ``bash .ci/run`` with an empty HOME and six threads,
 while a B0 sign-off shared the machine, passed all 23 steps in 33 minutes (1,989 s).
+
+Clean-checkout CI of commit 1e8da02: ``bash .ci/run`` with an empty HOME and six threads,
+while the release 1.1 run shared the machine, passed all 25 steps in 15 minutes (898 s of
+steps).

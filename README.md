@@ -14,15 +14,17 @@ it holds.
 ## Release 1.1: revisions A0, A1 and B0
 
 Release 1.1 is **signed off** by one `make signoff` (with its default `--release`) on a clean
-checkout of commit `9f0a4c9`, with `build/` linked to an empty folder and an empty HOME. It
+checkout of commit `1e8da02`, with `build/` linked to an empty folder and an empty HOME. It
 rebuilt A0 to GDS, A1 by the ECO and B0 from its own RTL, ran `signoff run --release` on
 `signoff/ffe.toml`, `signoff/ffe_a1.toml` and `signoff/ffe_b0.toml`, built the hand-off views
 of all three revisions, compared B0's abstract with A1's, and ran the project's own checks:
-32 steps passed, none failed, and B0's utilisation check missed as listed (see "Open"). All
-three sign-offs gave SIGNOFF PASS with nothing pending, in 78 minutes in all (run record
+34 steps passed, none failed, and B0's utilisation check missed as listed (see "Open"). All
+three sign-offs gave SIGNOFF PASS with nothing pending, in 70 minutes in all (run record
 `runs/signoff_release_1_1.rst`, excerpts `runs/signoff_release_1_1_a0.txt`,
-`runs/signoff_release_1_1_a1.txt` and `runs/signoff_release_1_1_b0.txt`). Later commits change
-documents and run records only.
+`runs/signoff_release_1_1_a1.txt` and `runs/signoff_release_1_1_b0.txt`). The same command on
+the commit before, `9f0a4c9`, passed as well. Later commits change documents and run records
+only. CI (`bash .ci/run`) on a clean checkout of `1e8da02` passed 25 of 25 steps in 15
+minutes.
 
 - **Revision B0**, the all-layer stepping for power: A1's function and pins, with 522 clock
   gates on the banks that A1 clocks while they hold and the pairing delay line as a circular
@@ -33,8 +35,7 @@ documents and run records only.
   clock gates and what failed on the way; the release run gave the same figures.
 - **A0 and A1** are unchanged: their RTL, patch and ECO are as released, A0's final DEF is
   byte for byte that of release 1.0, and their sign-off excerpts equal release 1.0's but for
-  the IR drop, now fed at the chip's TopMetal2 crossings, and A1's control mutants (19 of 20
-  here, 20 of 20 in release 1.0; the survivor is `core_up`, which A0's draw also leaves).
+  the IR drop, now fed at the chip's TopMetal2 crossings.
 
 ## Release 1.0 (A0 and A1)
 
@@ -61,8 +62,8 @@ passed, both sign-offs with SIGNOFF PASS and nothing pending (run record
 ## Targets and results
 
 "Release run" figures come from the sign-off reports of the release 1.1 run
-(`runs/signoff_release_1_1.rst`), which for A0 and A1 equal those of release 1.0 except where
-a cell says so, and "checks" from the project's own steps of the same run (`make
+(`runs/signoff_release_1_1.rst`), which for A0 and A1 equal those of release 1.0 except for the
+IR drop, and "checks" from the project's own steps of the same run (`make
 checks-final`, `make a1-checks`, `make b0-checks`, `make b0-gates`, the equivalence proofs,
 `make b0-cross-equivalence`, `make in-compare`, the scan shift and four-state tests, `make
 a1-xor`, `make b0-abstract`). The IR drop is fed at the chip's TopMetal2 crossings
@@ -91,7 +92,7 @@ a1-xor`, `make b0-abstract`). The IR drop is fed at the chip's TopMetal2 crossin
 | spares | at least 2% of cell area, every cell within 100 um | 4.41% of cell area in 269 clusters, farthest cell 95.7 um | 41 spares used; those still unused 4.38% of cell area in 269 clusters, farthest cell 95.7 um | 4.61% of cell area in 269 clusters, farthest cell 97.4 um; all 538 spare flops on ungated clk leaves | checks |
 | equivalence | final netlist equal to the RTL | proved (scan held off), and sign-off's equiv and rtl | the A1 netlist proved equal to the patched RTL, and sign-off's equiv and rtl | the B0 netlist proved equal to the B0 RTL, and sign-off's equiv and rtl; the B0 RTL proved equal to A1's outside `u_in`, and `u_in` compared with A1's by the unit testbench | checks, release run |
 | coverage | lines and branches | 99.6% of lines, 98.9% of branches | 99.6% of lines, 98.9% of branches (A1 bench) | 99.6% of lines, 98.9% of branches | release run |
-| mutants | sign-off's bars, 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20; four survivors listed with reasons in the design review | 27 of 30 and 19 of 20, the survivors A0's four (release 1.0's draw: 27 of 30 and 20 of 20) | 28 of 30 and 19 of 20; survivors listed in the design review | release run |
+| mutants | sign-off's bars, 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20; four survivors listed with reasons in the design review | 27 of 30 and 20 of 20 (the run of `9f0a4c9` drew `core_up` stuck at 1, as A0 does, and caught 19 of 20) | 28 of 30 and 19 of 20; survivors listed in the design review | release run |
 | metal-only change | no cell added, removed or moved; layers below Metal1, placement and clock tree unchanged | (A1 only) | 0 cells added, removed, resized or moved; ports, pins, outline, placement, base layers and clock tree unchanged; 41 spares used, 116 nets rerouted by sign-off's count; XOR of the 10 layers below Metal1 empty | (A1 only; B0 is an all-layer stepping whose abstract equals A1's in outline, pins and supply pins, and sign-off's frozen check holds ports, pins, pin order and outline to A1's) | release run, checks |
 
 ## Building and testing
@@ -182,7 +183,7 @@ OpenROAD-flow-scripts platform for it, KLayout's Python module (`$PYTHON_EXE`) a
   FIR band, so the cursor taps' clock gates lie 0.37 to 1.56 mm from the warning copies. The
   ECO puts the override gates at the prune registers' drivers and buffers the long warning
   wires; clock-gate setup at taps 2 and 4 of every pair is at least 1.65 ns at the slow corner and the changed nets carry at most 111 fF and 0.95 ns of slew (the ECO's own extraction), and A1's whole sign-off passes slack and electrical, so DR-14 is closed by the release run.
-- Four mutants survive in A0 and in A1's release 1.1 draw alike (a pipeline flop without reset, a store request
+- Four mutants survive in A0, and in A1 where its draw takes `core_up` (a pipeline flop without reset, a store request
   level while the LMS waits, a histogram count bit above 2,048, and `core_up` stuck at 1);
   each is shown unreachable by the bench within the specification, with the reason, in
   `doc/design_review.rst`. The bars are met.
