@@ -7,14 +7,19 @@ export DIE_WIDTH ?=
 export PIN_PLACEMENT ?=
 export SCAN_IN_BUFFERS ?=
 export KEEP_PORT_BUFFERS ?=
+export PLACE_HOOK ?=
+export MACRO_CLOCK_LEADS ?=
+export MACRO_CLOCK_ABOVE_GATES ?=
 
 include flow/config.mk
 include $(PLATFORM_DIR)/config.mk
 include tools/tools.mk
 include eco/a1.mk
 include b0/b0.mk
+include c0/c0.mk
 include tools/in_compare.mk
 include tools/event_bit.mk
+include tools/fir_compare.mk
 include tools/equivalence.mk
 include tools/cross_equivalence.mk
 include tools/fourstate.mk
@@ -39,7 +44,7 @@ endef
 
 SYNTH_INPUTS = $(VERILOG_FILES) $(SDC_FILE) $(SDC_SHARED) flow/config.mk tools/tools.mk tools/synth.tcl tools/synth_report.tcl
 FLOORPLAN_INPUTS = $(BUILD)/synth.v $(SDC_FILE) $(SDC_SHARED) flow/settings.tcl flow/floorplan.tcl flow/cell_overhang.py flow/pdn.tcl flow/scan.tcl $(PIN_PLACEMENT)
-PLACE_INPUTS = $(BUILD)/floorplan.hash $(SDC_FILE) $(SDC_SHARED) flow/settings.tcl flow/place.tcl flow/scan.tcl flow/spares.tcl
+PLACE_INPUTS = $(BUILD)/floorplan.hash $(SDC_FILE) $(SDC_SHARED) flow/settings.tcl flow/place.tcl flow/scan.tcl flow/spares.tcl $(PLACE_HOOK)
 
 $(BUILD)/synth.hash: FORCE
 	$(call hash_inputs,$(SYNTH_INPUTS),TAPS=$(TAPS) DONT_USE=$(SYNTH_DONT_USE))
@@ -87,6 +92,19 @@ check-cases: $(BUILD)/2_place.odb
 # Worst paths by group on the placed design
 report: $(BUILD)/2_place.odb
 	mkdir -p $(BUILD)/reports; set -o pipefail; $(call run_openroad,scripts/report_paths.tcl) 2>&1 | grep -v '^\[INFO' | tee $(BUILD)/reports/2_place_paths.txt
+
+# Setup endpoints of clk by group at the slow corner, on any stage (ENDPOINT_STAGE), with the
+# extracted wires of ENDPOINT_SPEF where given
+ENDPOINT_STAGE ?= 2_place
+ENDPOINT_SPEF ?=
+.PHONY: endpoints
+endpoints:
+	mkdir -p $(BUILD)/reports
+	set -o pipefail; env CHECK_STAGE=$(ENDPOINT_STAGE) ENDPOINT_SPEF=$(ENDPOINT_SPEF) \
+	  ENDPOINT_REPORT=$(BUILD)/reports/$(ENDPOINT_STAGE)_endpoints.txt \
+	  $(call run_openroad,scripts/report_endpoints.tcl) > $(BUILD)/logs/$(ENDPOINT_STAGE)_endpoints.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/$(ENDPOINT_STAGE)_endpoints.log; exit 1; }
+	cat $(BUILD)/reports/$(ENDPOINT_STAGE)_endpoints.txt
 
 # Static drop estimate on the placed design
 ir: $(BUILD)/2_place.odb

@@ -15,7 +15,7 @@ ECO_INPUTS = $(BUILD)/4_route.odb $(SDC_FILE) $(SDC_SHARED) flow/settings.tcl fl
 FINISH_INPUTS = $(BUILD)/4_2_eco.odb flow/settings.tcl flow/finish.tcl flow/merge_gds.py $(GDS_FILES)
 
 $(BUILD)/cts.hash: $(BUILD)/2_place.odb FORCE
-	$(call hash_inputs,$(CTS_INPUTS))
+	$(call hash_inputs,$(CTS_INPUTS),$(if $(MACRO_CLOCK_LEADS)$(MACRO_CLOCK_ABOVE_GATES),MACRO_CLOCK_LEADS=$(MACRO_CLOCK_LEADS) MACRO_CLOCK_ABOVE_GATES=$(MACRO_CLOCK_ABOVE_GATES)))
 
 $(BUILD)/route.hash: $(BUILD)/3_cts.odb FORCE
 	$(call hash_inputs,$(ROUTE_INPUTS))
@@ -84,3 +84,17 @@ $(BUILD)/reports/%_gates.txt: $(BUILD)/%.odb scripts/report_gated_clocks.tcl
 	done
 	mv $@.tmp $@
 	grep -A1 'clock gates,' $@
+
+# SRAM clocks: each SRAM's lead over its read registers, the arrivals of its write registers, and
+# the worst setup into the read registers and setup and hold at the SRAM's inputs, at the slow and
+# fast corners, read by the layout tool, whose extraction of the routed tree agrees with sign-off's
+$(BUILD)/reports/%_macro_clocks.txt: OPENROAD_EXE = $(PNR_EXE)
+$(BUILD)/reports/%_macro_clocks.txt: $(BUILD)/%.odb scripts/report_macro_clocks.tcl
+	mkdir -p $(@D)
+	rm -f $@.tmp
+	for corner in slow fast; do \
+	  env CHECK_STAGE=$* MACRO_CORNER=$$corner MACRO_REPORT=$@.tmp $(call run_openroad,scripts/report_macro_clocks.tcl) \
+	    > $(BUILD)/logs/$*_macro_clocks_$$corner.log 2>&1 || { tail -20 $(BUILD)/logs/$*_macro_clocks_$$corner.log; exit 1; }; \
+	done
+	mv $@.tmp $@
+	cat $@

@@ -66,6 +66,16 @@ report_cts
 # that the tree above sees no long wire, and it drives the wire to the SRAM itself.
 set macro_clock_buffer sg13g2_buf_8
 set macro_clock_lead 0.2
+# A revision may plan a lead for each SRAM kind (MACRO_CLOCK_LEADS: master and lead in ns, in
+# pairs), and let the SRAM's clock pass above a clock gate of its output registers
+# (MACRO_CLOCK_ABOVE_GATES=1): the SRAM then stays on the ungated clock, and the lead is still
+# measured to the earliest output register, on its gated leaf. Without them every SRAM gets
+# the one lead above and a gate on the way is an error.
+set macro_clock_leads {}
+if {[info exists ::env(MACRO_CLOCK_LEADS)] && $::env(MACRO_CLOCK_LEADS) ne ""} {
+  set macro_clock_leads $::env(MACRO_CLOCK_LEADS)
+}
+set macro_clock_above_gates [expr {[info exists ::env(MACRO_CLOCK_ABOVE_GATES)] && $::env(MACRO_CLOCK_ABOVE_GATES) eq "1"}]
 set index 0
 estimate_parasitics -placement
 dict for {name pins} $macro_clock_pins {
@@ -78,6 +88,10 @@ dict for {name pins} $macro_clock_pins {
     }
   }
   set macro [$block findInst $name]
+  set lead_wanted $macro_clock_lead
+  if {[dict exists $macro_clock_leads [[$macro getMaster] getName]]} {
+    set lead_wanted [dict get $macro_clock_leads [[$macro getMaster] getName]]
+  }
   set net [[[$block findInst $earliest] findITerm CLK] getNet]
   foreach pin $pins {
     [$macro findITerm $pin] connect $net
@@ -104,15 +118,21 @@ dict for {name pins} $macro_clock_pins {
       $buffer setLocation {*}[$driver getLocation]
       estimate_parasitics -placement
       set lead [expr {$earliest_arrival - [get_property [get_pins $name/[lindex $pins 0]] arrival_max_rise]}]
-      if {$lead >= $macro_clock_lead} break
+      if {$lead >= $lead_wanted} break
     }
-    if {![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName] -> kind]} {
-      error "$name: the clock of $earliest passes [$driver getName], which is no buffer or inverter"
+    if {$macro_clock_above_gates && [regexp {^sg13g2_s?lgcp_} [[$driver getMaster] getName]]} {
+      # A clock gate: the SRAM's clock goes on to the gate's clock input, above it
+      puts "$name: the clock of $earliest passes the clock gate [$driver getName]; the SRAM is clocked above it"
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      if {![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName] -> kind]} {
+        error "$name: the clock of $earliest passes [$driver getName], which is no buffer or inverter"
+      }
+      set inverted [expr {$inverted ^ ($kind eq "inv")}]
+      set net [[$driver findITerm A] getNet]
     }
-    set inverted [expr {$inverted ^ ($kind eq "inv")}]
-    set net [[$driver findITerm A] getNet]
     if {[llength [$net getBTerms]]} {
-      error "$name: no net of the tree comes $macro_clock_lead ns ahead of $earliest"
+      error "$name: no net of the tree comes $lead_wanted ns ahead of $earliest"
     }
   }
   $buffer setDoNotTouch 1

@@ -17,8 +17,16 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $signal_layers
 set block [ord::get_db_block]
 
+# A revision's own placement steps ahead of global placement (PLACE_HOOK, a Tcl file)
+if {[info exists ::env(PLACE_HOOK)] && $::env(PLACE_HOOK) ne ""} {
+  source $::env(PLACE_HOOK)
+}
+
 # Global placement
 global_placement -timing_driven -density $place_density
+if {[info procs place_hook_after_global_placement] ne ""} {
+  place_hook_after_global_placement
+}
 write_db $results/2_1_global_place.odb
 
 # Port buffers

@@ -14,7 +14,8 @@ FLOP_CELLS = re.compile(r"^sg13g2_(sdf|df|dl)")
 GATE_CELL = "sg13g2_slgcp_1"
 GROUPS = [
     ("tap sum registers", r"^u_fir\d\.tap\[\d+\]\.sum_q\["),
-    ("tap coefficient and shadow registers", r"^u_fir\d\.tap\[\d+\]\.(coef_q|shadow_q)\["),
+    ("tap coefficient and shadow registers", r"^u_fir\d\.tap\[\d+\]\.(coef_q|digits_q|shadow_q)\["),
+    ("sample broadcast registers", r"^u_fir\d\.(group|copy)\[\d+\]\.sample_s1_q\["),
     ("pairing delay line", r"^u_in\.pair\[\d+\]\.(line_q|entry\[\d+\]\.(low_q|high_q)|write_q|base_q)\["),
     ("tap product registers", r"^u_fir\d\.tap\[\d+\]\.product_q\["),
     ("LMS lanes and sample line", r"^u_lms\.(lane\[\d+\]\.|line\[|decision_line\[|decision_hold\[)"),

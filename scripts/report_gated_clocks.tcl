@@ -24,6 +24,11 @@ set_routing_layers -signal $signal_layers
 if {[design_is_routed]} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  # The extracted wires are written and read back: only read_spef annotates them for timing
+  set spef [file join $results reports ${stage}_gates_$corner.spef]
+  file mkdir [file dirname $spef]
+  write_spef $spef
+  read_spef $spef
   set wires "extracted wires"
 } else {
   estimate_parasitics -placement

@@ -63,6 +63,18 @@ step in-compare make in-compare
 step in-compare-case make in-compare-case
 step b0-abstract make b0-abstract THREADS="$THREADS"
 
+# Revision C0 at 180 MHz: its bench, the flow through detailed routing, its proofs against its own
+# RTL and against B0's, the retimed FIR against B0's cycle by cycle with the cases it must reject,
+# and its abstract against A1's
+step bench-c0 bash -c 'make build/ffe_c0/design.json && signoff run signoff/ffe_c0.toml --only lock,design,bench --out build/signoff/ffe_c0.function'
+step c0-flow make c0-flow THREADS="$THREADS"
+step c0-equivalence make c0-equivalence THREADS="$THREADS"
+step c0-cross-equivalence make c0-cross-equivalence THREADS="$THREADS"
+step c0-cross-equivalence-case make c0-cross-equivalence-case THREADS="$THREADS"
+step fir-compare make fir-compare
+step fir-compare-cases make fir-compare-cases
+step c0-abstract make c0-abstract THREADS="$THREADS"
+
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
   echo "failed steps: ${failed_steps[*]}"

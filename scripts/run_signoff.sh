@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
-# Release sign-off of the three revisions: every step runs, and the run fails if any step does.
-# A0 is rebuilt to GDS, A1 is built from A0's finished database by the ECO, and B0 from its own
-# RTL. The sign-off command then runs with --release on each configuration in turn, each
-# followed by the hand-off views of its revision, while the project's own checks run beside it.
-# SIGNOFF_MODE is --release by default. The sign-off command compares a release with the figures
-# of runs/signoff.csv and refuses to write them in the same run, so SIGNOFF_MODE=--record renews
-# that file in a run of its own.
+# Release sign-off of the four revisions: every step runs, and the run fails if any step does.
+# A0 is rebuilt to GDS, A1 is built from A0's finished database by the ECO, and B0 and C0 from
+# their own RTL. The sign-off command then runs with --release on each configuration in turn,
+# each followed by the hand-off views of its revision, while the project's own checks run beside
+# it. SIGNOFF_MODE is --release by default. The sign-off command compares a release with the
+# figures of runs/signoff.csv and refuses to write them in the same run, so SIGNOFF_MODE=--record
+# renews that file in a run of its own.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -71,10 +71,11 @@ step a0-flow make finish THREADS="$THREADS"
 step a1-eco make a1 THREADS="$THREADS"
 step a1-spares-list git diff --exit-code doc/a1_spares.rst
 step b0-flow make b0 b0-gates THREADS="$THREADS"
+step c0-flow make c0 c0-gates c0-macro-clocks c0-endpoints c0-tap-order THREADS="$THREADS"
 
 # After the builds no make call may start one again: two make runs side by side would otherwise
 # both rewrite the stages' input hashes.
-keep="-o build/ffe/final.odb -o build/ffe/2_place.odb -o build/ffe_a1/final.odb -o build/ffe_b0/final.odb"
+keep="-o build/ffe/final.odb -o build/ffe/2_place.odb -o build/ffe_a1/final.odb -o build/ffe_b0/final.odb -o build/ffe_c0/final.odb"
 
 # Sign-off and views, one revision at a time
 signoff_and_views() {
@@ -86,6 +87,9 @@ signoff_and_views() {
   step b0-views make $keep views VIEW_BUILDS=build/ffe_b0 THREADS="$THREADS"
   step b0-abstract make $keep b0-abstract
   step b0-abstract-case make $keep abstract-compare-case
+  step c0-signoff signoff_pass ffe_c0
+  step c0-views make $keep views VIEW_BUILDS=build/ffe_c0 THREADS="$THREADS"
+  step c0-abstract make $keep c0-abstract
 }
 signoff_and_views &
 signoff_job=$!
@@ -113,6 +117,15 @@ step b0-in-compare make $keep in-compare
 step b0-in-compare-case make $keep in-compare-case
 step b0-scan-shift make $keep b0-scan-shift
 step b0-four-state make $keep b0-fourstate
+step c0-own-checks make $keep c0-checks THREADS="$CHECK_THREADS"
+listed_miss c0-utilisation make $keep c0-utilisation
+step c0-equivalence make $keep c0-equivalence THREADS="$CHECK_THREADS"
+step c0-cross-equivalence make $keep c0-cross-equivalence THREADS="$CHECK_THREADS"
+step c0-cross-equivalence-case make $keep c0-cross-equivalence-case THREADS="$CHECK_THREADS"
+step c0-fir-compare make $keep fir-compare
+step c0-fir-compare-cases make $keep fir-compare-cases
+step c0-scan-shift make $keep c0-scan-shift
+step c0-four-state make $keep c0-fourstate
 step power-sources make $keep power-sources-check power-sources-case
 
 wait "$signoff_job"

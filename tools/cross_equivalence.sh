@@ -1,5 +1,5 @@
 #!/bin/bash
-# B0's RTL against A1's outside the black box u_in, run by tools/cross_equivalence.mk
+# One revision's RTL against an earlier one's outside black boxes, run by tools/cross_equivalence.mk
 
 set -u
 
@@ -10,55 +10,82 @@ fail() {
 
 start=$(date +%s)
 [ -n "$CROSS_RUN" ] || fail "no working folder given"
+[ -n "$CROSS_REVISION" ] && [ -n "$CROSS_GOLDEN" ] || fail "no revisions given"
+[ -n "$CROSS_BOXES" ] || fail "no black boxes given"
 mkdir -p "$CROSS_RUN" || fail "no folder $CROSS_RUN"
 work=$(readlink -f "$CROSS_RUN")
+revision=${CROSS_REVISION,,}
+golden=${CROSS_GOLDEN,,}
 rm -rf "$work"/*
-mkdir -p "$work/a1" "$work/b0" "$work/in"
+mkdir -p "$work/$golden" "$work/$revision" "$work/in"
 
 # Copies of both RTLs
-[ -n "$CROSS_A1_FILES" ] && [ -n "$CROSS_B0_FILES" ] || fail "no RTL files given for A1 or B0"
-ls $CROSS_A1_FILES $CROSS_B0_FILES > /dev/null || fail "an RTL file is missing"
-cp $CROSS_A1_FILES "$work/a1/"
-cp $CROSS_B0_FILES "$work/b0/"
+[ -n "$CROSS_GOLDEN_FILES" ] && [ -n "$CROSS_REVISION_FILES" ] || fail "no RTL files given for $CROSS_GOLDEN or $CROSS_REVISION"
+ls $CROSS_GOLDEN_FILES $CROSS_REVISION_FILES > /dev/null || fail "an RTL file is missing"
+cp $CROSS_GOLDEN_FILES "$work/$golden/"
+cp $CROSS_REVISION_FILES "$work/$revision/"
 cd "$work" || fail "no folder $work"
-sha256sum b0/*.v > b0_rtl.sha256
-echo "cross-equivalence: B0 RTL as found, its hashes in $work/b0_rtl.sha256"
+sha256sum $revision/*.v > ${revision}_rtl.sha256
+echo "cross-equivalence: $CROSS_REVISION RTL as found, its hashes in $work/${revision}_rtl.sha256"
 
 # Deliberate change of the failing case
 if [ -n "$CROSS_CHANGE_FILE" ]; then
-  cp "b0/$CROSS_CHANGE_FILE" change.orig
-  sed -i "$CROSS_CHANGE" "b0/$CROSS_CHANGE_FILE"
-  changed=$(diff change.orig "b0/$CROSS_CHANGE_FILE" | grep -c '^>')
+  cp "$revision/$CROSS_CHANGE_FILE" change.orig
+  sed -i "$CROSS_CHANGE" "$revision/$CROSS_CHANGE_FILE"
+  changed=$(diff change.orig "$revision/$CROSS_CHANGE_FILE" | grep -c '^>')
   [ "$changed" = 1 ] || fail "the change '$CROSS_CHANGE' altered $changed lines of $CROSS_CHANGE_FILE, not 1"
-  echo "cross-equivalence: B0 changed in $CROSS_CHANGE_FILE:"
-  diff change.orig "b0/$CROSS_CHANGE_FILE"
+  echo "cross-equivalence: $CROSS_REVISION changed in $CROSS_CHANGE_FILE:"
+  diff change.orig "$revision/$CROSS_CHANGE_FILE"
 fi
 
 # Box pins
-# The checker pairs a black box only with one of the same module and pins, and B0's u_in has the
-# extra input scan_en. A1's copy therefore takes B0's port list (the body of a box is never read)
-# and ties that pin to the top's scan_en, which both proofs hold at 0.
-cp "b0/$CROSS_BOX.v" "a1/$CROSS_BOX.v"
-instances=$(grep -c "^ *$CROSS_BOX $CROSS_BOX_INSTANCE (" "a1/$CROSS_TOP.v")
-[ "$instances" = 1 ] || fail "found $instances instances '$CROSS_BOX $CROSS_BOX_INSTANCE' in A1's $CROSS_TOP.v, not 1"
-grep -q "\.$CROSS_BOX_PIN\b" <(sed -n "/^ *$CROSS_BOX $CROSS_BOX_INSTANCE (/,/);/p" "a1/$CROSS_TOP.v") \
-  && fail "A1's $CROSS_BOX_INSTANCE already connects $CROSS_BOX_PIN"
-sed -i "s/^\( *\)$CROSS_BOX $CROSS_BOX_INSTANCE (/&\n\1  .$CROSS_BOX_PIN ($CROSS_BOX_PIN),/" "a1/$CROSS_TOP.v"
+# The checker pairs a black box only with one of the same module and pins. Where the revision's
+# box has an input that the earlier one lacks (B0's u_in has scan_en, which both proofs hold at 0),
+# the earlier copy takes the revision's port list (the body of a box is never read) and ties that
+# pin to the top's net of the same name.
+for box_pin in $CROSS_BOX_PINS; do
+  box=${box_pin%%.*}
+  pin=${box_pin#*.}
+  [[ " $CROSS_BOXES " == *" $box "* ]] || fail "$box_pin names no black box of '$CROSS_BOXES'"
+  [ -f "$revision/$box.v" ] || fail "no file $box.v in the $CROSS_REVISION RTL"
+  cp "$revision/$box.v" "$golden/$box.v"
+  instance=$(sed -n "s/^ *$box \([A-Za-z_][A-Za-z0-9_]*\) (.*/\1/p" "$golden/$CROSS_TOP.v")
+  instances=$(echo "$instance" | grep -c .)
+  [ "$instances" = 1 ] || fail "found $instances instances of $box in $CROSS_GOLDEN's $CROSS_TOP.v, not 1"
+  grep -q "\.$pin\b" <(sed -n "/^ *$box $instance (/,/);/p" "$golden/$CROSS_TOP.v") \
+    && fail "$CROSS_GOLDEN's $instance already connects $pin"
+  sed -i "s/^\( *\)$box $instance (/&\n\1  .$pin ($pin),/" "$golden/$CROSS_TOP.v"
+done
 
 # References
+# A box with several sets of parameters becomes one box for each set, named by their hash in the
+# references and the netlist alike.
 libs=()
 for lib in $CROSS_LIBS; do
   libs+=(--lib "$lib")
 done
-for revision in a1 b0; do
-  $SYNTH_EXE ref --top $CROSS_TOP -G TAPS=$CROSS_TAPS "${libs[@]}" --blackbox $CROSS_BOX --threads $CROSS_THREADS \
-    --findings ${revision}_findings.txt -o in/$revision.v $revision/*.v > ${revision}_reference.log 2>&1 \
-    || { tail -20 ${revision}_reference.log; fail "no reference written from the $revision RTL"; }
+boxes=()
+for box in $CROSS_BOXES; do
+  boxes+=(--blackbox "$box")
 done
-cmp -s <(grep -v generated-by in/a1.v.boxes) <(grep -v generated-by in/b0.v.boxes) \
-  || { diff in/a1.v.boxes in/b0.v.boxes; fail "the black boxes of A1 and B0 differ in their pins"; }
+for label in $golden $revision; do
+  $SYNTH_EXE ref --top $CROSS_TOP -G TAPS=$CROSS_TAPS "${libs[@]}" "${boxes[@]}" --boxes-by-parameters \
+    --threads $CROSS_THREADS --findings ${label}_findings.txt -o in/$label.v $label/*.v > ${label}_reference.log 2>&1 \
+    || { tail -20 ${label}_reference.log; fail "no reference written from the $label RTL"; }
+done
+cmp -s <(grep -v generated-by in/$golden.v.boxes) <(grep -v generated-by in/$revision.v.boxes) \
+  || { diff in/$golden.v.boxes in/$revision.v.boxes; fail "the black boxes of $CROSS_GOLDEN and $CROSS_REVISION differ in their pins"; }
 
-# B0 netlist, u_in kept as a box
+# Box instances, as the revision's reference names them
+box_instances=()
+for box in $CROSS_BOXES; do
+  mapfile -t names < <(sed -n -E "s/^ *$box(__[0-9a-f]+)? \\\\?([^ ]+) +\(.*/\2/p" in/$revision.v)
+  [ ${#names[@]} -gt 0 ] || fail "the $CROSS_REVISION RTL has no instance of the black box $box"
+  box_instances+=("${names[@]}")
+done
+outside=$(IFS=,; echo "${box_instances[*]}" | sed 's/,/, /g')
+
+# Revision netlist, the boxes kept
 lefs=()
 for lef in $CROSS_LEFS; do
   lefs+=(--lef "$lef")
@@ -69,20 +96,20 @@ for cell in $CROSS_DONT_USE; do
   dont_use+=(--dont-use "$cell")
 done
 set +f
-$SYNTH_EXE --top $CROSS_TOP -G TAPS=$CROSS_TAPS "${libs[@]}" "${lefs[@]}" "${dont_use[@]}" --blackbox $CROSS_BOX \
+$SYNTH_EXE --top $CROSS_TOP -G TAPS=$CROSS_TAPS "${libs[@]}" "${lefs[@]}" "${dont_use[@]}" "${boxes[@]}" --boxes-by-parameters \
   --registers keep --same-polarity --period $CROSS_PERIOD_PS --threads $CROSS_THREADS \
-  --stages in/stages -o in/b0_netlist.v b0/*.v > b0_synthesis.log 2>&1 \
-  || { tail -20 b0_synthesis.log; fail "no netlist synthesized from the B0 RTL"; }
-grep -h 'FLOW-040' b0_synthesis.log | sed 's/^.*\] /cross-equivalence: B0 netlist, /'
+  --stages in/stages -o in/${revision}_netlist.v $revision/*.v > ${revision}_synthesis.log 2>&1 \
+  || { tail -20 ${revision}_synthesis.log; fail "no netlist synthesized from the $CROSS_REVISION RTL"; }
+grep -h 'FLOW-040' ${revision}_synthesis.log | sed "s/^.*\] /cross-equivalence: $CROSS_REVISION netlist, /"
 
 # Proofs
 liberty=$(echo $CROSS_LIBS | sed 's/ /, /g')
 prove() {
   local name=$1
-  local golden=$2
+  local reference=$2
   local clock_gates=$3
-  sed -e "s|@TOP@|$CROSS_TOP|g" -e "s|@LIBERTY@|$liberty|g" -e "s|@GOLDEN@|$golden|g" \
-    -e "s|@CLOCK_GATES@|$clock_gates|g" -e "s|@NAME@|$name|g" \
+  sed -e "s|@TOP@|$CROSS_TOP|g" -e "s|@LIBERTY@|$liberty|g" -e "s|@GOLDEN@|$reference|g" \
+    -e "s|@REVISION@|$revision|g" -e "s|@CLOCK_GATES@|$clock_gates|g" -e "s|@NAME@|$name|g" \
     -e "s|@THREADS@|$CROSS_THREADS|g" -e "s|@WALL@|$CROSS_WALL|g" \
     "$CROSS_JOB" > $name.yaml
   local begin=$(date +%s)
@@ -104,23 +131,25 @@ explain() {
   esac
 }
 
-prove b0_netlist_to_b0 b0 as_cells
+own=${revision}_netlist_to_$revision
+prove $own $revision as_cells
 status=$?
 if [ $status != 0 ]; then
-  tail -20 b0_netlist_to_b0.run.log
-  fail "B0's netlist against B0's RTL: $(explain $status)"
+  tail -20 $own.run.log
+  fail "$CROSS_REVISION's netlist against $CROSS_REVISION's RTL: $(explain $status)"
 fi
 
-prove b0_netlist_to_a1 a1 as_enables
+cross=${revision}_netlist_to_$golden
+prove $cross $golden $CROSS_CLOCK_GATES
 status=$?
 echo "cross-equivalence: $(( $(date +%s) - start )) s in all, files in $work"
 
 if [ "$CROSS_EXPECT" = equal ]; then
-  [ $status = 0 ] || { tail -30 b0_netlist_to_a1.run.log; fail "B0 against A1 outside $CROSS_BOX_INSTANCE: $(explain $status)"; }
-  echo "CROSS-EQUIVALENCE PASS: B0's RTL equals A1's outside $CROSS_BOX_INSTANCE, with clock gates as enables"
+  [ $status = 0 ] || { tail -30 $cross.run.log; fail "$CROSS_REVISION against $CROSS_GOLDEN outside $outside: $(explain $status)"; }
+  echo "CROSS-EQUIVALENCE PASS: $CROSS_REVISION's RTL equals $CROSS_GOLDEN's outside $outside, with clock gates ${CROSS_CLOCK_GATES/_/ }"
 else
-  [ $status = 0 ] && fail "the proof passed on the changed B0"
-  [ $status = 1 ] || { tail -30 b0_netlist_to_a1.run.log; fail "the changed B0 got no verdict: $(explain $status)"; }
-  grep -h 'diagnosis: points that differ' b0_netlist_to_a1.run.log | sed 's/^.*\] diagnosis: /cross-equivalence: /'
-  echo "CROSS-EQUIVALENCE CASE PASS: the proof rejects the changed B0"
+  [ $status = 0 ] && fail "the proof passed on the changed $CROSS_REVISION"
+  [ $status = 1 ] || { tail -30 $cross.run.log; fail "the changed $CROSS_REVISION got no verdict: $(explain $status)"; }
+  grep -h 'diagnosis: points that differ' $cross.run.log | sed 's/^.*\] diagnosis: /cross-equivalence: /'
+  echo "CROSS-EQUIVALENCE CASE PASS: the proof rejects the changed $CROSS_REVISION"
 fi

@@ -1,0 +1,118 @@
+# Revision C0: placement steps ahead of global placement, sourced by flow/place.tcl (PLACE_HOOK)
+#
+# The core reset synchroniser is fixed at the centre of the FIR band, between the row of
+# histogram SRAMs along the north edge and the capture SRAMs in the south, half way across the
+# core, so that its buffered tree reaches both ends of the band with the same wire. Recovery to
+# the far taps keeps only about 0.07 ns at 5.555 ns with B0's placement (specification, section
+# "Revision C0").
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+set band_bottom ""
+set band_top ""
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set box [$inst getBBox]
+  if {$master eq $capture_macro} {
+    if {$band_bottom eq "" || [$box yMax] > $band_bottom} {
+      set band_bottom [$box yMax]
+    }
+  } elseif {$master eq $margin_macro} {
+    if {$band_top eq "" || [$box yMin] < $band_top} {
+      set band_top [$box yMin]
+    }
+  }
+}
+if {$band_bottom eq "" || $band_top eq "" || $band_top <= $band_bottom} {
+  error "place_hook: no FIR band between the capture and histogram SRAMs"
+}
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set centre_y [expr {($band_bottom + $band_top) / 2}]
+
+# Snap to a row's origin and the site grid
+set row_found ""
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] <= $centre_y && $centre_y < [$box yMax]} {
+    set row_found $row
+  }
+}
+if {$row_found eq ""} {
+  error "place_hook: no row at the centre of the FIR band"
+}
+set site_width [[$row_found getSite] getWidth]
+set row_y [[$row_found getBBox] yMin]
+set x [expr {[[$row_found getBBox] xMin] + (($centre_x - [[$row_found getBBox] xMin]) / $site_width) * $site_width}]
+
+set placed 0
+foreach name {u_core_rst_sync.first_q$_DFF_PN0_ u_core_rst_sync.second_q$_DFF_PN0_} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "place_hook: no instance $name"
+  }
+  $inst setOrient [$row_found getOrient]
+  $inst setLocation $x $row_y
+  $inst setPlacementStatus FIRM
+  set x [expr {$x + [[$inst getMaster] getWidth] + 4 * $site_width}]
+  incr placed
+}
+puts [format "place_hook: core reset synchroniser, %d flops, at (%.1f, %.1f) um, the centre of the FIR band" \
+  $placed [expr {$centre_x / double($dbu)}] [expr {$row_y / double($dbu)}]]
+
+
+# Spares in the channel of the scan pins
+# The eight scan inputs and other pins of the south edge lie in the channel between the second
+# and third capture SRAMs, which a soft placement blockage keeps free of logic in global
+# placement, while port buffers and their repair buffers stay there, beside their pins. The grid
+# of spare clusters that flow/place.tcl lays after global placement has a point in this channel,
+# but legal placement moved that cluster out of the blockage: in C0's first build a scan-input
+# buffer there lay 107 um from the nearest cluster, beyond the reach of 100 um. One cluster is
+# therefore placed in the channel before global placement, in the rows from 40 um above the
+# core's south edge, and fixed there.
+set scan_pin_x {}
+foreach bterm [$block getBTerms] {
+  if {[string match {scan_in*} [$bterm getName]]} {
+    set box [$bterm getBBox]
+    lappend scan_pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+}
+if {[llength $scan_pin_x] != 8} {
+  error "place_hook: [llength $scan_pin_x] scan inputs, not 8"
+}
+set pin_x [expr {[tcl::mathop::+ {*}$scan_pin_x] / 8}]
+set channel_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] <= $pin_x && $pin_x < [$box xMax] && [$box yMin] >= [$core yMin] + 40 * $dbu} {
+    lappend channel_rows [list [$box yMin] $row]
+  }
+}
+set channel_rows [lsort -integer -index 0 $channel_rows]
+if {[llength $channel_rows] == 0} {
+  error "place_hook: no row in the channel of the scan pins"
+}
+set cells [insert_spare_cluster spare_900 [row_list] [expr {$pin_x / double($dbu)}] 40.0]
+set row_index 0
+lassign [lindex $channel_rows $row_index] row_y row
+set row_box [$row getBBox]
+set x [$row_box xMin]
+foreach cell $cells {
+  set width [[$cell getMaster] getWidth]
+  if {$x + $width > [$row_box xMax]} {
+    incr row_index
+    if {$row_index >= [llength $channel_rows]} {
+      error "place_hook: the spare cluster does not fit the channel of the scan pins"
+    }
+    lassign [lindex $channel_rows $row_index] row_y row
+    set row_box [$row getBBox]
+    set x [$row_box xMin]
+  }
+  $cell setOrient [$row getOrient]
+  $cell setLocation $x $row_y
+  $cell setPlacementStatus FIRM
+  incr x $width
+}
+puts [format "place_hook: one spare cluster of %d cells fixed in the channel of the scan pins, rows from %.2f um" \
+  [llength $cells] [expr {[lindex $channel_rows 0 0] / double($dbu)}]]
