@@ -116,3 +116,10 @@ foreach cell $cells {
 }
 puts [format "place_hook: one spare cluster of %d cells fixed in the channel of the scan pins, rows from %.2f um" \
   [llength $cells] [expr {[lindex $channel_rows 0 0] / double($dbu)}]]
+
+# Scan chain ends
+# The product registers have no reset, so a chain that ended on one would show an unknown value
+# at its scan output after reset until the tap's first valid sample: the four-state reset test
+# of C0's first build saw scan_out[2] unknown in all 640 cycles it checks. The stitching ends no
+# chain on a flop without reset.
+set ::scan_end_with_reset 1

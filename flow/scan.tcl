@@ -80,6 +80,39 @@ proc place_beside {inst other} {
   $inst setPlacementStatus PLACED
 }
 
+# A flop whose reset pin is tied to a constant, through buffers and inverters or not, or left
+# open has no reset. Timing-driven placement may have put buffers and inverters on a tie's net.
+proc flop_reset_tied {inst} {
+  set iterm [$inst findITerm RESET_B]
+  if {$iterm eq "NULL"} {
+    return 0
+  }
+  for {set level 0} {$level < 32} {incr level} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return 1
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_tie* $master]} {
+      return 1
+    }
+    if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+      return 0
+    }
+    set iterm [$driver findITerm A]
+  }
+  return 0
+}
+
 # Stitches every scan flop, of any size, into chains by location
 # The flops are taken in one path that runs east and west in turn across horizontal bands, from
 # the north edge down. The mclk flops follow the first core flop, so that every chain starts and
@@ -146,6 +179,22 @@ proc stitch_scan_chains {chain_count lockup_master_name band_height} {
       incr end
     }
     set members [lrange $flops $start [expr {$end - 1}]]
+    # A revision whose registers may leave the reset (::scan_end_with_reset, set by its placement
+    # hook) ends no chain on a flop whose reset is tied: such a flop can hold an unknown value at
+    # its chain's scan output after reset until its first load. The chain's last flop with a
+    # reset, no synchroniser stage, moves to its end, so the chain keeps its length.
+    if {[info exists ::scan_end_with_reset] && $::scan_end_with_reset && [flop_reset_tied [lindex $members end]]} {
+      for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
+        set inst [lindex $members $index]
+        if {![flop_reset_tied $inst] && ![regexp {\.(first|second)_q} [$inst getName]]} {
+          break
+        }
+      }
+      if {$index < 0} {
+        error "scan chain $chain has no flop with a reset to end on"
+      }
+      set members [concat [lreplace $members $index $index] [list $inst]]
+    }
     set start $end
 
     set scan_in [$block findBTerm "scan_in\[$chain\]"]

@@ -66,11 +66,15 @@ foreach group $groups {
 set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
   -slack_max $margin -sort_by_slack]
 set others {}
+set unclocked 0
 foreach path $paths {
+  # Paths that end on no clock (unclocked or bounded by a maximum delay only) are not clk's
+  if {[catch {get_name [get_property $path endpoint_clock]} endclock] || $endclock ne "clk"} {
+    incr unclocked
+    continue
+  }
   set end [get_full_name [$path pin]]
   set start [get_full_name [get_property $path startpoint]]
-  set endclock [get_property $path endpoint_clock]
-  if {$endclock eq "" || [get_name $endclock] ne "clk"} continue
   set slack [expr {[$path slack] * 1e9}]
   set group [group_of $start $end]
   if {$group eq "other"} {
@@ -100,7 +104,7 @@ foreach group $groups {
   puts $report [format "%-22s %8d %8d %9.3f  %s -> %s" $group [dict get $failing $group] [dict get $near $group] $slack $start $end]
   incr total [dict get $failing $group]
 }
-puts $report "endpoints of clk below zero: $total"
+puts $report "endpoints of clk below zero: $total ($unclocked paths of other or no clocks left out)"
 foreach line [lrange $others 0 19] {
   puts $report "other: $line"
 }
