@@ -35,6 +35,19 @@ define check_outputs
 	done
 endef
 
+# The constraints of a mode in a build folder: constraints/ffe_MODE.sdc, or a revision's own
+# (VIEW_MODE_SDC_FOLDER_MODE; revision C0's functional mode runs its core clock at 180 MHz)
+view_mode_sdc = $(or $(VIEW_MODE_SDC_$(1)_$(2)),constraints/ffe_$(2).sdc)
+VIEW_MODE_SDC_build/ffe_c0_func = constraints/ffe_c0_func.sdc
+
+# The view rule of one mode's constraints: build folder, mode, constraints
+define view_sdc_rule
+$(1)/views/ffe_$(2).sdc: $(3) $(SDC_SHARED) $(1)/final.odb $(1)/views/ffe_slow.spef $(1)/views/ffe_fast.spef flow/views.tcl
+	$$(call run_view,$(1),sdc,sdc_$(2),VIEW_MODE=$(2) VIEW_MODE_SDC=$(3))
+	$$(call check_outputs,$$@)
+	! grep -q '^set_driving_cell -library' $$@
+endef
+
 # Rules of one build folder
 define view_rules
 $(1)/views/ffe.gds: $(1)/final.gds
@@ -51,11 +64,7 @@ $(VIEW_CORNERS:%=$(1)/views/ffe_%.spef): $(1)/views/ffe_%.spef: $(1)/final.odb f
 	$$(call run_view,$(1),spef,spef_$$*,VIEW_CORNER=$$* VIEW_RCX_RULES=$$(VIEW_RCX_RULES_$$*))
 	$$(call check_outputs,$$@)
 
-$(VIEW_MODES:%=$(1)/views/ffe_%.sdc): $(1)/views/ffe_%.sdc: constraints/ffe_%.sdc $(SDC_SHARED) $(1)/final.odb \
-  $(1)/views/ffe_slow.spef $(1)/views/ffe_fast.spef flow/views.tcl
-	$$(call run_view,$(1),sdc,sdc_$$*,VIEW_MODE=$$*)
-	$$(call check_outputs,$$@)
-	! grep -q '^set_driving_cell -library' $$@
+$(foreach mode,$(VIEW_MODES),$(call view_sdc_rule,$(1),$(mode),$(call view_mode_sdc,$(1),$(mode))))
 
 # The timing models read the func mode's constraints without the driving cells.
 $(1)/views_work/liberty_func.sdc: $(1)/views/ffe_func.sdc

@@ -91,7 +91,12 @@ if {$step eq "sdc"} {
   read_spef -corner slow $views/ffe_slow.spef
   read_spef -corner fast $views/ffe_fast.spef
   set ::clock_tree_built 1
-  read_sdc constraints/ffe_$mode.sdc
+  # A revision may take its own constraints for a mode (VIEW_MODE_SDC, revision C0's func mode)
+  set mode_sdc constraints/ffe_$mode.sdc
+  if {[info exists ::env(VIEW_MODE_SDC)] && $::env(VIEW_MODE_SDC) ne ""} {
+    set mode_sdc $::env(VIEW_MODE_SDC)
+  }
+  read_sdc $mode_sdc
   write_sdc $work/ffe_$mode.sdc
 
   # The writer names the slow library in each driving cell. The name is dropped, as in the
