@@ -432,7 +432,7 @@ eased.
        own (two taps of one store word, 20 flops). A buffer entry of 9 flops takes two gates.
      - Fanout and slew of every gated branch after the tree and on the finished design
        (``make b0-gates``), and sign-off's electrical and clock checks.
-     - passed: 522 gates, no gated net over 8 loads, gated-branch slew at most 0.152 ns at slow and 0.103 ns at typical on the finished B0 of commit 072a86b; sign-off's electrical and clock checks pass
+     - passed: 522 gates, no gated net over 8 loads, gated-branch slew at most 0.172 ns at slow and 0.117 ns at typical on the finished B0 of commit 072a86b (first reported as 0.152 and 0.103 ns with no wire delay, see "Found later: two reports that timed no wires"); sign-off's electrical and clock checks pass
    * - DR-17
      - C
      - Gating the two-flop spare clusters breaks the bank rule above, saves about 2.2 mW
@@ -522,3 +522,155 @@ synthesises to about 68,200 cells against A1's 79,316, so the same outline is le
 60.3% finished with the keep-out excluded (56.8% in sign-off's reading), from 84,839 placed instances, the 13 macros included. Severity C. The requirement's figure is not met by B0 and stays listed; a smaller
 outline would break the drop-in rule, and filling the core would add cells that serve no
 function.
+
+
+Review of revision C0
+=====================
+
+Section "Revision C0" of the specification and the C0 limits were worked through once before C0
+was built, from B0's finished design read at 5.555 ns, looking for faults against the budgets
+of each stage, at the resets and at the clock gates. The plan was changed as stated, and no
+requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 5 30 28 22 8
+
+   * - id
+     - sev
+     - failing case
+     - fix
+     - covered by
+     - state
+   * - DR-20
+     - A
+     - The plan put the multiplier's last add into S3 (a carry-save product and a 3:2
+       compressor before the sum's add), but S3 already fails: 126 sum registers of B0 are below
+       zero at 5.555 ns and 200 within 0.1 ns; one more XOR level (0.2 to 0.3 ns at slow) would
+       leave -0.25 to -0.5 ns.
+     - The product register stays binary. S2 is shortened by radix-4 Booth digits held in the
+       active coefficient register (loaded at the commit) and by one sample copy for every two
+       taps, S1 taking the longer wire. S3 stays one two-input add.
+     - Setup endpoints of S2 and S3 by group at placement, after the tree and on the finished
+       design (``make c0-endpoints``); the FIR comparison against B0 with a wrong partial product
+       and a one-stage error as cases it must reject (``make fir-compare-cases``).
+     - passed: 0 of the product and sum endpoints fail at placement and after the tree but one
+       sum endpoint at placement (-0.032 ns) in the first C0 build; finished, S2 keeps +0.123 ns
+       and S3 +0.135 ns at slow (build of commit de94652); the comparison passes 6 seeds and
+       rejects both cases. The
+       planned fences for the tap order made S2 and S3 worse and were left out (see below)
+   * - DR-21
+     - B
+     - Carry-save product words (1,872 to 2,496 more scan flops) and 15-bit digits in both
+       coefficient banks (520 to 1,040) add 150,000 to 225,000 um2, 65 to 67% in A1's outline,
+       and 7 to 9 mW.
+     - With DR-20's fix the product stays 18 bits, and only the active bank holds digits (520
+       more flops); the sample copies add 256 sample flops and 52 valid flops.
+     - C0's run record: flops added by group, utilisation by the project's check, power by
+       group against B0.
+     - measured: 13,218 scan flops against B0's 12,382 (+836: 520 digit flops, 308 of the
+       sample copies and 8 more spare flops); utilisation 63.5% by the project's check (listed,
+       see below); 122.36 mW at 180 MHz, power by group in C0's run record
+   * - DR-22
+     - B
+     - Core reset recovery from ``u_core_rst_sync.second_q`` to the far taps' ``RESET_B`` keeps
+       0.744 ns at 6.25 ns in B0, about +0.07 ns at 5.555 ns, and C0 adds reset load at the
+       far end of the band. A third synchroniser stage is not possible: the locked bench
+       accepts samples from the second edge after ``rst_n`` rises.
+     - The synchroniser is fixed at the centre of the FIR band and the repairs buffer its net
+       into a tree; the product registers, always loaded before they are read, leave the reset.
+     - Recovery at slow and removal at fast in C0's sign-off and run record; the four-state
+       reset test on C0's netlist.
+     - passed: recovery +0.714 ns at slow, and every removal check at least +0.284 ns at fast,
+       in the whole sign-off of C0 on the build of commit de94652; the four-state reset test of
+       its netlist passes (it failed on a scan output before, see "Found later: a scan output
+       unknown after reset")
+   * - DR-23
+     - C
+     - Output registers on the shortest tree branch: B0's output hold is 0.217 ns at fast from
+       the mean clock arrival, and a branch more than about 0.45 ns earlier at slow fails output
+       hold and the port clock check. Setup does not need it.
+     - Input and output registers stay on the balanced tree.
+     - Output hold at fast and sign-off's clock check on C0.
+     - passed: in the whole sign-off of C0 on the build of commit de94652, output hold
+       +0.162 ns at fast, output setup +0.742 ns at slow, port skew 0.128 ns, and the clock
+       check passes
+   * - DR-24
+     - C
+     - The clock-tree script moved a macro's clock tap up the tree from its earliest read
+       register and stopped at any cell that was not a buffer or an inverter: a clock-gated
+       read bank stops it, and a tap below the gate would stop the macro's clock in cycles
+       without a read, losing writes.
+     - A macro's tap passes above a clock gate and stays on the ungated clock; the lead is
+       measured to the read register on its gated leaf.
+     - Per-macro clock lead against its read and write registers after the tree, at slow and
+       fast (``make c0-macro-clocks``); sign-off's gate-level simulation of C0, whose capture and
+       histogram runs lose a write if a macro's clock stops.
+     - passed: every SRAM 0.64 to 1.14 ns ahead of its earliest read register at slow and 0.27
+       to 0.48 ns at fast on the finished C0 of commit de94652, every SRAM input with at least
+       +0.13 ns of hold at fast; no climb met a gate; sign-off's gatesim passes
+
+Found later: two reports that timed no wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock-gate report (``scripts/report_gated_clocks.tcl``, ``make b0-gates``) extracted the
+routed wires with OpenROAD but never read them back, and OpenROAD annotates extracted wires for
+timing only through ``read_spef``. Its figures on finished designs therefore had no wire delay.
+The first SRAM clock report of C0, written the same way, showed it: the store's input hold read
+-0.092 ns at slow, against +0.367 ns with sign-off's parasitics, and every clock arrived about
+0.8 ns early. Severity C for B0's record, whose figures were optimistic; sign-off's own gating,
+slew and clock checks, which time the wires, passed throughout. Both reports now write the
+extraction and read it back, as the clock report always did. B0's finished design (release 1.1
+build) reads 1.180 ns of worst enable setup at slow (2.414 before) and 2.975 ns at typical
+(3.745), and 0.172 ns of largest gated-branch slew at slow (0.152) and 0.117 ns at typical
+(0.103), within the clock slew limit of 0.150 ns at typical. Fixed in commit 5fd224f.
+
+Found later: spares out of reach in the channel of the scan pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The eight scan inputs and other south-edge pins lie in the channel between the second and
+third capture SRAMs, under a soft placement blockage. The spare grid has a point there, but in
+C0's first build legal placement moved that cluster out of the channel, and the scan-input
+buffer 10 um inside ``scan_in[0]`` lay 107.3 um from the nearest cluster, against the reach of
+100 um. Severity B (a requirement). Putting the scan-input buffers 130 um inside their pins,
+at the channel's north end, left a repair buffer of another south-edge input 100.5 um away;
+four clusters fixed in all four south channels before global placement stopped legal
+placement on cells off the site grid and outside rows. C0's placement hook now fixes one cluster
+of 16 cells in the rows of the scan pins' channel, 40 um above the core's edge, before global
+placement: the farthest cell then lies 86.9 um from a cluster. Fixed in commit 5fd224f.
+
+Found later: a scan output unknown after reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four-state reset test of the netlist of commit 5fd224f's C0 build failed: ``scan_out[2]``
+was unknown in all 640 cycles it checks after reset, since chain 2 ended on
+``u_fir3.tap[17].product_q[6]``, a product register without reset that no valid sample had yet
+loaded. The whole sign-off had passed on that build; it does not run this test. Severity B (the
+four-state requirement on the outputs). With ``::scan_end_with_reset``, which only C0's
+placement hook sets, the stitching moves each chain's last flop with a reset (no synchroniser
+stage) to the chain's end when the end would be a flop whose reset is tied, so every chain keeps
+its length. A first fix lengthened the chain instead and broke the 1% balance (1,637 to 1,668
+flops). A reset tied through the buffers and inverters that timing-driven placement puts on a tie
+net counts as tied.
+
+Not done: fences for the tap order
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan placed each pair's taps in order along a strip of its own by the placement script. A
+trial at placement on C0's first netlist held each store word's two taps, their sample copy,
+their gates and the logic read only by them (54,214 cells in all) in 52 fences, one slot of
+204 x 206 um a word, from west to east across the core, for global placement only. The strips
+spread each pair over the core's width: 2,540 um of chain a pair, against 1,780 um with the
+placer's own order, and the product and sum endpoints failing at placement rose from 0 and 1 to
+61 and 61. The fences were left out. The placer keeps each pair's taps in order along a path of
+its own, about 70 um from one sum register to the next (``make c0-tap-order``), and S3 meets the
+period with +0.135 ns. Severity C; the plan's fix for S3 was not needed.
+
+Open: utilisation of C0 in A1's outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+C0 must fit A1's place in the chip, so its outline is A1's, sized for 62% with spares. The
+Booth digits, the sample copies and the faster arithmetic that synthesis builds for 5.555 ns take
+C0 to 63.5% finished with the keep-out excluded (59.8% in sign-off's reading), above the target
+of 62% within half a point, where B0 lies below it. Severity C. It stays listed; a larger outline
+would break the drop-in rule.

@@ -610,6 +610,39 @@ arrival. The chip's clock tree should be balanced to B0's timing views, not to A
 scan chains keep 8 chains, now of 1,547 or 1,548 flops, and each scan input drives a buffer
 of its own.
 
+Revision C0
+===========
+
+C0 is the 180 MHz speed grade and takes A1's place in the chip as B0 does: the same outline,
+keep-out, pins (names, layers, shapes and positions), macros and their places, grid layers and
+supply pins. Its abstract equals A1's in outline, pins and supply pins (``make c0-abstract``), and
+sign-off's frozen check holds its ports, pin shapes, pin order and outline to A1's. Its function,
+registers and reset behaviour are A1's, as B0's are, and the latency is the same five edges from
+the ``afe_`` pins to the ``dfe_`` pins, so ``SLICER_DELAY`` and the chip's cancellers keep their
+settings.
+
+* Clock: ``clk`` at 180 MHz (5.555 ns); the AFE bridge and the slicer deliver 125 MS/s per pair,
+  a valid on 25 of every 36 cycles. ``mclk`` and the scan clock stay at 25 MHz, and the port
+  budgets stay the same in ns: inputs from the AFE at most 2.5 ns after the mean clock arrival,
+  from the slicer 3.1 ns, outputs to the DFE needed 2.8 ns before it, register port 16 ns.
+  Constraints: ``constraints/ffe_c0_func.sdc`` for the functional mode, with the shift and
+  capture modes of A0.
+* Power: 120.69 mW at the sustained workload at 180 MHz (typical corner, functional mode), of
+  which the clock network takes 27.69 mW, against the budget of 148.1 mW (B0 114.11 mW at
+  160 MHz). The static drop fed at the TopMetal2 crossings above is 0.0463% (0.56 mV) on ``VSS``,
+  the worse rail, and 0.0449% on ``VDD``.
+* Timing: worst setup +0.077 ns at the slow corner and hold +0.085 ns at the fast corner on
+  the project's constraints. The ``clk`` insertion delay is 2.50 ns in sign-off's reading (B0
+  2.19 ns), so the port budgets are met against that arrival, and the chip's clock tree should
+  be balanced to C0's timing views, not to A1's or B0's.
+* Latency: five ``clk`` edges from the ``afe_`` pins to the ``dfe_`` pins, 27.8 ns at 180 MHz;
+  one output for each valid sample.
+* Scan: 8 chains of 1,652 or 1,653 flops, each scan input with a buffer of its own.
+* Views: ``make views VIEW_BUILDS=build/ffe_c0`` writes C0's GDS, abstract LEF, netlists,
+  Liberty and SPEF at the three corners, each Liberty in a session of its own, and the SDC of
+  each mode, as for the other revisions (section "Views"). The chip's clock tree should be
+  balanced to C0's timing views.
+
 Revision A1: spares used
 ========================
 

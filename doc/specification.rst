@@ -1217,3 +1217,197 @@ What stays ungated
   the destinations and sources of the ``mclk`` crossings.
 * The LMS product registers and the select stage load in every cycle of a pass and are held
   at zero otherwise. Gating them would change what they hold between passes.
+
+
+Revision C0
+===========
+
+C0 is the 180 MHz speed grade: B0's function, clock gates and pins, closed with the core clock
+at 5.555 ns for chips whose DSP clock runs at 180 MHz. The pairs still deliver 125 MS/s, so a
+valid comes on 25 of every 36 cycles there; the bench keeps its denser 25 of 32 cycles, and
+since taps count valid samples, not cycles, the function is unchanged and the bench with
+``+revision=A1`` passes on C0 as it is. The latency stays five edges from the ``afe_`` pins to
+the ``dfe_`` pins: the chip's cancellers and ``SLICER_DELAY`` are set to it. No stage is added to
+the FIR path and no multicycle path is added. ``mclk``, the test clock and the port budgets in
+ns (west 2.5, slicer 3.1, DFE 2.8, register port 16) are those of B0, and the setup uncertainty
+is 3% of the period rounded up, 0.1667 ns. The power budget is that of the chip's supply,
+148.1 mW at the sustained workload, typical corner, functional mode.
+
+The C0 RTL is B0's RTL with one more patch, ``c0/timing.patch``, which make applies to a copy
+in ``build/ffe_c0`` (``make c0-rtl``); ``rtl/``, ``eco/`` and ``b0/`` stay as they are, so A0, A1
+and B0 rebuild exactly. The patch changes only ``ffe_fir``. ``make c0`` takes it through the A0
+flow with ``constraints/ffe_c0_func.sdc`` (B0's functional constraints with the period and
+uncertainty above), A1's pins, the SRAM clock leads below and C0's placement hook
+(``c0/place_hook.tcl``). The outline, keep-out, macros and their places, grid and supply pins
+come from the same floorplan script, so C0 drops into A1's place in the chip, as B0 does.
+
+Where the time goes
+~~~~~~~~~~~~~~~~~~~
+
+B0's finished design, read at the slow corner with sign-off's extracted wires under C0's
+constraints, has 743 setup endpoints below zero: 329 tap products (S2), 126 tap sums (S3),
+256 SRAM read registers (128 of the capture buffers, 64 of the store, 64 of the histograms),
+29 in the LMS, and 3 others; the worst is -0.454 ns. The run record of C0 gives the table.
+C0 meets the period as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - stage
+     - what it holds at 5.555 ns
+     - what C0 changes
+   * - S1, broadcast
+     - the sample from ``u_in``'s pin register to a copy beside every two taps: the longest wire
+       of the pair, +1.62 ns of setup slack at slow on the finished design
+     - one copy for every two taps instead of every six (13 copies a pair), so that S2
+       starts beside its taps and S1 takes the longer wire
+   * - S2, product
+     - five partial products and their sum into the 18-bit binary product register
+     - the active coefficient held as five radix-4 Booth digits, loaded at the commit
+   * - S3, sum
+     - one two-input add of 18 to 22 bits, from the next tap's sum register over the wire
+       between neighbouring taps
+     - none in the RTL; the product register stays binary, so S3 gains no logic
+   * - S4, output
+     - round, saturate, output register at the east pins on the balanced tree
+     - none
+   * - SRAM reads
+     - the SRAM's access at slow (about 5.0 to 5.2 ns before derating) and the read
+       register's setup
+     - every SRAM clocked ahead of its read registers by a lead planned per SRAM kind
+   * - LMS lane
+     - the 8 x 14 lane product in one cycle
+     - none: synthesis for 5.555 ns meets it, and the pass stays 1,662 of 1,664 cycles
+   * - core reset
+     - recovery from the synchroniser's second stage to every reset pin in the band
+     - the synchroniser fixed at the centre of the FIR band; the product registers leave
+       the reset
+
+Booth digits of the active coefficient
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A 10-bit coefficient ``c`` (two's complement, +1.0 = 256) is the sum of five radix-4 digits,
+``c = d0 + 4 d1 + 16 d2 + 64 d3 + 256 d4``, each from -2 to +2. Digit ``i`` reads coefficient
+bits ``2i+1``, ``2i`` and ``2i-1`` (bit -1 is 0) as ``-2 b(2i+1) + b(2i) + b(2i-1)`` and is held
+in three flops, ``{negative, one, two}``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits 2i+1, 2i, 2i-1
+     - digit
+     - negative, one, two
+   * - 000, 111
+     - 0
+     - 0, 0, 0
+   * - 001, 010
+     - +1
+     - 0, 1, 0
+   * - 011
+     - +2
+     - 0, 0, 1
+   * - 100
+     - -2
+     - 1, 0, 1
+   * - 101, 110
+     - -1
+     - 1, 1, 0
+
+The shadow register of each tap keeps the binary coefficient as in B0, and the commit loads the
+15 digit flops through the recoding, so the recoding lies on the shadow-to-active path, which
+is loaded only at a commit and has most of a cycle. Each digit selects the sample, twice the
+sample or zero (a 10-bit partial product), inverted where the digit is negative, with the
+digit's one added at its weight, which completes the two's complement. The five partial
+products and the five ones are summed into the product register, which is binary and 18 bits
+wide, as in B0. The reset value of tap 3's digits is that of +1.0 (digit 4 = +1), of every other
+tap zero.
+
+The register port never reads the active registers: a coefficient is read back from the
+coefficient store (``STORE_CMD`` read, the interface's section on the store), which holds the
+binary value, as in A0 to B0. The digits are internal to the FIR and are not visible at any port.
+
+Product registers without reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A tap's product register is loaded in every cycle in which its sample copy's valid is set, or
+cleared in a cycle in which the tap is pruned, and the tap's sum register reads it only in the
+cycle after a valid. After a reset the first sum that reads a product register therefore reads
+a value loaded after the reset. C0 takes the 1,872 product registers off the core reset, which
+takes their load off the reset tree. The four-state reset test of C0's netlist
+(``make c0-fourstate``), in which these registers start unknown, and the FIR comparison below,
+in which they start random and the reset is asserted in traffic, show that no such value reaches
+an output. The scan chains end on flops with a reset, so that no scan output shows a product
+register before its first load: the stitching moves a chain's last flop with a reset to its end
+where the end would be a product register (``::scan_end_with_reset``, set by C0's placement hook).
+
+Tap order
+~~~~~~~~~
+
+The S3 wire runs from tap ``k+1``'s sum register to tap ``k``'s. With the timing-driven
+placement each pair's taps lie in order along a path across the band, tap 25 first, with a
+mean of about 70 um between neighbouring sum registers (``make c0-tap-order`` reports it on
+the placed and the finished design). Fences that held each word's two taps in a slot of a
+strip of their own, west to east, were tried at placement: they made the chain longer (about
+2,540 um a pair against 1,780) and left 61 product and 61 sum endpoints failing against 0 and 1
+(the run record of C0): a full-width strip spreads 26 taps over the core's width, while the
+placer packs a pair's taps as closely as their area allows and already keeps them in order.
+C0 therefore sets no fences.
+
+SRAM clock leads
+~~~~~~~~~~~~~~~~
+
+The clock-tree stage keeps the SRAMs' clock pins off the tree while it is built and then hangs
+each SRAM on a buffer of its own, whose input climbs the tree from the leaf of the SRAM's
+earliest read register until the SRAM is clocked the planned lead ahead of that register
+(``MACRO_CLOCK_LEADS`` in ``c0/c0.mk``): 0.60 ns for the capture SRAMs, 0.65 ns for the histogram
+and store SRAMs, at the slow corner with placement estimates. Where the climb meets a clock
+gate of a read bank, the SRAM's clock passes above the gate and stays on the ungated clock,
+since a tap below the gate would stop the SRAM's clock in cycles without a read and lose its
+writes; the lead is still measured to the read register on its gated leaf. The input paths pay
+for the lead, the histogram's increment into ``A_DIN`` most. ``make c0-macro-clocks`` reports,
+for every SRAM at the slow and fast corners, its clock arrival, the arrivals of its read and
+write registers, the lead, and the worst setup into its read registers and setup and hold at
+its inputs.
+
+Core reset
+~~~~~~~~~~
+
+No synchroniser stage can be added, since the bench accepts samples from the second edge after
+``rst_n`` rises. The placement hook fixes the core reset synchroniser's two flops at the centre
+of the FIR band, half way across the core between the capture and histogram SRAMs, and the
+repairs buffer the reset net into a tree from there. Sign-off reports recovery at the slow
+corner and removal at the fast corner.
+
+Ports, clock tree and gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The input and output registers stay at their pins on the balanced tree: an earlier branch for
+the outputs would fail output hold at the fast corner and the port clock check. The tree is
+built as in B0, with the fanout limit of 8 and a skew bound of 0.15 ns, and ``make c0-gates``
+reports every clock gate's enable setup and the fanout and slew of every gated branch at the
+slow and typical corners.
+
+Spares
+~~~~~~
+
+The spare grid, the cursor-tap and register-file clusters and the clusters added for reach are
+B0's. The eight scan inputs and other south-edge pins lie in the channel between the second and
+third capture SRAMs, which a soft blockage keeps free of logic in global placement; legal
+placement moved the grid's cluster out of that channel, and a scan-input buffer there lay
+107 um from the nearest cluster in C0's first build. The placement hook therefore fixes one more
+cluster in that channel before global placement.
+
+What stays as in B0
+~~~~~~~~~~~~~~~~~~~
+
+The clock gates and their enables, the circular pairing buffer, every register outside
+``ffe_fir``, the register map, the scan structure (8 chains, lockup latches, ``scan_en`` on every
+gate's test enable) and the spare rules. Outside ``ffe_fir`` C0's RTL is proved equal to B0's
+(``make c0-cross-equivalence``, the four FIR instances as black boxes at their ports, clock gates
+as cells in both), and the FIR itself is compared with B0's cycle by cycle by a unit testbench
+(``make fir-compare``): both start from random register contents, and the traffic holds the
+valid patterns of 25 of 32 and 25 of 36 cycles, bursts and idle stretches, extreme samples and
+coefficients, commits in valid cycles, prunes and restores beside the main cursor with the
+warning toggling, and ``rst_n`` asserted in traffic. It must fail on C0 with one wrong partial
+product and with the sum chain one stage early (``make fir-compare-cases``).

@@ -131,6 +131,29 @@ is standard cells without fill, macros excluded.
      - 0
      - 95,411 (A0, A1), 84,826 (B0) placed
      - 1,547,807 (A0, A1), 1,481,859 (B0)
+   * - c0_5fd224f
+     - 5fd224f
+     - 26
+     - revision C0 at 5.555 ns, GDS; whole sign-off with ``--record`` (its netlist then failed
+       the four-state reset test)
+     - +0.017
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 91,565 placed
+     - 1,599,693
+   * - c0
+     - de94652
+     - 26
+     - revision C0 at 5.555 ns, GDS; whole sign-off with ``--record``
+     - +0.077
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 89,770 placed
+     - 1,587,010
 
 Records:
 
@@ -142,6 +165,11 @@ Records:
   excerpt ``signoff_a0_freeze.txt`` and the recorded figures ``signoff.csv``.
 * ``signoff_b0.rst``: revision B0, its power by group before and after, the clock gates, and
   what failed on the way, with the excerpt ``signoff_b0.txt`` and the layout ``ffe_b0_routed.png``.
+* ``signoff_c0.rst``: revision C0 at 180 MHz, B0's endpoints at 5.555 ns, each step's change and
+  gain, the worst path of each group, the SRAM clock leads, reset, ports, tree and gates, power
+  by group against B0 and what failed on the way, with the excerpts ``signoff_c0.txt``,
+  ``signoff_c0_b0_endpoints.txt`` and ``signoff_c0_endpoints.txt`` and the layout
+  ``ffe_c0_routed.png``.
 * ``signoff_release_1_1.rst``: release 1.1, ``make signoff`` with ``--release`` on a clean
   checkout, A0, A1 and B0 signed off and their views built, with the excerpts
   ``signoff_release_1_1_a0.txt``, ``signoff_release_1_1_a1.txt`` and
@@ -163,3 +191,6 @@ while a B0 sign-off shared the machine, passed all 23 steps in 33 minutes (1,989
 Clean-checkout CI of commit 1e8da02: ``bash .ci/run`` with an empty HOME and six threads,
 while the release 1.1 run shared the machine, passed all 25 steps in 15 minutes (898 s of
 steps).
+
+Clean-checkout CI of commit 5fd224f: ``bash .ci/run`` with an empty HOME and six threads, while
+C0's whole sign-off shared the machine, passed all 33 steps in 25 minutes.

@@ -196,12 +196,17 @@ loads.
      - 0.125
    * - finished, extracted
      - slow
-     - 2.414
-     - 0.152
+     - 1.180 (2.414 as first reported)
+     - 0.172 (0.152)
    * - finished, extracted
      - typical
-     - 3.745
-     - 0.103
+     - 2.975 (3.745)
+     - 0.117 (0.103)
+
+The finished rows were first reported with no wire delay: the report extracted the routed wires
+but did not read them back (design review, "Found later: two reports that timed no wires"). The
+corrected figures come from the same report, fixed in commit 5fd224f, on the release 1.1 build of
+B0, whose final DEF is that of the build of commit 072a86b.
 
 The worst enable on the finished design is that of a pairing-buffer entry, whose enable
 now also takes the core reset, spread to 522 gates by a buffer tree. Sign-off's clock and electrical checks pass on B0.
@@ -227,8 +232,11 @@ What failed on the way
   tool reads a gate as an enable only while its test enable is held. The reset moved to the
   functional enable (commit d0ea6b0), and the proof takes the end of the core reset at a clock
   edge as not counting, which the reset synchroniser gives. It then passed in 262 s.
-* B0's utilisation is 60.2% in A1's outline, against the 62% that the outline was sized for.
-  This stays listed (design review, "Open: utilisation of B0 in A1's outline").
+* B0's utilisation is 60.3% in A1's outline by ``make b0-utilisation`` on the build of commit
+  072a86b (measured again on that commit's sources) and on the release 1.1 build, against the
+  62% that the outline was sized for. This line first read 60.2%, from an earlier B0 build
+  whose run it did not name. This stays listed (design review, "Open: utilisation of B0 in A1's
+  outline").
 * A release run with ``--record`` is refused by the sign-off command, which compares a release
   with the figures already recorded, so ``make signoff`` now takes ``SIGNOFF_MODE=--record``
   for a recording run of its own.

@@ -117,7 +117,10 @@ Against earlier runs
   in every line of the excerpt but the lock and record checks.
 * B0's clock gates on the finished design (``make b0-gates``, part of the b0-flow step):
   worst enable setup 2.414 ns at slow and 3.745 ns at typical, no gated net over 8 loads,
-  gated-branch slew at most 0.152 ns at slow and 0.103 ns at typical.
+  gated-branch slew at most 0.152 ns at slow and 0.103 ns at typical. That report timed no
+  wires (design review, "Found later: two reports that timed no wires"); read with its extracted
+  wires, the same build gives 1.180 ns and 2.975 ns of enable setup and 0.172 ns and 0.117 ns of
+  slew (commit 5fd224f).
 
 Views
 -----

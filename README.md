@@ -7,9 +7,29 @@ trains on captured bursts, and a prune controller drops the weakest taps while t
 margin holds and restores them when it falls. The block holds 13 SRAM macros: eight capture
 buffers, four error histograms and one coefficient store. Revision B0, the next all-layer
 stepping, keeps A1's function and pins and gates the clock of every bank that A1 clocks while
-it holds.
+it holds. Revision C0 is the 180 MHz speed grade of B0, a drop-in at A1's place with the same
+function and latency.
 
 ![Routed layout of revision A0](runs/ffe_routed.png)
+
+## Release 1.2: revisions A0, A1, B0 and C0
+
+Release 1.2 adds revision C0. It is not signed off yet: `make signoff` (with its default
+`--release`) is to rebuild A0, A1, B0 and C0 on a clean checkout of commit `591cd89` with the
+locked limits beside the checkout, so that each report shows the lock check; until its record
+is written here, C0's figures come from C0's own whole sign-off below, and A0's, A1's and B0's
+from release 1.1. CI (`bash .ci/run`) on a clean checkout of commit `5fd224f` passed 33 of 33
+steps in 25 minutes, C0's steps included.
+
+- **Revision C0**, the 180 MHz speed grade: B0's function, clock gates and pins with `clk` at
+  5.555 ns and the latency still 5 edges. Its RTL is B0's with `c0/timing.patch` applied to a
+  copy (`make c0-rtl`): the active coefficient held as five radix-4 Booth digits loaded at the
+  commit, a sample copy for every two taps, and the product registers off the reset. `make c0`
+  builds it into `build/ffe_c0` with `constraints/ffe_c0_func.sdc`, A1's pins, SRAM clock leads
+  planned per SRAM kind and the core reset synchroniser fixed at the centre of the FIR band.
+  Its whole sign-off with `--record`, on the build of commit `de94652`, is in
+  `runs/signoff_c0.rst`: SIGNOFF PASS, setup +0.077 ns, hold +0.085 ns, 120.69 mW against the
+  bound of 148.1 mW.
 
 ## Release 1.1: revisions A0, A1 and B0
 
@@ -68,32 +88,34 @@ checks-final`, `make a1-checks`, `make b0-checks`, `make b0-gates`, the equivale
 `make b0-cross-equivalence`, `make in-compare`, the scan shift and four-state tests, `make
 a1-xor`, `make b0-abstract`). The IR drop is fed at the chip's TopMetal2 crossings
 (integration notes, section "Power"). B0's first whole sign-off, of commit `072a86b`
-(`runs/signoff_b0.rst`), gave the same B0 figures. The run table is `runs/README.rst`.
+(`runs/signoff_b0.rst`), gave the same B0 figures. C0's figures come from its whole sign-off
+with `--record` on the build of commit `de94652` and the project's own checks of that build
+(`runs/signoff_c0.rst`). The run table is `runs/README.rst`.
 
-| target | specification | A0 | A1 | B0 | source |
-|---|---|---|---|---|---|
-| core clock `clk` | 6.25 ns, slow corner, 3% setup uncertainty, 5% OCV | +0.294 ns worst setup slack over all modes and corners | +0.294 ns | +0.221 ns | release run |
-| hold | 50 ps uncertainty, every corner | +0.086 ns worst hold slack (fast corner) | +0.086 ns | +0.071 ns | release run |
-| management clock `mclk`, scan clock | 40 ns | met in every mode; shift and capture +16.7 ns | the same; shift and capture +16.7 ns | met in every mode | release run |
-| latency, sample to output | at most 7 cycles | 5 | 5 | 5 | bench, release run |
-| FIR throughput | one output per accepted sample | 1.000 in every bench run | 1.000 | 1.000 | release run |
-| LMS pass | at most 256 x TAPS / 4 = 1,664 cycles | 1,662 (ratio 0.9988) | 1,662 | 1,662 | bench, release run |
-| prune settling | at most 7 windows at 26 taps, no timeout | 2 windows after the first warning (bench run `cursor`) | 2 windows | 2 windows | release run |
-| size | about 110,000 placed cells, TAPS 12 to 26 | TAPS 26, the largest allowed: 79,052 cells synthesized, 95,411 placed; the planned 110,000 is corrected to this measured size | 79,316 cells synthesized from the patched RTL; the same 95,411 placed cells | 68,290 cells synthesized from A1's RTL with the power patch, 84,826 placed; the clock gates replace about 7,800 hold multiplexers | release run |
-| SRAM macros | 13, 505,588 um2 | 13, 505,588 um2 | the same | the same macros in the same places | release run |
-| outline | twice as wide as tall, 62% utilisation with spares, fixed at RTL freeze; die 3,564,400 to 3,564,500 um2 | 2,670 x 1,335 um (3,564,450 um2); 62.3% finished (keep-out excluded), 58.6% by sign-off's reading | the same | the same outline; 60.3% finished (keep-out excluded), a listed miss, see "Open" | checks, release run |
-| keep-out | southwest, 0.2 W x 0.3 H, all layers | 534 x 400.5 um, empty on every layer of the GDS | the same | empty on every layer of the GDS | checks |
-| routing layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | signals on Metal2 to Metal5, grid on Metal1, Metal5 and TopMetal1 | the same | the same | checks, release run |
-| router, DRC, LVS | no violation | 0 router markers; DRC and LVS pass (kit deck, extra rules off, density not checked) | the same: 0 router markers, DRC and LVS pass | 0 router markers, DRC and LVS pass | release run |
-| IR drop | 3% per rail | 0.064% (0.77 mV) on VDD and 0.057% on VSS at 148.2 mW, fed at the chip's TopMetal2 crossings (release 1.0, with every TopMetal1 strap fed: 0.055%) | the same | 0.0515% (0.62 mV) on VSS and 0.0496% on VDD at 114.1 mW | release run |
-| power | at most 125.9 mW for B0, at the workload, functional mode, typical corner | 148.16 mW | 148.17 mW | 114.11 mW | release run, B0 run |
-| clock tree | fanout 8, SRAM clocks no later than their registers | `clk`: 12,263 sinks, insertion 1.97 to 2.27 ns, skew 0.306 ns at slow by the project's clock report (sign-off: latency 2.05 ns, skew 0.293 ns); `mclk`: 80 sinks, 1.04 to 1.08 ns; every SRAM clocked 0.27 to 0.40 ns ahead of its registers | the same tree (frozen check); sign-off latency 2.05 ns, skew 0.293 ns | sign-off latency 2.19 ns, skew 0.247 ns; 522 clock gates with 8,518 registers behind them, no gated net over 8 loads, gated-branch slew at most 0.152 ns at slow and 0.103 ns at typical, enable setup at least 2.414 ns at slow and 3.745 ns at typical | clock report of the build, release run |
-| scan | full scan, 8 chains | 12,341 flops in 8 chains of 1,542 to 1,543, 2 lockup latches, each chain flushed in a gate-level shift test | the same chains; all 12,341 scan inputs keep their A0 register; shift test passes | 12,382 flops in 8 chains of 1,547 to 1,548, each chain flushed in a gate-level shift test; four-state reset test of the netlist passes | checks |
-| spares | at least 2% of cell area, every cell within 100 um | 4.41% of cell area in 269 clusters, farthest cell 95.7 um | 41 spares used; those still unused 4.38% of cell area in 269 clusters, farthest cell 95.7 um | 4.61% of cell area in 269 clusters, farthest cell 97.4 um; all 538 spare flops on ungated clk leaves | checks |
-| equivalence | final netlist equal to the RTL | proved (scan held off), and sign-off's equiv and rtl | the A1 netlist proved equal to the patched RTL, and sign-off's equiv and rtl | the B0 netlist proved equal to the B0 RTL, and sign-off's equiv and rtl; the B0 RTL proved equal to A1's outside `u_in`, and `u_in` compared with A1's by the unit testbench | checks, release run |
-| coverage | lines and branches | 99.6% of lines, 98.9% of branches | 99.6% of lines, 98.9% of branches (A1 bench) | 99.6% of lines, 98.9% of branches | release run |
-| mutants | sign-off's bars, 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20; four survivors listed with reasons in the design review | 27 of 30 and 20 of 20 (the run of `9f0a4c9` drew `core_up` stuck at 1, as A0 does, and caught 19 of 20) | 28 of 30 and 19 of 20; survivors listed in the design review | release run |
-| metal-only change | no cell added, removed or moved; layers below Metal1, placement and clock tree unchanged | (A1 only) | 0 cells added, removed, resized or moved; ports, pins, outline, placement, base layers and clock tree unchanged; 41 spares used, 116 nets rerouted by sign-off's count; XOR of the 10 layers below Metal1 empty | (A1 only; B0 is an all-layer stepping whose abstract equals A1's in outline, pins and supply pins, and sign-off's frozen check holds ports, pins, pin order and outline to A1's) | release run, checks |
+| target | specification | A0 | A1 | B0 | C0 | source |
+|---|---|---|---|---| --- |---|
+| core clock `clk` | 6.25 ns, slow corner, 3% setup uncertainty, 5% OCV | +0.294 ns worst setup slack over all modes and corners | +0.294 ns | +0.221 ns | 5.555 ns (180 MHz), 0.1667 ns setup uncertainty: +0.077 ns | release run |
+| hold | 50 ps uncertainty, every corner | +0.086 ns worst hold slack (fast corner) | +0.086 ns | +0.071 ns | +0.085 ns | release run |
+| management clock `mclk`, scan clock | 40 ns | met in every mode; shift and capture +16.7 ns | the same; shift and capture +16.7 ns | met in every mode | met in every mode; shift and capture +16.1 ns | release run |
+| latency, sample to output | at most 7 cycles | 5 | 5 | 5 | 5 | bench, release run |
+| FIR throughput | one output per accepted sample | 1.000 in every bench run | 1.000 | 1.000 | 1.000 | release run |
+| LMS pass | at most 256 x TAPS / 4 = 1,664 cycles | 1,662 (ratio 0.9988) | 1,662 | 1,662 | 1,662 | bench, release run |
+| prune settling | at most 7 windows at 26 taps, no timeout | 2 windows after the first warning (bench run `cursor`) | 2 windows | 2 windows | 2 windows | release run |
+| size | about 110,000 placed cells, TAPS 12 to 26 | TAPS 26, the largest allowed: 79,052 cells synthesized, 95,411 placed; the planned 110,000 is corrected to this measured size | 79,316 cells synthesized from the patched RTL; the same 95,411 placed cells | 68,290 cells synthesized from A1's RTL with the power patch, 84,826 placed; the clock gates replace about 7,800 hold multiplexers | 73,937 cells synthesized (ceiling 150,000), 89,770 placed; Booth digits, sample copies and faster arithmetic for 5.555 ns | release run |
+| SRAM macros | 13, 505,588 um2 | 13, 505,588 um2 | the same | the same macros in the same places | the same macros in the same places | release run |
+| outline | twice as wide as tall, 62% utilisation with spares, fixed at RTL freeze; die 3,564,400 to 3,564,500 um2 | 2,670 x 1,335 um (3,564,450 um2); 62.3% finished (keep-out excluded), 58.6% by sign-off's reading | the same | the same outline; 60.3% finished (keep-out excluded), a listed miss, see "Open" | the same outline; 63.5% finished (keep-out excluded), a listed miss, see "Open" | checks, release run |
+| keep-out | southwest, 0.2 W x 0.3 H, all layers | 534 x 400.5 um, empty on every layer of the GDS | the same | empty on every layer of the GDS | empty on every layer of the GDS | checks |
+| routing layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | signals on Metal2 to Metal5, grid on Metal1, Metal5 and TopMetal1 | the same | the same | the same | checks, release run |
+| router, DRC, LVS | no violation | 0 router markers; DRC and LVS pass (kit deck, extra rules off, density not checked) | the same: 0 router markers, DRC and LVS pass | 0 router markers, DRC and LVS pass | 0 router markers, DRC and LVS pass | release run |
+| IR drop | 3% per rail | 0.064% (0.77 mV) on VDD and 0.057% on VSS at 148.2 mW, fed at the chip's TopMetal2 crossings (release 1.0, with every TopMetal1 strap fed: 0.055%) | the same | 0.0515% (0.62 mV) on VSS and 0.0496% on VDD at 114.1 mW | 0.0463% (0.56 mV) on VSS and 0.0449% on VDD at 120.7 mW | release run |
+| power | at most 125.9 mW for B0, at the workload, functional mode, typical corner | 148.16 mW | 148.17 mW | 114.11 mW | at most 148.1 mW at 180 MHz: 120.69 mW | release run, B0 run |
+| clock tree | fanout 8, SRAM clocks no later than their registers | `clk`: 12,263 sinks, insertion 1.97 to 2.27 ns, skew 0.306 ns at slow by the project's clock report (sign-off: latency 2.05 ns, skew 0.293 ns); `mclk`: 80 sinks, 1.04 to 1.08 ns; every SRAM clocked 0.27 to 0.40 ns ahead of its registers | the same tree (frozen check); sign-off latency 2.05 ns, skew 0.293 ns | sign-off latency 2.19 ns, skew 0.247 ns; 522 clock gates with 8,518 registers behind them, no gated net over 8 loads, gated-branch slew at most 0.152 ns at slow and 0.103 ns at typical, enable setup at least 2.414 ns at slow and 3.745 ns at typical | sign-off latency 2.50 ns, skew 0.272 ns (more than B0, see "Open"); every SRAM 0.64 to 1.14 ns ahead of its read registers at slow | clock report of the build, release run |
+| scan | full scan, 8 chains | 12,341 flops in 8 chains of 1,542 to 1,543, 2 lockup latches, each chain flushed in a gate-level shift test | the same chains; all 12,341 scan inputs keep their A0 register; shift test passes | 12,382 flops in 8 chains of 1,547 to 1,548, each chain flushed in a gate-level shift test; four-state reset test of the netlist passes | 13,218 flops in 8 chains of 1,652 to 1,653, shift test and four-state reset test of the netlist | checks |
+| spares | at least 2% of cell area, every cell within 100 um | 4.41% of cell area in 269 clusters, farthest cell 95.7 um | 41 spares used; those still unused 4.38% of cell area in 269 clusters, farthest cell 95.7 um | 4.61% of cell area in 269 clusters, farthest cell 97.4 um; all 538 spare flops on ungated clk leaves | 4.36% of cell area in 273 clusters, farthest cell 85.1 um | checks |
+| equivalence | final netlist equal to the RTL | proved (scan held off), and sign-off's equiv and rtl | the A1 netlist proved equal to the patched RTL, and sign-off's equiv and rtl | the B0 netlist proved equal to the B0 RTL, and sign-off's equiv and rtl; the B0 RTL proved equal to A1's outside `u_in`, and `u_in` compared with A1's by the unit testbench | the C0 netlist proved equal to the C0 RTL, and sign-off's equiv and rtl (random runs for 1,345 registers, see "Open"); the C0 RTL proved equal to B0's outside `ffe_fir`, and `ffe_fir` compared with B0's by the unit testbench | checks, release run |
+| coverage | lines and branches | 99.6% of lines, 98.9% of branches | 99.6% of lines, 98.9% of branches (A1 bench) | 99.6% of lines, 98.9% of branches | 99.6% of lines, 99.0% of branches | release run |
+| mutants | sign-off's bars, 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20; four survivors listed with reasons in the design review | 27 of 30 and 20 of 20 (the run of `9f0a4c9` drew `core_up` stuck at 1, as A0 does, and caught 19 of 20) | 28 of 30 and 19 of 20; survivors listed in the design review | 29 of 30 and 19 of 20; survivors listed in the design review | release run |
+| metal-only change | no cell added, removed or moved; layers below Metal1, placement and clock tree unchanged | (A1 only) | 0 cells added, removed, resized or moved; ports, pins, outline, placement, base layers and clock tree unchanged; 41 spares used, 116 nets rerouted by sign-off's count; XOR of the 10 layers below Metal1 empty | (A1 only; B0 is an all-layer stepping whose abstract equals A1's in outline, pins and supply pins, and sign-off's frozen check holds ports, pins, pin order and outline to A1's) | (A1 only; C0 is an all-layer stepping whose abstract equals A1's, as B0's does) | release run, checks |
 
 ## Building and testing
 
@@ -110,7 +132,11 @@ its equivalence proof, the unit bench of the sticky timeout bit at `EVENT` bit 0
 and B0's register file and its failing case, and for B0 sign-off's bench on its RTL (`signoff run
 signoff/ffe_b0.toml --only lock,design,bench`), its flow through detailed routing and GDS, its
 netlist proof, the cross-revision proof against A1, the unit comparison of the pairing buffer
-with its failing case, and the abstract comparison with A1. `build/` should be a link to a
+with its failing case, and the abstract comparison with A1; and for C0 sign-off's bench on its
+RTL (`signoff run signoff/ffe_c0.toml --only lock,design,bench`), its flow through detailed
+routing and GDS, its netlist proof, the cross-revision proof against B0 and its failing case,
+the unit comparison of the FIR with B0's and its two failing cases, and the abstract comparison
+with A1. `build/` should be a link to a
 folder outside the checkout. The slow checks that repeat what CI already builds were moved to
 `make signoff`: A0's layout check cases and final-design checks, A1's checks, its XOR and the
 XOR's failing case, and the cross-revision proof's failing case.
@@ -119,14 +145,16 @@ The sign-off command of the project is
 
     make signoff
 
-(`scripts/run_signoff.sh`). It rebuilds A0 to GDS, A1 by the ECO (`make a1`) and B0 (`make b0
-b0-gates`), then runs `signoff run --release` on `signoff/ffe.toml`, `signoff/ffe_a1.toml` and
-`signoff/ffe_b0.toml` one after another, each followed by `make views` for its revision and,
-for B0, the abstract comparison and its failing case. Beside those runs it runs every own
-check of the three revisions: layout checks and their cases, equivalence proofs, four-state
-and scan shift tests, A1's XOR and its case, the unit bench of the sticky timeout bit and its case, B0's cross-revision proof and its case, the unit
-comparison of the pairing buffer and its case, and the IR feed points. B0's utilisation check
-runs as a listed miss. The sign-off command refuses to write `runs/signoff.csv` in a release
+(`scripts/run_signoff.sh`). It rebuilds A0 to GDS, A1 by the ECO (`make a1`), B0 (`make b0
+b0-gates`) and C0 (`make c0` with its gate, SRAM clock, endpoint and tap-order reports), then
+runs `signoff run --release` on `signoff/ffe.toml`, `signoff/ffe_a1.toml`,
+`signoff/ffe_b0.toml` and `signoff/ffe_c0.toml` one after another, each followed by `make
+views` for its revision and, for B0 and C0, the abstract comparison with A1 (B0's with its
+failing case). Beside those runs it runs every own check of the four revisions: layout checks
+and their cases, equivalence proofs, four-state and scan shift tests, A1's XOR and its case,
+the unit bench of the sticky timeout bit and its case, B0's and C0's cross-revision proofs and
+their cases, the unit comparisons of the pairing buffer and of the FIR and their cases, and the
+IR feed points. B0's and C0's utilisation checks run as listed misses. The sign-off command refuses to write `runs/signoff.csv` in a release
 run, so `make signoff SIGNOFF_MODE=--record` renews it in a run of its own. It fails if any
 step fails.
 
@@ -137,7 +165,11 @@ show them. `make a1` builds A1 into `build/ffe_a1`, and `make a1-checks`, `make
 a1-equivalence`, `make a1-xor`, `make a1-scan-shift`, `make a1-fourstate` and `make event-bit` (A1 and B0) check it.
 `make b0` builds B0 into `build/ffe_b0`, `make b0-gates` reports its clock gates, and `make
 b0-checks`, `make b0-equivalence`, `make b0-cross-equivalence`, `make in-compare`, `make
-b0-abstract`, `make b0-scan-shift` and `make b0-fourstate` check it. `make views` builds the
+b0-abstract`, `make b0-scan-shift` and `make b0-fourstate` check it. `make c0` builds C0 into
+`build/ffe_c0`, `make c0-gates`, `make c0-macro-clocks`, `make c0-endpoints` and `make
+c0-tap-order` report its clock gates, SRAM clocks, setup endpoints by group and tap order, and
+`make c0-checks`, `make c0-equivalence`, `make c0-cross-equivalence`, `make fir-compare`, `make
+c0-abstract`, `make c0-scan-shift` and `make c0-fourstate` check it. `make views` builds the
 hand-off views (`VIEW_BUILDS` names the build folders): GDS, abstract LEF, the netlist with and
 without supply pins, Liberty and SPEF at the slow, typical and fast corners, and the SDC of each
 mode (integration notes, section "Views"). No view, netlist, GDS or SPEF is committed.
@@ -153,18 +185,35 @@ OpenROAD-flow-scripts platform for it, KLayout's Python module (`$PYTHON_EXE`) a
 | `rtl/` | Verilog, one module per file, top `ffe` (revision A0) |
 | `eco/` | revision A1: the RTL patch, the metal-only ECO script and its make include |
 | `b0/` | revision B0: the power patch on A1's RTL and its make include |
-| `tb/` | self-checking testbench `ffe_tb` (`+revision=A1` for A1 and B0), locked |
+| `c0/` | revision C0: the timing patch on B0's RTL, its placement hook, design description and make include |
+| `tb/` | self-checking testbench `ffe_tb` (`+revision=A1` for A1, B0 and C0), locked |
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
-| `tests/` | the unit comparison bench of the pairing buffer, the unit bench of the sticky timeout bit, failing cases of the own checks, a netlist top for the four-state test |
-| `constraints/` | SDC for the modes `func`, `shift` and `capture` |
+| `tests/` | the unit comparison benches of the pairing buffer and of the FIR, the unit bench of the sticky timeout bit, failing cases of the own checks, a netlist top for the four-state test |
+| `constraints/` | SDC for the modes `func`, `shift` and `capture`, and C0's `func` at 180 MHz |
 | `flow/` | floorplan, grid, scan, placement, clock tree, routing, finishing and view stages |
 | `scripts/` | the project's own checks, reports, CI and sign-off runs |
 | `tools/` | tool-specific make includes, synthesis script and tool notes |
-| `signoff/` | sign-off configurations of A0, A1 and B0, locked limits, IR feed points and open items |
+| `signoff/` | sign-off configurations of A0, A1, B0 and C0, locked limits, IR feed points and open items |
 | `doc/` | specification, interface, design review, integration notes, A1's spares |
 | `runs/` | run table, run records and layout pictures |
 
 ## Open
+
+- C0's utilisation is 63.5% in A1's outline by the project's check, above the 62% within half a
+  point that the outline was sized for: the Booth digit flops, the sample copies and the faster
+  arithmetic for 5.555 ns (design review, "Open: utilisation of C0 in A1's outline"). `make
+  c0-utilisation` fails on it and `make signoff` shows it as a listed miss.
+- C0's `clk` insertion delay (2.50 ns by sign-off) and skew (0.272 ns) exceed B0's (2.19 ns,
+  0.247 ns), against the plan's "as in B0 or less"; the tree script and its bounds are B0's and
+  the cause was not traced. Sign-off's clock checks pass.
+- C0's product registers have no reset, so sign-off's rtl check proves 11,327 of C0's 12,672
+  registers' next states and rests the other 1,345 on 64 random runs of 20,000 cycles; the
+  project's own proof of C0's netlist against its RTL (`make c0-equivalence`) is complete.
+- The plan's fences for the tap order were tried at placement and made S2 and S3 worse; C0 keeps
+  the placer's order, which `make c0-tap-order` reports (design review, "Not done: fences for
+  the tap order").
+- Mutants surviving in C0: `u_mgn1.tail_last_count` never reset and `core_up` stuck at 1, both
+  survivors of B0 too, listed with their reasons in the design review.
 
 - B0's utilisation is 60.3% in A1's outline, against the 62% that the outline was sized for:
   the clock gates removed about 7,800 hold multiplexers, and the drop-in rule keeps the outline
