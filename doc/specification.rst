@@ -1284,6 +1284,13 @@ C0 meets the period as follows.
      - the synchroniser fixed at the centre of the FIR band; the product registers leave
        the reset
 
+On the finished design of C0 (the run record of C0, build of commit de94652, slow corner, the
+flow's extraction) the worst setup slack of each stage is: S1 +1.62 ns, S2 +0.12 ns, S3 +0.14 ns,
+S4 and the other FIR paths +0.80 ns, the ``dfe_`` outputs +0.90 ns, the SRAM reads +0.20 ns
+(capture), +0.30 ns (store) and +0.23 ns (histograms), the SRAM inputs +0.20 ns (a histogram's
+increment), the LMS lanes +0.23 ns and the core reset's recovery +0.84 ns. Sign-off's own
+extraction reads the block's worst setup at +0.077 ns, on a histogram's ``A_DIN``.
+
 Booth digits of the active coefficient
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

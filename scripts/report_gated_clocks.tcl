@@ -59,6 +59,9 @@ proc branch {net} {
     set slew_max [expr {max($slew_max, [get_property $pin slew_max])}]
     if {[regexp {^sg13g2_(sdf|df|dl)} [$master getName]]} {
       incr registers
+      if {[regexp {^spare_\d+_flop_\d+$} [$inst getName]]} {
+        lappend ::gated_spares [$inst getName]
+      }
     } elseif {[$master getName] eq $::gate_master} {
       incr gates
     } elseif {[regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
@@ -83,6 +86,15 @@ proc branch {net} {
 print "Clock gates of $stage at the $corner corner, $wires, times in ns"
 print ""
 print [format "%-58s %8s %9s %5s %6s %7s %7s" gate setup registers nets fanout slew level]
+
+# Spare flops must stay on running leaves of clk, so each one found behind a gate is counted
+set gated_spares {}
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_\d+_flop_\d+$} [$inst getName]]} {
+    incr spare_flops
+  }
+}
 
 set count 0
 set worst_setup ""
@@ -117,5 +129,9 @@ print ""
 print "$count clock gates, $total_registers registers behind them"
 print [format "worst enable setup slack %.3f ns, largest fanout of a gated net %d, largest slew in a gated branch %.3f ns" \
   $worst_setup $worst_fanout $worst_slew]
+print "spare flops behind a clock gate: [llength $gated_spares] of $spare_flops"
 print ""
 close $report
+if {$spare_flops == 0 || [llength $gated_spares]} {
+  error "spare flops: [llength $gated_spares] of $spare_flops behind a clock gate ([lrange $gated_spares 0 4])"
+}
