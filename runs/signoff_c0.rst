@@ -390,8 +390,10 @@ Reset, ports, clock tree and gates
   clock report 2.342 to 2.623 ns of insertion at slow (mean 2.506 ns, skew 0.281 ns) and 0.992
   to 1.111 ns at fast, against B0's 2.104 to 2.374 ns (mean 2.192 ns, skew 0.270 ns) on the
   release 1.1 build. C0's insertion exceeds B0's by about 0.3 ns, against the plan's "as in B0
-  or less", and its skew by 0.01 to 0.03 ns. The cause was not traced: the tree script and its
-  bounds are B0's, and the lead buffers hang off the tree. Sign-off's clock checks pass. Listed
+  or less", and its skew by 0.01 to 0.03 ns. The difference comes from the tree builder itself:
+  its own report gives 2.339 to 2.463 ns of latency for C0 with 3,211 buffers for 13,140 sinks,
+  against 2.068 to 2.180 ns with 3,286 buffers for 12,304 sinks in B0, from the same script and
+  bounds. Why it builds C0's tree slower was not traced. Sign-off's clock checks pass. Listed
   as open.
 * Clock gates (``make c0-gates``, the flow's extraction read back): 522 gates, 9,038 registers
   behind them, no gated net over 8 loads; worst enable setup 0.718 ns at slow (``u_lms.lane[2]``'s
