@@ -154,6 +154,18 @@ is standard cells without fill, macros excluded.
      - 0
      - 89,770 placed
      - 1,587,010
+   * - release_1_2
+     - 591cd89
+     - 26
+     - A0 rebuilt, A1 by the ECO, B0 and C0 rebuilt, GDS and views; whole sign-off of each with
+       ``--release``, the lock beside the checkout
+     - +0.294 (A0, A1), +0.221 (B0), +0.077 (C0 at 5.555 ns)
+     - 0
+     - +0.086 (A0, A1), +0.071 (B0), +0.085 (C0)
+     - as release_1_1 and c0
+     - 0
+     - 95,411 (A0, A1), 84,826 (B0), 89,770 (C0) placed
+     - 1,547,807 (A0, A1), 1,481,859 (B0), 1,587,010 (C0)
 
 Records:
 
@@ -170,6 +182,10 @@ Records:
   by group against B0 and what failed on the way, with the excerpts ``signoff_c0.txt``,
   ``signoff_c0_b0_endpoints.txt`` and ``signoff_c0_endpoints.txt`` and the layout
   ``ffe_c0_routed.png``.
+* ``signoff_release_1_2.rst``: release 1.2, ``make signoff`` with ``--release`` on a clean
+  checkout with the locked limits beside it, A0, A1, B0 and C0 signed off and their views built,
+  with the excerpts ``signoff_release_1_2_a0.txt``, ``signoff_release_1_2_a1.txt``,
+  ``signoff_release_1_2_b0.txt`` and ``signoff_release_1_2_c0.txt``.
 * ``signoff_release_1_1.rst``: release 1.1, ``make signoff`` with ``--release`` on a clean
   checkout, A0, A1 and B0 signed off and their views built, with the excerpts
   ``signoff_release_1_1_a0.txt``, ``signoff_release_1_1_a1.txt`` and
@@ -194,3 +210,7 @@ steps).
 
 Clean-checkout CI of commit 5fd224f: ``bash .ci/run`` with an empty HOME and six threads, while
 C0's whole sign-off shared the machine, passed all 33 steps in 25 minutes.
+
+Clean-checkout CI of commit 591cd89: ``bash .ci/run`` with an empty HOME and four threads, while
+the release 1.2 run shared the machine, passed all 33 steps in 31 minutes; the same for commit
+352e3e4 in 29 minutes.

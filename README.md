@@ -14,12 +14,21 @@ function and latency.
 
 ## Release 1.2: revisions A0, A1, B0 and C0
 
-Release 1.2 adds revision C0. It is not signed off yet: `make signoff` (with its default
-`--release`) is to rebuild A0, A1, B0 and C0 on a clean checkout of commit `591cd89` with the
-locked limits beside the checkout, so that each report shows the lock check; until its record
-is written here, C0's figures come from C0's own whole sign-off below, and A0's, A1's and B0's
-from release 1.1. CI (`bash .ci/run`) on a clean checkout of commit `5fd224f` passed 33 of 33
-steps in 25 minutes, C0's steps included.
+Release 1.2 is **signed off** by one `make signoff` (with its default `--release`) on a clean
+checkout of commit `591cd89`, with `build/` linked to an empty folder, an empty HOME and the
+project's locked limits beside the checkout. It rebuilt A0 to GDS, A1 by the ECO, B0 and C0
+from their own RTL, ran `signoff run --release` on `signoff/ffe.toml`, `signoff/ffe_a1.toml`,
+`signoff/ffe_b0.toml` and `signoff/ffe_c0.toml`, built the hand-off views of all four
+revisions, compared B0's and C0's abstracts with A1's, and ran the project's own checks: 46
+steps passed, none failed, and B0's and C0's utilisation checks missed as listed (see "Open").
+All four sign-offs gave SIGNOFF PASS with nothing pending and the lock check passing (8 locked
+files unchanged), in 126 minutes in all (run record `runs/signoff_release_1_2.rst`, excerpts
+`runs/signoff_release_1_2_a0.txt`, `_a1.txt`, `_b0.txt` and `_c0.txt`). The final DEF of each
+revision is byte for byte that of its earlier build: A0's that of releases 1.0 and 1.1, A1's and
+B0's those of release 1.1, C0's that of its own recorded sign-off. The later commits change
+documents and run records, and add a count of spare flops behind clock gates to the gate report
+(0 of 538 in B0 and 0 of 546 in C0 on the builds of those commits). CI (`bash .ci/run`) on clean
+checkouts of commits `591cd89` and `352e3e4` passed 33 of 33 steps in 31 and 29 minutes.
 
 - **Revision C0**, the 180 MHz speed grade: B0's function, clock gates and pins with `clk` at
   5.555 ns and the latency still 5 edges. Its RTL is B0's with `c0/timing.patch` applied to a
@@ -28,8 +37,8 @@ steps in 25 minutes, C0's steps included.
   builds it into `build/ffe_c0` with `constraints/ffe_c0_func.sdc`, A1's pins, SRAM clock leads
   planned per SRAM kind and the core reset synchroniser fixed at the centre of the FIR band.
   Its whole sign-off with `--record`, on the build of commit `de94652`, is in
-  `runs/signoff_c0.rst`: SIGNOFF PASS, setup +0.077 ns, hold +0.085 ns, 120.69 mW against the
-  bound of 148.1 mW.
+  `runs/signoff_c0.rst`, with the gain of each step: SIGNOFF PASS, setup +0.077 ns, hold
+  +0.085 ns, 120.69 mW against the bound of 148.1 mW; the release run gave the same figures.
 
 ## Release 1.1: revisions A0, A1 and B0
 
@@ -42,8 +51,8 @@ of all three revisions, compared B0's abstract with A1's, and ran the project's 
 three sign-offs gave SIGNOFF PASS with nothing pending, in 70 minutes in all (run record
 `runs/signoff_release_1_1.rst`, excerpts `runs/signoff_release_1_1_a0.txt`,
 `runs/signoff_release_1_1_a1.txt` and `runs/signoff_release_1_1_b0.txt`). The same command on
-the commit before, `9f0a4c9`, passed as well. Later commits change documents and run records
-only. CI (`bash .ci/run`) on a clean checkout of `1e8da02` passed 25 of 25 steps in 15
+the commit before, `9f0a4c9`, passed as well. The commits after it add revision C0 and leave
+A0, A1 and B0 as they were (release 1.2 rebuilt their final DEFs byte for byte). CI (`bash .ci/run`) on a clean checkout of `1e8da02` passed 25 of 25 steps in 15
 minutes.
 
 - **Revision B0**, the all-layer stepping for power: A1's function and pins, with 522 clock
@@ -81,16 +90,18 @@ passed, both sign-offs with SIGNOFF PASS and nothing pending (run record
 
 ## Targets and results
 
-"Release run" figures come from the sign-off reports of the release 1.1 run
-(`runs/signoff_release_1_1.rst`), which for A0 and A1 equal those of release 1.0 except for the
-IR drop, and "checks" from the project's own steps of the same run (`make
+"Release run" figures come from the sign-off reports of the release 1.2 run
+(`runs/signoff_release_1_2.rst`), which for A0, A1 and B0 equal those of release 1.1 (and for
+A0 and A1 those of release 1.0 except for the IR drop), and "checks" from the project's own
+steps of the release 1.1 run for A0, A1 and B0 (`make
 checks-final`, `make a1-checks`, `make b0-checks`, `make b0-gates`, the equivalence proofs,
 `make b0-cross-equivalence`, `make in-compare`, the scan shift and four-state tests, `make
 a1-xor`, `make b0-abstract`). The IR drop is fed at the chip's TopMetal2 crossings
 (integration notes, section "Power"). B0's first whole sign-off, of commit `072a86b`
-(`runs/signoff_b0.rst`), gave the same B0 figures. C0's figures come from its whole sign-off
-with `--record` on the build of commit `de94652` and the project's own checks of that build
-(`runs/signoff_c0.rst`). The run table is `runs/README.rst`.
+(`runs/signoff_b0.rst`), gave the same B0 figures. C0's figures are the same in its whole sign-off
+with `--record` on the build of commit `de94652` (`runs/signoff_c0.rst`), and its "checks"
+come from the project's own checks of that build, whose final DEF the release run rebuilt
+byte for byte. The run table is `runs/README.rst`.
 
 | target | specification | A0 | A1 | B0 | C0 | source |
 |---|---|---|---|---| --- |---|
@@ -114,7 +125,7 @@ with `--record` on the build of commit `de94652` and the project's own checks of
 | spares | at least 2% of cell area, every cell within 100 um | 4.41% of cell area in 269 clusters, farthest cell 95.7 um | 41 spares used; those still unused 4.38% of cell area in 269 clusters, farthest cell 95.7 um | 4.61% of cell area in 269 clusters, farthest cell 97.4 um; all 538 spare flops on ungated clk leaves | 4.36% of cell area in 273 clusters, farthest cell 85.1 um | checks |
 | equivalence | final netlist equal to the RTL | proved (scan held off), and sign-off's equiv and rtl | the A1 netlist proved equal to the patched RTL, and sign-off's equiv and rtl | the B0 netlist proved equal to the B0 RTL, and sign-off's equiv and rtl; the B0 RTL proved equal to A1's outside `u_in`, and `u_in` compared with A1's by the unit testbench | the C0 netlist proved equal to the C0 RTL, and sign-off's equiv and rtl (random runs for 1,345 registers, see "Open"); the C0 RTL proved equal to B0's outside `ffe_fir`, and `ffe_fir` compared with B0's by the unit testbench | checks, release run |
 | coverage | lines and branches | 99.6% of lines, 98.9% of branches | 99.6% of lines, 98.9% of branches (A1 bench) | 99.6% of lines, 98.9% of branches | 99.6% of lines, 99.0% of branches | release run |
-| mutants | sign-off's bars, 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20; four survivors listed with reasons in the design review | 27 of 30 and 20 of 20 (the run of `9f0a4c9` drew `core_up` stuck at 1, as A0 does, and caught 19 of 20) | 28 of 30 and 19 of 20; survivors listed in the design review | 29 of 30 and 19 of 20; survivors listed in the design review | release run |
+| mutants | sign-off's bars, 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20; four survivors listed with reasons in the design review | 27 of 30 and 19 of 20 in the release 1.2 run, which drew `core_up` stuck at 1, as A0 does and as the run of `9f0a4c9` did; 20 of 20 in release 1.1's run | 28 of 30 and 19 of 20; survivors listed in the design review | 29 of 30 and 19 of 20; survivors listed in the design review | release run |
 | metal-only change | no cell added, removed or moved; layers below Metal1, placement and clock tree unchanged | (A1 only) | 0 cells added, removed, resized or moved; ports, pins, outline, placement, base layers and clock tree unchanged; 41 spares used, 116 nets rerouted by sign-off's count; XOR of the 10 layers below Metal1 empty | (A1 only; B0 is an all-layer stepping whose abstract equals A1's in outline, pins and supply pins, and sign-off's frozen check holds ports, pins, pin order and outline to A1's) | (A1 only; C0 is an all-layer stepping whose abstract equals A1's, as B0's does) | release run, checks |
 
 ## Building and testing
@@ -199,7 +210,8 @@ OpenROAD-flow-scripts platform for it, KLayout's Python module (`$PYTHON_EXE`) a
 
 ## Open
 
-- C0's utilisation is 63.5% in A1's outline by the project's check, above the 62% within half a
+- C0's utilisation is 63.5% in A1's outline by the project's check (`make c0-utilisation` in the
+  release 1.2 run and on the build of commit `de94652`), above the 62% within half a
   point that the outline was sized for: the Booth digit flops, the sample copies and the faster
   arithmetic for 5.555 ns (design review, "Open: utilisation of C0 in A1's outline"). `make
   c0-utilisation` fails on it and `make signoff` shows it as a listed miss.
@@ -215,7 +227,8 @@ OpenROAD-flow-scripts platform for it, KLayout's Python module (`$PYTHON_EXE`) a
 - Mutants surviving in C0: `u_mgn1.tail_last_count` never reset and `core_up` stuck at 1, both
   survivors of B0 too, listed with their reasons in the design review.
 
-- B0's utilisation is 60.3% in A1's outline, against the 62% that the outline was sized for:
+- B0's utilisation is 60.3% in A1's outline (`make b0-utilisation` in the release 1.1 and 1.2
+  runs, and on the build of commit `072a86b`), against the 62% that the outline was sized for:
   the clock gates removed about 7,800 hold multiplexers, and the drop-in rule keeps the outline
   (design review, "Open: utilisation of B0 in A1's outline"). `make b0-utilisation` fails on it
   and `make signoff` shows it as a listed miss.
