@@ -10,6 +10,11 @@ export KEEP_PORT_BUFFERS ?=
 export PLACE_HOOK ?=
 export MACRO_CLOCK_LEADS ?=
 export MACRO_CLOCK_ABOVE_GATES ?=
+export CORNER_RC ?=
+export SPARE_CLUSTERS ?=
+export SETUP_GIVEBACK ?=
+export MACRO_CLOCK_LEAD_FILE ?=
+export SETUP_GIVEBACK_FLOOR ?=
 
 include flow/config.mk
 include $(PLATFORM_DIR)/config.mk
@@ -34,6 +39,11 @@ floorplan: $(BUILD)/1_floorplan.odb
 place: $(BUILD)/2_place.odb
 
 # Stage inputs
+# The wires by corner (CORNER_RC) of a revision that sets them are an input of every stage from
+# placement on.
+corner_rc_hash = $(if $(CORNER_RC), CORNER_RC=$(CORNER_RC))
+giveback_hash = $(if $(SETUP_GIVEBACK), SETUP_GIVEBACK=$(SETUP_GIVEBACK))$(if $(SETUP_GIVEBACK_FLOOR), SETUP_GIVEBACK_FLOOR=$(SETUP_GIVEBACK_FLOOR))
+
 # A stage is redone only when the content of its inputs changes. Each stamp holds the hashes of
 # one stage's inputs and is rewritten only when they differ from the last run's.
 define hash_inputs
@@ -44,7 +54,7 @@ endef
 
 SYNTH_INPUTS = $(VERILOG_FILES) $(SDC_FILE) $(SDC_SHARED) flow/config.mk tools/tools.mk tools/synth.tcl tools/synth_report.tcl
 FLOORPLAN_INPUTS = $(BUILD)/synth.v $(SDC_FILE) $(SDC_SHARED) flow/settings.tcl flow/floorplan.tcl flow/cell_overhang.py flow/pdn.tcl flow/scan.tcl $(PIN_PLACEMENT)
-PLACE_INPUTS = $(BUILD)/floorplan.hash $(SDC_FILE) $(SDC_SHARED) flow/settings.tcl flow/place.tcl flow/scan.tcl flow/spares.tcl $(PLACE_HOOK)
+PLACE_INPUTS = $(BUILD)/floorplan.hash $(SDC_FILE) $(SDC_SHARED) flow/settings.tcl flow/corner_rc.tcl flow/giveback.tcl flow/place.tcl flow/scan.tcl flow/spares.tcl $(PLACE_HOOK)
 
 $(BUILD)/synth.hash: FORCE
 	$(call hash_inputs,$(SYNTH_INPUTS),TAPS=$(TAPS) DONT_USE=$(SYNTH_DONT_USE))
@@ -53,7 +63,7 @@ $(BUILD)/floorplan.hash: $(BUILD)/synth.v FORCE
 	$(call hash_inputs,$(FLOORPLAN_INPUTS),DIE_WIDTH=$(DIE_WIDTH))
 
 $(BUILD)/place.hash: $(BUILD)/floorplan.hash FORCE
-	$(call hash_inputs,$(PLACE_INPUTS),SCAN_IN_BUFFERS=$(SCAN_IN_BUFFERS) KEEP_PORT_BUFFERS=$(KEEP_PORT_BUFFERS))
+	$(call hash_inputs,$(PLACE_INPUTS),SCAN_IN_BUFFERS=$(SCAN_IN_BUFFERS) KEEP_PORT_BUFFERS=$(KEEP_PORT_BUFFERS)$(corner_rc_hash)$(if $(SPARE_CLUSTERS), SPARE_CLUSTERS=$(SPARE_CLUSTERS))$(giveback_hash))
 
 # Synthesis
 $(BUILD)/synth.v: $(BUILD)/synth.hash

@@ -16,6 +16,21 @@ C0_SDC_FILE = constraints/ffe_c0_func.sdc
 C0_MACRO_CLOCK_LEADS = RM_IHPSG13_1P_256x16_c2_bm_bist 0.60 RM_IHPSG13_2P_256x16_c2_bm_bist 0.65 \
   RM_IHPSG13_1P_64x64_c2_bm_bist 0.65
 
+# Lead of each SRAM instance, set where its read and input setup balance on the routed tree
+# (c0/sram_leads.tcl); it comes before the lead of its kind above
+C0_MACRO_CLOCK_LEAD_FILE = c0/sram_leads.tcl
+
+# Wires by corner: from placement on, C0's flow and its own reports time the slow corner with
+# maximum RC and the fast corner with minimum RC, the nominal capacitance times 1.12 and 0.88 as
+# sign-off takes them for this kit; the typical corner keeps the nominal wires
+C0_CORNER_RC = slow 1.12 fast 0.88
+
+# Spare clusters of the grid reduced to the kinds that A1's change used (flow/settings.tcl)
+C0_SPARE_CLUSTERS = reduced
+
+# Setup repair given back above a floor before detailed routing (flow/giveback.tcl)
+C0_SETUP_GIVEBACK = 1
+
 .PHONY: c0-rtl c0-flow c0
 
 c0-rtl: $(C0_RTL_DIR)/.patched
@@ -36,7 +51,9 @@ $(C0_VERILOG_FILES): $(C0_RTL_DIR)/.patched
 # Layout: the A0 flow from synthesis to GDS on the C0 RTL and constraints, with A1's pins
 C0_MAKE = $(MAKE) --no-print-directory BUILD=$(C0_BUILD) RTL_DIR=$(C0_RTL_DIR) PIN_PLACEMENT=$(B0_PIN_PLACEMENT) \
   SCAN_IN_BUFFERS=1 KEEP_PORT_BUFFERS=1 SDC_FILE=$(C0_SDC_FILE) PLACE_HOOK=c0/place_hook.tcl \
-  MACRO_CLOCK_LEADS="$(C0_MACRO_CLOCK_LEADS)" MACRO_CLOCK_ABOVE_GATES=1 THREADS=$(THREADS)
+  MACRO_CLOCK_LEADS="$(C0_MACRO_CLOCK_LEADS)" MACRO_CLOCK_ABOVE_GATES=1 CORNER_RC="$(C0_CORNER_RC)" \
+  SPARE_CLUSTERS=$(C0_SPARE_CLUSTERS) SETUP_GIVEBACK=$(C0_SETUP_GIVEBACK) MACRO_CLOCK_LEAD_FILE=$(C0_MACRO_CLOCK_LEAD_FILE) \
+  THREADS=$(THREADS)
 
 c0-flow: $(C0_RTL_DIR)/.patched
 	$(C0_MAKE) finish
@@ -83,7 +100,7 @@ c0-tap-order: c0-flow
 c0-checks:
 	@set -o pipefail; status=0; \
 	for check in spares floorplan; do \
-	  env RESULTS_DIR=$(C0_BUILD) CHECK_STAGE=final QT_QPA_PLATFORM=offscreen \
+	  env RESULTS_DIR=$(C0_BUILD) CHECK_STAGE=final SPARE_CLUSTERS=$(C0_SPARE_CLUSTERS) QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD_EXE) -no_splash -no_init -exit scripts/check_$$check.tcl 2>&1 | grep -v '^\[INFO' || status=1; \
 	done; \
 	exit $$status
@@ -120,3 +137,31 @@ c0-abstract:
 	$(MAKE) --no-print-directory VIEW_BUILDS="$(A1_BUILD) $(C0_BUILD)" $(A1_BUILD)/views/ffe.lef $(C0_BUILD)/views/ffe.lef
 	$(MAKE) --no-print-directory abstract-compare ABSTRACT_REFERENCE=$(A1_BUILD)/views/ffe.lef \
 	  ABSTRACT_CANDIDATE=$(C0_BUILD)/views/ffe.lef
+
+# Correlation of the flow's slack with sign-off's on the finished C0: the 200 worst setup
+# endpoints of sign-off's functional mode at the slow corner and its 200 worst hold endpoints at
+# the fast corner, each timed again by the layout tool on the flow's own extraction with the
+# corner's wires; the target is 20 ps at sign-off's worst endpoint and 50 ps at every one
+CORRELATION_SIGNOFF ?= build/signoff/ffe_c0
+CORRELATION_DIR = $(C0_BUILD)/correlation
+.PHONY: c0-correlation c0-correlation-case
+c0-correlation:
+	mkdir -p $(CORRELATION_DIR)
+	@status=0; for corner in slow fast; do \
+	  python3 scripts/correlation.py endpoints $(CORRELATION_SIGNOFF) $$corner 200 $(CORRELATION_DIR)/$$corner.endpoints || exit 1; \
+	  env RESULTS_DIR=$(C0_BUILD) CORNER_RC="$(C0_CORNER_RC)" SDC_FILE=$(C0_SDC_FILE) CORRELATION_CORNER=$$corner \
+	    CORRELATION_ENDPOINTS=$(CORRELATION_DIR)/$$corner.endpoints CORRELATION_OUT=$(CORRELATION_DIR)/$$corner.flow.tsv \
+	    THREADS=$(THREADS) $(PNR_EXE) -exit scripts/report_correlation.tcl > $(CORRELATION_DIR)/$$corner.log 2>&1 \
+	    || { tail -20 $(CORRELATION_DIR)/$$corner.log; exit 1; }; \
+	  python3 scripts/correlation.py compare $(CORRELATION_SIGNOFF) $$corner $(CORRELATION_DIR)/$$corner.flow.tsv 20 50 \
+	    > $(CORRELATION_DIR)/$$corner.txt || status=1; \
+	  head -3 $(CORRELATION_DIR)/$$corner.txt; tail -1 $(CORRELATION_DIR)/$$corner.txt; \
+	done; exit $$status
+
+# The comparison on the flow's slow slacks with one endpoint made 30 ps worse, which it must reject
+c0-correlation-case: c0-correlation
+	awk 'BEGIN { FS = OFS = "\t" } NR == 1 { $$2 = sprintf("%.6f", $$2 - 0.030) } { print }' \
+	  $(CORRELATION_DIR)/slow.flow.tsv > $(CORRELATION_DIR)/case.flow.tsv
+	if python3 scripts/correlation.py compare $(CORRELATION_SIGNOFF) slow $(CORRELATION_DIR)/case.flow.tsv 20 50 \
+	  > $(CORRELATION_DIR)/case.txt; then echo "a 30 ps error passed the correlation"; exit 1; fi
+	grep -m2 'worst endpoint\|largest' $(CORRELATION_DIR)/case.txt; echo "case: rejected"

@@ -93,7 +93,7 @@ set channel_rows [lsort -integer -index 0 $channel_rows]
 if {[llength $channel_rows] == 0} {
   error "place_hook: no row in the channel of the scan pins"
 }
-set cells [insert_spare_cluster spare_900 [row_list] [expr {$pin_x / double($dbu)}] 40.0]
+set cells [insert_spare_cluster spare_900 [row_list] [expr {$pin_x / double($dbu)}] 40.0 $spare_grid_kind]
 set row_index 0
 lassign [lindex $channel_rows $row_index] row_y row
 set row_box [$row getBBox]

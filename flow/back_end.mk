@@ -9,19 +9,19 @@ finish: $(BUILD)/final.gds
 
 # Stage inputs
 # Each stage reads the database of the stage before it, which is hashed like any other input.
-CTS_INPUTS = $(BUILD)/2_place.odb $(SDC_FILE) $(SDC_SHARED) flow/settings.tcl flow/cts.tcl
-ROUTE_INPUTS = $(BUILD)/3_cts.odb $(SDC_FILE) $(SDC_SHARED) flow/settings.tcl flow/route.tcl
-ECO_INPUTS = $(BUILD)/4_route.odb $(SDC_FILE) $(SDC_SHARED) flow/settings.tcl flow/eco_hold.tcl
+CTS_INPUTS = $(BUILD)/2_place.odb $(SDC_FILE) $(SDC_SHARED) flow/settings.tcl flow/corner_rc.tcl flow/giveback.tcl flow/cts.tcl $(MACRO_CLOCK_LEAD_FILE)
+ROUTE_INPUTS = $(BUILD)/3_cts.odb $(SDC_FILE) $(SDC_SHARED) flow/settings.tcl flow/corner_rc.tcl flow/giveback.tcl flow/route.tcl
+ECO_INPUTS = $(BUILD)/4_route.odb $(SDC_FILE) $(SDC_SHARED) flow/settings.tcl flow/corner_rc.tcl flow/eco_hold.tcl
 FINISH_INPUTS = $(BUILD)/4_2_eco.odb flow/settings.tcl flow/finish.tcl flow/merge_gds.py $(GDS_FILES)
 
 $(BUILD)/cts.hash: $(BUILD)/2_place.odb FORCE
-	$(call hash_inputs,$(CTS_INPUTS),$(if $(MACRO_CLOCK_LEADS)$(MACRO_CLOCK_ABOVE_GATES),MACRO_CLOCK_LEADS=$(MACRO_CLOCK_LEADS) MACRO_CLOCK_ABOVE_GATES=$(MACRO_CLOCK_ABOVE_GATES)))
+	$(call hash_inputs,$(CTS_INPUTS),$(if $(MACRO_CLOCK_LEADS)$(MACRO_CLOCK_ABOVE_GATES),MACRO_CLOCK_LEADS=$(MACRO_CLOCK_LEADS) MACRO_CLOCK_ABOVE_GATES=$(MACRO_CLOCK_ABOVE_GATES))$(corner_rc_hash)$(giveback_hash))
 
 $(BUILD)/route.hash: $(BUILD)/3_cts.odb FORCE
-	$(call hash_inputs,$(ROUTE_INPUTS))
+	$(call hash_inputs,$(ROUTE_INPUTS),$(corner_rc_hash)$(giveback_hash))
 
 $(BUILD)/eco.hash: $(BUILD)/4_route.odb FORCE
-	$(call hash_inputs,$(ECO_INPUTS))
+	$(call hash_inputs,$(ECO_INPUTS),$(corner_rc_hash))
 
 $(BUILD)/finish.hash: $(BUILD)/4_2_eco.odb FORCE
 	$(call hash_inputs,$(FINISH_INPUTS),FILL_CELLS=$(FILL_CELLS))

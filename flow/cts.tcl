@@ -59,6 +59,12 @@ clock_tree_synthesis -sink_clustering_size $fanout_limit \
   -max_skew $max_skew
 report_cts
 
+# The tree builder works on the platform's nominal wire values. Built on the slow corner's wires
+# (capacitance times 1.12, CORNER_RC), C0's tree took 4,029 cells in 28 levels against 3,224 in
+# 27, and its mean insertion at the slow corner with maximum RC rose from 2.51 to 2.96 ns. The
+# SRAM clocks and the repairs that follow take the corner's wires.
+apply_corner_rc slow
+
 # SRAM clock pins on the tree
 # Each SRAM gets a clock buffer of its own. Its input starts on the leaf of the earliest output
 # register and moves up the tree, one buffer or a pair of inverters at a time, until the SRAM is
@@ -70,10 +76,27 @@ set macro_clock_lead 0.2
 # pairs), and let the SRAM's clock pass above a clock gate of its output registers
 # (MACRO_CLOCK_ABOVE_GATES=1): the SRAM then stays on the ungated clock, and the lead is still
 # measured to the earliest output register, on its gated leaf. Without them every SRAM gets
-# the one lead above and a gate on the way is an error.
+# the one lead above and a gate on the way is an error. A revision may also give a lead for each
+# SRAM instance in a Tcl file (MACRO_CLOCK_LEAD_FILE, which sets macro_clock_lead_by_instance to
+# instance names without escapes and leads in ns); an instance's lead comes before its kind's.
 set macro_clock_leads {}
 if {[info exists ::env(MACRO_CLOCK_LEADS)] && $::env(MACRO_CLOCK_LEADS) ne ""} {
   set macro_clock_leads $::env(MACRO_CLOCK_LEADS)
+}
+set macro_clock_lead_by_instance {}
+if {[info exists ::env(MACRO_CLOCK_LEAD_FILE)] && $::env(MACRO_CLOCK_LEAD_FILE) ne ""} {
+  source $::env(MACRO_CLOCK_LEAD_FILE)
+  set macro_names {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macro_names [string map {\\ ""} [$inst getName]]
+    }
+  }
+  foreach {instance lead} $macro_clock_lead_by_instance {
+    if {$instance ni $macro_names} {
+      error "MACRO_CLOCK_LEAD_FILE names $instance, which is no SRAM"
+    }
+  }
 }
 set macro_clock_above_gates [expr {[info exists ::env(MACRO_CLOCK_ABOVE_GATES)] && $::env(MACRO_CLOCK_ABOVE_GATES) eq "1"}]
 set index 0
@@ -89,7 +112,9 @@ dict for {name pins} $macro_clock_pins {
   }
   set macro [$block findInst $name]
   set lead_wanted $macro_clock_lead
-  if {[dict exists $macro_clock_leads [[$macro getMaster] getName]]} {
+  if {[dict exists $macro_clock_lead_by_instance [string map {\\ ""} $name]]} {
+    set lead_wanted [dict get $macro_clock_lead_by_instance [string map {\\ ""} $name]]
+  } elseif {[dict exists $macro_clock_leads [[$macro getMaster] getName]]} {
     set lead_wanted [dict get $macro_clock_leads [[$macro getMaster] getName]]
   }
   set net [[[$block findInst $earliest] findITerm CLK] getNet]
@@ -103,6 +128,7 @@ dict for {name pins} $macro_clock_pins {
   incr index
 
   set inverted 0
+  unset -nocomplain connected
   while {1} {
     set loads 0
     foreach iterm [$net getITerms] {
@@ -115,6 +141,7 @@ dict for {name pins} $macro_clock_pins {
     if {!$inverted && $loads < $fanout_limit} {
       $input disconnect
       $input connect $net
+      set connected $net
       $buffer setLocation {*}[$driver getLocation]
       estimate_parasitics -placement
       set lead [expr {$earliest_arrival - [get_property [get_pins $name/[lindex $pins 0]] arrival_max_rise]}]
@@ -132,11 +159,17 @@ dict for {name pins} $macro_clock_pins {
       set net [[$driver findITerm A] getNet]
     }
     if {[llength [$net getBTerms]]} {
-      error "$name: no net of the tree comes $lead_wanted ns ahead of $earliest"
+      # The port's own net is never taken. A lead of the instance file that no net reaches
+      # becomes the largest that the tree gives; any other is an error.
+      if {![dict exists $macro_clock_lead_by_instance [string map {\\ ""} $name]] || ![info exists connected]} {
+        error "$name: no net of the tree comes $lead_wanted ns ahead of $earliest"
+      }
+      puts [format "%s: no net of the tree comes %.2f ns ahead of %s; the largest lead is taken" $name $lead_wanted $earliest]
+      break
     }
   }
   $buffer setDoNotTouch 1
-  puts [format "%s: clocked on %s, %.3f ns ahead of %s" $name [$net getName] $lead $earliest]
+  puts [format "%s: clocked on %s, %.3f ns ahead of %s" $name [$connected getName] $lead $earliest]
 }
 
 # Clocks without a tree
@@ -167,8 +200,12 @@ set setup_margin 0.1
 set hold_margin 0.1
 estimate_parasitics -placement
 repair_design
+set masters_before [setup_repair_before]
 repair_timing -setup -setup_margin $setup_margin
+setup_repair_mark $masters_before tree
+corner_rc_estimate fast -placement
 repair_timing -hold -hold_margin $hold_margin
+corner_rc_estimate slow -placement
 detailed_placement
 check_placement
 global_connect
@@ -176,10 +213,12 @@ global_connect
 # Reports
 estimate_parasitics -placement
 foreach corner {slow fast} {
+  corner_rc_estimate $corner -placement
   report_clock_latency -scenes $corner
   report_checks -path_delay max -scenes $corner -group_path_count 3 -format end
   report_checks -path_delay min -scenes $corner -group_path_count 3 -format end
 }
+corner_rc_estimate slow -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max

@@ -16,18 +16,20 @@ set ::scan_enable_free 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
+apply_corner_rc slow
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $signal_layers
 set block [ord::get_db_block]
 file mkdir $results/reports
 
 # Extracted wires at the slow and fast corners
-# The extraction rules hold one process model, so one extraction serves both corners.
+# The extraction rules hold one process model, so one extraction serves both corners, each
+# with its own capacitance where CORNER_RC scales it.
 proc read_extracted_wires {spef} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
   foreach corner {slow fast} {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner [corner_spef $spef $corner]
   }
 }
 
@@ -72,6 +74,7 @@ foreach inst [$block getInsts] {
 # changed nets get guides.
 set hold_margin 0.03
 global_route -start_incremental
+apply_corner_rc fast
 repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
 
 # Legal placement of the new and resized cells alone

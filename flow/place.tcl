@@ -13,6 +13,7 @@ foreach lib $::env(SLOW_LIB_FILES) {
 set ::scan_enable_free 1
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
+apply_corner_rc slow
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $signal_layers
 set block [ord::get_db_block]
@@ -61,7 +62,7 @@ set dbu [$block getDbUnitsPerMicron]
 set centres {}
 for {set y [expr {[$core yMin] / double($dbu) + $spare_pitch / 2}]} {$y < [$core yMax] / double($dbu)} {set y [expr {$y + $spare_pitch}]} {
   for {set x [expr {[$core xMin] / double($dbu) + $spare_pitch / 2}]} {$x < [$core xMax] / double($dbu)} {set x [expr {$x + $spare_pitch}]} {
-    lappend centres [cluster_centre [insert_spare_cluster spare_[llength $centres] $rows $x $y]]
+    lappend centres [cluster_centre [insert_spare_cluster spare_[llength $centres] $rows $x $y $spare_grid_kind]]
   }
 }
 foreach pattern $spare_extra_sites {
@@ -75,7 +76,7 @@ set targets [spare_targets]
 while {1} {
   lassign [farthest_from_spares $centres $spare_place_reach $skipped $targets] distance x y
   if {$distance == 0.0} break
-  set centre [cluster_centre [insert_spare_cluster spare_[llength $centres] $rows $x $y]]
+  set centre [cluster_centre [insert_spare_cluster spare_[llength $centres] $rows $x $y $spare_grid_kind]]
   lappend centres $centre
   set reached [expr {hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y)}]
   puts [format "spares: a cell at (%.0f, %.0f) lay %.0f um from the nearest cluster, now %.0f um" $x $y $distance $reached]
@@ -97,7 +98,9 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 estimate_parasitics -placement
+set masters_before [setup_repair_before]
 repair_timing -setup
+setup_repair_mark $masters_before placement
 detailed_placement
 check_placement
 

@@ -16,6 +16,7 @@ set ::scan_enable_free 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
+apply_corner_rc slow
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -72,8 +73,17 @@ set setup_margin 0.05
 set hold_margin 0.1
 global_route -start_incremental
 repair_design
+set masters_before [setup_repair_before]
 repair_timing -setup -setup_margin $setup_margin
+setup_repair_mark $masters_before "global routing"
+if {[giveback_set]} {
+  report_worst_slack -max
+  give_back_setup_repair $setup_giveback_floor
+  report_worst_slack -max
+}
+corner_rc_estimate fast -global_routing
 repair_timing -hold -hold_margin $hold_margin
+corner_rc_estimate slow -global_routing
 detailed_placement
 check_placement
 global_route -end_incremental
@@ -85,9 +95,11 @@ check_antennas
 
 estimate_parasitics -global_routing
 foreach corner {slow fast} {
+  corner_rc_estimate $corner -global_routing
   report_checks -path_delay max -scenes $corner -group_path_count 3 -format end
   report_checks -path_delay min -scenes $corner -group_path_count 3 -format end
 }
+corner_rc_estimate slow -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max
@@ -111,7 +123,7 @@ write_def $results/4_route.def
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $results/4_route.spef
-read_spef $results/4_route.spef
+read_corner_spef $results/4_route.spef {slow fast}
 foreach corner {slow fast} {
   report_checks -path_delay max -scenes $corner -group_path_count 3 -format end
   report_checks -path_delay min -scenes $corner -group_path_count 3 -format end

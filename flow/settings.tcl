@@ -73,6 +73,24 @@ set spare_reach 100.0
 set spare_share_pct 2.0
 set spare_place_reach 85.0
 
+# Reduced clusters (SPARE_CLUSTERS=reduced, revision C0): the clusters of the grid, of the scan
+# pins' channel and those added for reach hold one scan flop and one gate of each kind that A1's
+# metal-only change used (18 AND2, 5 MUX2, 5 OR2, 5 INV, 4 BUF_4, 2 NOR2, 1 NAND2 and a scan
+# flop), 156 um2 with their ties against 254 um2 for a whole cluster. The clusters beside the
+# register file and the cursor taps, where that change took 23 gates, stay whole. Spares are
+# then held to at least 2.5% of cell area, which leaves room for a change of A1's size to be
+# built from several clusters.
+set spare_gates_reduced {sg13g2_and2_1 sg13g2_mux2_1 sg13g2_or2_1 sg13g2_inv_1 sg13g2_buf_4 sg13g2_nor2_1 sg13g2_nand2_1}
+set spare_flops_reduced 1
+set spare_grid_kind whole
+if {[info exists ::env(SPARE_CLUSTERS)] && $::env(SPARE_CLUSTERS) ne ""} {
+  if {$::env(SPARE_CLUSTERS) ne "reduced"} {
+    error "SPARE_CLUSTERS is reduced or empty, not $::env(SPARE_CLUSTERS)"
+  }
+  set spare_grid_kind reduced
+  set spare_share_pct 2.5
+}
+
 # More clusters beside the cursor taps of each FIR strip and beside the register file
 set spare_extra_sites {
   {^u_fir0\.tap\\?\[[2-4]\\?\]\.}
@@ -84,3 +102,16 @@ set spare_extra_sites {
 
 # Placement
 set place_density 0.70
+
+# Wires by corner (CORNER_RC)
+source flow/corner_rc.tcl
+
+# Setup repair given back (SETUP_GIVEBACK) above this slack on global routes at the slow corner
+# with maximum RC. On C0's build with the corner wires and without give-back, the endpoints that
+# kept 0.2 to 0.4 ns on global routes lost at most 0.109 ns by the finished design (0.145 ns from
+# 0.4 to 0.6 ns), so a path given back to 0.25 ns keeps about 0.14 ns.
+set setup_giveback_floor 0.25
+if {[info exists ::env(SETUP_GIVEBACK_FLOOR)] && $::env(SETUP_GIVEBACK_FLOOR) ne ""} {
+  set setup_giveback_floor $::env(SETUP_GIVEBACK_FLOOR)
+}
+source flow/giveback.tcl

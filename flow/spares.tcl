@@ -46,10 +46,18 @@ proc tie_pins {name level cell_and_port pins} {
   return $ties
 }
 
-# Two scan flops on the core clock with D tied low, and gates with every input tied low.
-# The gates and ties are kept from repair by dont_touch. The flops are left free for the clock tree.
-proc insert_spare_cluster {name rows x y} {
-  global spare_flop spare_gates spare_flops_per_cluster
+# Two scan flops on the core clock with D tied low, and gates with every input tied low; a
+# reduced cluster (kind reduced) has the flop and gates of spare_flops_reduced and
+# spare_gates_reduced. The gates and ties are kept from repair by dont_touch. The flops are left
+# free for the clock tree.
+proc insert_spare_cluster {name rows x y {kind whole}} {
+  global spare_flop spare_gates spare_flops_per_cluster spare_gates_reduced spare_flops_reduced
+  if {$kind eq "reduced"} {
+    set spare_gates $spare_gates_reduced
+    set spare_flops_per_cluster $spare_flops_reduced
+  } elseif {$kind ne "whole"} {
+    error "insert_spare_cluster: kind $kind"
+  }
   set block [ord::get_db_block]
   set db [ord::get_db]
   set dbu [$block getDbUnitsPerMicron]

@@ -3,7 +3,7 @@
 # folder. Revision A0 is built in $(BUILD) and A1 in build/ffe_a1, so 'make views
 # VIEW_BUILDS=build/ffe' writes those of A0 alone.
 
-.PHONY: views views-check-cases
+.PHONY: views views-check-cases views-manifest views-compare views-compare-case views-port-slacks
 
 VIEW_BUILDS ?= $(BUILD) build/ffe_a1
 VIEW_CORNERS = slow typ fast
@@ -12,20 +12,27 @@ VIEW_FILES = ffe.gds ffe.lef ffe.v ffe_pg.v $(VIEW_CORNERS:%=ffe_%.lib) $(VIEW_C
 
 views: $(foreach build,$(VIEW_BUILDS),$(addprefix $(build)/views/,$(VIEW_FILES)))
 
-# Libraries and extraction rules by corner
-# The platform's extraction rules hold one model, which every corner takes.
+# Libraries by corner
 VIEW_LIB_FILES_slow = $(SLOW_LIB_FILES)
 VIEW_LIB_FILES_typ = $(TYP_LIB_FILES)
 VIEW_LIB_FILES_fast = $(FAST_LIB_FILES)
-VIEW_RCX_RULES_slow = $(RCX_RULES)
-VIEW_RCX_RULES_typ = $(RCX_RULES)
-VIEW_RCX_RULES_fast = $(RCX_RULES)
 
-# One session of flow/views.tcl on build folder $(1): step $(2), log name $(3), more variables $(4)
+# Wires by corner
+# Sign-off times the slow corner with maximum RC and the fast corner with minimum RC, which for
+# this kit are the nominal capacitance times 1.12 and 0.88 (the sign-off command's timing notes).
+# It extracts once and changes only the capacitance unit of each corner's SPEF file. The views
+# take their wires the same way, so that the slow and fast models and the reference pins of the
+# constraints see sign-off's corners.
+VIEW_CAP_FACTOR_slow = 1.12
+VIEW_CAP_FACTOR_typ = 1
+VIEW_CAP_FACTOR_fast = 0.88
+
+# One session of flow/views.tcl on build folder $(1): step $(2), log name $(3), more variables $(4),
+# and the tool, the layout tool unless $(5) names another
 define run_view
 	mkdir -p $(1)/views $(1)/views_work $(1)/logs
 	env RESULTS_DIR=$(1) VIEWS_DIR=$(1)/views VIEWS_WORK_DIR=$(1)/views_work THREADS=$(THREADS) VIEW_STEP=$(2) $(4) \
-	  $(PNR_EXE) -exit flow/views.tcl > $(1)/logs/views_$(3).log 2>&1 || { tail -30 $(1)/logs/views_$(3).log; exit 1; }
+	  $(or $(5),$(PNR_EXE)) -exit flow/views.tcl > $(1)/logs/views_$(3).log 2>&1 || { tail -30 $(1)/logs/views_$(3).log; exit 1; }
 endef
 
 # Every file named must exist and hold something
@@ -35,17 +42,31 @@ define check_outputs
 	done
 endef
 
-# The constraints of a mode in a build folder: constraints/ffe_MODE.sdc, or a revision's own
-# (VIEW_MODE_SDC_FOLDER_MODE; revision C0's functional mode runs its core clock at 180 MHz)
-view_mode_sdc = $(or $(VIEW_MODE_SDC_$(1)_$(2)),constraints/ffe_$(2).sdc)
-VIEW_MODE_SDC_build/ffe_c0_func = constraints/ffe_c0_func.sdc
+# One corner's SPEF file from the nominal one: nominal file, corner file, capacitance factor
+# A file whose unit line is not there exactly once would be copied unscaled, so the step fails.
+define scale_spef
+	mkdir -p $(dir $(2))
+	@count=$$(grep -c '^\*C_UNIT 1 PF$$' $(1)); \
+	if [ "$$count" != 1 ]; then echo "$(1): $$count lines '*C_UNIT 1 PF', not one"; exit 1; fi
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(3) PF/' $(1) > $(2).tmp
+	@count=$$(grep -c '^\*C_UNIT $(3) PF$$' $(2).tmp); \
+	if [ "$$count" != 1 ]; then echo "$(2): $$count lines '*C_UNIT $(3) PF', not one"; rm -f $(2).tmp; exit 1; fi
+	mv $(2).tmp $(2)
+endef
+
+# The constraints of a mode in a build folder: constraints/ffe_MODE.sdc, or a revision's own,
+# keyed by the folder's name (revision C0's functional mode runs its core clock at 180 MHz)
+view_mode_sdc = $(or $(VIEW_MODE_SDC_$(notdir $(1))_$(2)),constraints/ffe_$(2).sdc)
+VIEW_MODE_SDC_$(notdir $(C0_BUILD))_func = $(C0_SDC_FILE)
 
 # The view rule of one mode's constraints: build folder, mode, constraints
+# The rule ends in an empty line, so that the rules of several modes stay apart.
 define view_sdc_rule
 $(1)/views/ffe_$(2).sdc: $(3) $(SDC_SHARED) $(1)/final.odb $(1)/views/ffe_slow.spef $(1)/views/ffe_fast.spef flow/views.tcl
 	$$(call run_view,$(1),sdc,sdc_$(2),VIEW_MODE=$(2) VIEW_MODE_SDC=$(3))
 	$$(call check_outputs,$$@)
 	! grep -q '^set_driving_cell -library' $$@
+
 endef
 
 # Rules of one build folder
@@ -60,8 +81,20 @@ $(1)/views/ffe.lef $(1)/views/ffe.v $(1)/views/ffe_pg.v &: $(1)/final.odb flow/v
 	$$(call check_outputs,$(1)/views/ffe.lef $(1)/views/ffe.v $(1)/views/ffe_pg.v)
 	tclsh scripts/check_views.tcl $(1)/views/ffe.v $(1)/views/ffe.lef
 
-$(VIEW_CORNERS:%=$(1)/views/ffe_%.spef): $(1)/views/ffe_%.spef: $(1)/final.odb flow/views.tcl
-	$$(call run_view,$(1),spef,spef_$$*,VIEW_CORNER=$$* VIEW_RCX_RULES=$$(VIEW_RCX_RULES_$$*))
+# One nominal extraction, then each corner's copy
+$(1)/views_work/ffe_nominal.spef: $(1)/final.odb flow/views.tcl
+	$$(call run_view,$(1),spef,spef,,$(OPENROAD_EXE) -no_splash -no_init)
+	$$(call check_outputs,$$@)
+
+# The factors are kept in a file that changes only with them, so that each SPEF file is
+# written again when its factor changes.
+$(1)/views_work/cap_factors.txt: FORCE
+	@mkdir -p $$(@D)
+	@echo '$(foreach corner,$(VIEW_CORNERS),$(corner) $(VIEW_CAP_FACTOR_$(corner)))' > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "capacitance factors of $(1): $$$$(cat $$@)"; fi
+
+$(VIEW_CORNERS:%=$(1)/views/ffe_%.spef): $(1)/views/ffe_%.spef: $(1)/views_work/ffe_nominal.spef $(1)/views_work/cap_factors.txt
+	$$(call scale_spef,$$<,$$@,$$(VIEW_CAP_FACTOR_$$*))
 	$$(call check_outputs,$$@)
 
 $(foreach mode,$(VIEW_MODES),$(call view_sdc_rule,$(1),$(mode),$(call view_mode_sdc,$(1),$(mode))))
@@ -98,3 +131,91 @@ views-check-cases: $(BUILD)/views/ffe.lef $(BUILD)/views/ffe.v
 	  fi; \
 	  echo "$$lef: rejected by the view check"; grep FAIL $(VIEW_CASES)/$$lef.log; \
 	done
+
+# Revision of a build folder, by the folder's name
+VIEW_REVISION_ffe = A0
+VIEW_REVISION_ffe_a1 = A1
+VIEW_REVISION_ffe_b0 = B0
+VIEW_REVISION_ffe_c0 = C0
+view_revision = $(or $(VIEW_REVISION_$(notdir $(1))),$(error $(1): the folder's name gives no revision))
+view_folders = $(foreach build,$(VIEW_BUILDS),$(call view_revision,$(build))=$(build)/views)
+
+# Views against those of a release
+# The manifest holds each view's content hash with its dates left out, and its key figures.
+# A0, A1 and B0 keep their layouts after release 1.2, so the comparison fails if their GDS,
+# abstract or netlists change. C0's implementation changes, and its views may change with it.
+# 'make views-manifest' writes the manifest from the release's own build folders.
+VIEW_RELEASE = 1.2
+VIEW_MANIFEST = runs/views_release_$(subst .,_,$(VIEW_RELEASE)).tsv
+VIEW_KEPT_LAYOUTS = A0,A1,B0
+view_compare = python3 scripts/compare_views.py compare --release $(VIEW_RELEASE) --kept $(VIEW_KEPT_LAYOUTS) $(VIEW_MANIFEST)
+
+views-manifest:
+	python3 scripts/compare_views.py manifest --release $(VIEW_RELEASE) --output $(VIEW_MANIFEST) $(view_folders)
+
+views-compare:
+	$(view_compare) $(view_folders)
+
+# The comparison on damaged copies of A0's views, each of which it must reject: the netlist with
+# one inverter resized, and the views without the typical timing model
+VIEW_COMPARE_CASES = $(BUILD)/views_work/compare_cases
+views-compare-case: $(addprefix $(BUILD)/views/,$(VIEW_FILES))
+	rm -rf $(VIEW_COMPARE_CASES)
+	mkdir -p $(VIEW_COMPARE_CASES)/netlist_edited $(VIEW_COMPARE_CASES)/view_missing
+	for file in $(VIEW_FILES); do \
+	  ln -s $(abspath $(BUILD)/views)/$$file $(VIEW_COMPARE_CASES)/netlist_edited/$$file; \
+	  ln -s $(abspath $(BUILD)/views)/$$file $(VIEW_COMPARE_CASES)/view_missing/$$file; \
+	done
+	rm $(VIEW_COMPARE_CASES)/netlist_edited/ffe.v $(VIEW_COMPARE_CASES)/view_missing/ffe_typ.lib
+	sed '0,/ sg13g2_inv_1 /s// sg13g2_inv_2 /' $(BUILD)/views/ffe.v > $(VIEW_COMPARE_CASES)/netlist_edited/ffe.v
+	! cmp -s $(BUILD)/views/ffe.v $(VIEW_COMPARE_CASES)/netlist_edited/ffe.v
+	@for case in netlist_edited:ffe.v view_missing:ffe_typ.lib; do \
+	  name=$${case%%:*}; file=$${case#*:}; log=$(VIEW_COMPARE_CASES)/$$name.log; \
+	  if $(view_compare) $(call view_revision,$(BUILD))=$(VIEW_COMPARE_CASES)/$$name > $$log 2>&1; then \
+	    echo "$$name: passed the comparison"; exit 1; \
+	  fi; \
+	  if ! grep -q "^FAIL $(call view_revision,$(BUILD)) $$file: " $$log; then \
+	    echo "$$name: failed, but not on $$file"; tail -5 $$log; exit 1; \
+	  fi; \
+	  echo "$$name: rejected by the comparison"; grep '^FAIL' $$log; \
+	done
+
+# Port slacks of the timing models against sign-off's
+# Each folder's func model is timed as one instance in a wrapper, at the slow corner for setup and
+# at the fast one for hold, with the port delays of its SDC view, and the netlist of the views
+# with the same constraints and SPEF beside it. Sign-off's slacks of the same ports come from its
+# run of the configuration named like the folder. VIEW_BASELINE_DIR may name a folder that holds
+# a release's build folders under the same names: their views are then timed too, on the same
+# final databases.
+STA_EXE ?= sta
+VIEW_SIGNOFF_DIR ?= build/signoff
+VIEW_BASELINE_DIR ?=
+PORT_SLACK_TABLE ?= $(firstword $(VIEW_BUILDS))/views_work/port_slacks.rst
+PORT_SLACK_LABELS = $(if $(VIEW_BASELINE_DIR),release) views
+PORT_SLACK_COLUMNS = $(if $(VIEW_BASELINE_DIR),release model {release $(VIEW_RELEASE) model}) \
+  views model {model} views netlist {netlist}
+
+# Sessions of one build folder $(1): label $(2), views folder $(3)
+define port_slack_rules
+$(1)/views_work/port_slacks/$(2)_%_model.tsv: $(3)/ffe_%.lib $(3)/ffe_%.spef $(3)/ffe_func.sdc $(3)/ffe.v $(1)/final.odb scripts/port_slack_models.tcl
+	mkdir -p $$(@D) $(1)/logs
+	env PORT_SLACK_STEP=ports RESULTS_DIR=$(1) PORT_VIEWS=$(3) PORT_WORK=$$(@D) PORT_LABEL=$(2) PORT_CORNER=$$* \
+	  PORT_LIB_FILES="$$(VIEW_LIB_FILES_$$*)" THREADS=$(THREADS) $(PNR_EXE) -exit scripts/port_slack_models.tcl \
+	  > $(1)/logs/port_slacks_$(2)_$$*.log 2>&1 || { tail -20 $(1)/logs/port_slacks_$(2)_$$*.log; exit 1; }
+	env PORT_SLACK_STEP=model PORT_VIEWS=$(3) PORT_WORK=$$(@D) PORT_LABEL=$(2) PORT_CORNER=$$* \
+	  PORT_CELL_LIBS="$$(foreach lib,$$(VIEW_LIB_FILES_$$*),$$(if $$(findstring /sg13g2_stdcell_,$$(lib)),$$(lib)))" $(STA_EXE) -no_init -no_splash -threads 1 \
+	  -exit scripts/port_slack_models.tcl >> $(1)/logs/port_slacks_$(2)_$$*.log 2>&1 || { tail -20 $(1)/logs/port_slacks_$(2)_$$*.log; exit 1; }
+	grep -E '^reference pin|port delays moved' $(1)/logs/port_slacks_$(2)_$$*.log
+	$$(call check_outputs,$$@ $$(@D)/$(2)_$$*_netlist.tsv)
+
+endef
+
+$(foreach build,$(sort $(VIEW_BUILDS)),$(eval $(call port_slack_rules,$(build),views,$(build)/views)))
+$(if $(VIEW_BASELINE_DIR),$(foreach build,$(sort $(VIEW_BUILDS)),$(eval $(call port_slack_rules,$(build),release,$(VIEW_BASELINE_DIR)/$(notdir $(build))/views))))
+
+views-port-slacks: $(foreach build,$(VIEW_BUILDS),$(foreach label,$(PORT_SLACK_LABELS),$(build)/views_work/port_slacks/$(label)_slow_model.tsv $(build)/views_work/port_slacks/$(label)_fast_model.tsv))
+	env PORT_SLACK_STEP=table PORT_SLACK_COLUMNS="$(PORT_SLACK_COLUMNS)" \
+	  PORT_SLACK_BUILDS="$(foreach build,$(VIEW_BUILDS),$(call view_revision,$(build))=$(VIEW_SIGNOFF_DIR)/$(notdir $(build))=$(build)/views_work/port_slacks)" \
+	  tclsh scripts/port_slack_models.tcl > $(PORT_SLACK_TABLE).tmp
+	mv $(PORT_SLACK_TABLE).tmp $(PORT_SLACK_TABLE)
+	cat $(PORT_SLACK_TABLE)

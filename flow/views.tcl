@@ -66,13 +66,20 @@ if {$step eq "abstract"} {
   puts "obstructions, die less keep-out: $closed_layers"
 }
 
-# Parasitics of one corner, extracted as the routing stage does
+# Nominal parasitics, extracted as sign-off extracts them: OpenROAD on the finished DEF with the
+# platform's rules. The layout tool's own extraction reads about 5% more capacitance on the same
+# nets (548.2 against 522.3 pF on A0), so the views do not take it. Each corner's SPEF file is a
+# copy of this one with its capacitance unit scaled (flow/views.mk). This step runs in OpenROAD.
 if {$step eq "spef"} {
-  set corner $::env(VIEW_CORNER)
-  read_db $results/final.odb
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(SC_LEF)
+  foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+  }
+  read_def $results/final.def
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(VIEW_RCX_RULES)
-  write_spef $views/ffe_$corner.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $work/ffe_nominal.spef
 }
 
 # Constraints of one mode, written out flat

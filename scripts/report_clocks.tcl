@@ -17,6 +17,7 @@ source flow/settings.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
+apply_corner_rc $corner
 set_routing_layers -signal $signal_layers
 
 # Parasitics of the routed wires, or estimates on a placement
@@ -26,11 +27,11 @@ if {[design_is_routed]} {
   set spef [file join $results reports ${stage}_clocks.spef]
   file mkdir [file dirname $spef]
   write_spef $spef
-  read_spef $spef
-  set wires "extracted wires"
+  read_spef [corner_spef $spef $corner]
+  set wires "extracted wires[expr {[corner_rc_set] ? ", capacitance times [corner_rc_factor $corner]" : ""}]"
 } else {
   estimate_parasitics -placement
-  set wires "placement estimates"
+  set wires "placement estimates[expr {[corner_rc_set] ? ", capacitance times [corner_rc_factor $corner]" : ""}]"
 }
 
 set block [ord::get_db_block]

@@ -23,12 +23,15 @@ if {$stage ne "2_place"} {
 }
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/corner_rc.tcl
+apply_corner_rc slow
+set scaled [expr {[corner_rc_set] ? ", capacitance times [corner_rc_factor slow]" : ""}]
 if {[info exists ::env(ENDPOINT_SPEF)] && $::env(ENDPOINT_SPEF) ne ""} {
-  read_spef $::env(ENDPOINT_SPEF)
-  set wires "extracted wires from $::env(ENDPOINT_SPEF)"
+  read_spef [corner_spef $::env(ENDPOINT_SPEF) slow]
+  set wires "extracted wires from $::env(ENDPOINT_SPEF)$scaled"
 } else {
   estimate_parasitics -placement
-  set wires "placement estimates"
+  set wires "placement estimates$scaled"
 }
 
 # Groups, first match wins: by the endpoint's name, or by the macro that starts the path

@@ -1,6 +1,6 @@
 # SRAM clocks at one corner: for each SRAM its clock arrival, the arrivals of its output (read)
 # registers and of the registers that drive its inputs (write side), its lead over the earliest
-# read register, and the worst setup slack into the read registers and the worst setup and hold
+# read register, the worst setup and hold slack from the SRAM into the read registers, and the worst setup and hold
 # slack at the SRAM's own inputs. Revision C0 clocks each SRAM ahead of its read registers by a
 # lead planned per SRAM kind, which the read paths gain and the input paths pay.
 
@@ -21,6 +21,7 @@ source flow/settings.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
+apply_corner_rc $corner
 set_routing_layers -signal $signal_layers
 
 # Parasitics of the routed wires, or estimates on a placement
@@ -31,11 +32,11 @@ if {[design_is_routed]} {
   set spef [file join $results reports ${stage}_macro_clocks_$corner.spef]
   file mkdir [file dirname $spef]
   write_spef $spef
-  read_spef $spef
-  set wires "extracted wires"
+  read_spef [corner_spef $spef $corner]
+  set wires "extracted wires[expr {[corner_rc_set] ? ", capacitance times [corner_rc_factor $corner]" : ""}]"
 } else {
   estimate_parasitics -placement
-  set wires "placement estimates"
+  set wires "placement estimates[expr {[corner_rc_set] ? ", capacitance times [corner_rc_factor $corner]" : ""}]"
 }
 
 set block [ord::get_db_block]
@@ -70,7 +71,7 @@ proc worst {paths} {
 print "SRAM clocks of $stage at the $corner corner, $wires, SDC $::env(SDC_FILE), in ns"
 print "lead: earliest read register's clock arrival less the SRAM's; write side: registers that drive the SRAM's inputs"
 print ""
-print [format "%-34s %7s %7s %7s %7s %7s %7s %8s %8s %8s" SRAM clock "rd min" "rd max" lead "wr min" "wr max" "rd setup" "in setup" "in hold"]
+print [format "%-34s %7s %7s %7s %7s %7s %7s %8s %8s %8s %8s" SRAM clock "rd min" "rd max" lead "wr min" "wr max" "rd setup" "rd hold" "in setup" "in hold"]
 set failures 0
 set srams 0
 foreach inst [$block getInsts] {
@@ -110,6 +111,8 @@ foreach inst [$block getInsts] {
     if {[get_property $pin direction] ne "input" || [string match *CLK [get_full_name $pin]]} continue
     lappend inputs $pin
   }
+  set read_hold [worst [find_timing_paths -from [get_pins $name/*DOUT*] -path_delay min -group_path_count 1000 \
+    -endpoint_path_count 1 -sort_by_slack]]
   set setup_slack [worst [find_timing_paths -to $inputs -path_delay max -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack]]
   set hold_slack [worst [find_timing_paths -to $inputs -path_delay min -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack]]
   set writers {}
@@ -137,9 +140,9 @@ foreach inst [$block getInsts] {
   if {$lead < 0} {
     incr failures
   }
-  print [format "%-34s %7.3f %7.3f %7.3f %7.3f %7.3f %7.3f %8s %8s %8s" $name $clock $read_min $read_max $lead \
+  print [format "%-34s %7.3f %7.3f %7.3f %7.3f %7.3f %7.3f %8s %8s %8s %8s" $name $clock $read_min $read_max $lead \
     [tcl::mathfunc::min {*}$write_arrivals] [tcl::mathfunc::max {*}$write_arrivals] \
-    $read_slack $setup_slack $hold_slack]
+    $read_slack $read_hold $setup_slack $hold_slack]
 }
 print ""
 print "$srams SRAMs, $failures clocked after a read register or without registers found"

@@ -3,7 +3,7 @@
 # A0 is rebuilt to GDS, A1 is built from A0's finished database by the ECO, and B0 and C0 from
 # their own RTL. The sign-off command then runs with --release on each configuration in turn,
 # each followed by the hand-off views of its revision, while the project's own checks run beside
-# it. SIGNOFF_MODE is --release by default. The sign-off command compares a release with the
+# it, and the views are compared with those of release 1.2. SIGNOFF_MODE is --release by default. The sign-off command compares a release with the
 # figures of runs/signoff.csv and refuses to write them in the same run, so SIGNOFF_MODE=--record
 # renews that file in a run of its own.
 set -uo pipefail
@@ -77,7 +77,9 @@ step c0-flow make c0 c0-gates c0-macro-clocks c0-endpoints c0-tap-order THREADS=
 # both rewrite the stages' input hashes.
 keep="-o build/ffe/final.odb -o build/ffe/2_place.odb -o build/ffe_a1/final.odb -o build/ffe_b0/final.odb -o build/ffe_c0/final.odb"
 
-# Sign-off and views, one revision at a time
+# Sign-off and views, one revision at a time, then the views of all four against release 1.2's,
+# the port slacks of their timing models and C0's correlation of flow and sign-off slacks
+all_builds="build/ffe build/ffe_a1 build/ffe_b0 build/ffe_c0"
 signoff_and_views() {
   step a0-signoff signoff_pass ffe
   step a0-views make $keep views VIEW_BUILDS=build/ffe THREADS="$THREADS"
@@ -90,6 +92,11 @@ signoff_and_views() {
   step c0-signoff signoff_pass ffe_c0
   step c0-views make $keep views VIEW_BUILDS=build/ffe_c0 THREADS="$THREADS"
   step c0-abstract make $keep c0-abstract
+  step c0-correlation make $keep c0-correlation THREADS="$THREADS"
+  step c0-correlation-case make $keep c0-correlation-case THREADS="$THREADS"
+  step views-compare make $keep views-compare VIEW_BUILDS="$all_builds"
+  step views-compare-case make $keep views-compare-case
+  step views-port-slacks make $keep views-port-slacks VIEW_BUILDS="$all_builds" THREADS="$CHECK_THREADS"
 }
 signoff_and_views &
 signoff_job=$!
