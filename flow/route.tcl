@@ -79,6 +79,10 @@ setup_repair_mark $masters_before "global routing"
 if {[giveback_set]} {
   report_worst_slack -max
   give_back_setup_repair $setup_giveback_floor
+  # Taking out buffers joins their nets: on C0's first build with the give-back, sign-off found
+  # 160 pins over the fanout limit of 8 and a few over the capacitance and slew limits. The
+  # electrical limits are repaired again, ahead of hold repair.
+  repair_design
   report_worst_slack -max
 }
 corner_rc_estimate fast -global_routing

@@ -12,6 +12,67 @@ function and latency.
 
 ![Routed layout of revision A0](runs/ffe_routed.png)
 
+## Release 1.3 (in progress): corner wires, C0's area and tree
+
+Release 1.3 is not released. Commit `67d0776` and the next hold its flow; C0 has not been signed off on it,
+the views of the four revisions have not been rebuilt in a release run, and `make signoff` has
+not run on it. Released are still the four layouts of release 1.2 (next section). What was built
+and measured so far, each on the build named:
+
+- Wires by corner. C0's flow and its own reports time the slow corner with the capacitance
+  times 1.12 and the fast corner times 0.88, as sign-off takes maximum and minimum RC for this
+  kit (`flow/corner_rc.tcl`, `CORNER_RC`); A0, A1 and B0 keep their flow. The layout tool's
+  values given with `-corner` put C0's worst setup on global routes from +0.156 to -0.415 ns
+  for a capacitance 1% above nominal, so each repair sets the values of the corner it serves
+  for all corners at once. The tree is built on nominal values: on the scaled ones it took
+  4,029 cells in 28 levels, and C0's mean insertion at slow with maximum RC read 2.96 ns;
+  built on nominal values, 3,625 cells in 29 levels and 2.33 ns (trial builds, `final_clocks`
+  report; release 1.2: 2.51 ns).
+- C0's build of the commit after `67d0776` (`make c0`, 8 threads; the commit repairs the
+  electrical limits again after the give-back): 62.8% utilisation by the project's check
+  (release 1.2: 63.5%), so the 62.5% target is missed; worst setup +0.016 ns at slow and worst
+  hold +0.097 ns at fast on the flow's own extraction, which reads about 5% more capacitance
+  than sign-off's (below). `signoff run signoff/ffe_c0.toml --only slack,electrical` on it:
+  both pass, setup +0.055 ns, hold +0.082 ns; the whole sign-off has not run. The build of
+  `67d0776` itself read 62.6%, but sign-off's electrical check failed on it: taking out buffers
+  had left 160 pins over the fanout limit of 8 and a few over the capacitance and slew limits.
+- Spares: the clusters of the grid, of the scan pins' channel and those added for reach hold
+  one scan flop and one AND2, MUX2, OR2, INV, BUF_4, NOR2 and NAND2, the kinds that A1's change
+  used; those at the register file and the cursor taps stay whole. On that build: 2.59% of
+  cell area in 258 clusters, every cell within 85.7 um (`make c0-checks`); release 1.2 had
+  69,346 um2 in 273 clusters, the trial builds about 40,300 um2.
+- Setup repair given back: the cells that setup repair inserted or resized are marked, and
+  before detailed routing those whose slack on global routes at slow with maximum RC stays
+  above 0.25 ns are sized back or taken out (`flow/giveback.tcl`), and the electrical limits are
+  repaired again; on the build of `67d0776` 2,967 of 7,308 marked cells, 16,399 um2, before
+  that repair. Floors of 0.20 and 0.15 ns gave no lower utilisation in trials,
+  and 0.15 ns left -0.062 ns of setup.
+- Synthesis by need: on a trial build every unit with logic has an endpoint below 1 ns at slow
+  with maximum RC (`u_regs` 0.668 ns the most), so no unit qualifies and the lever was not
+  taken.
+- SRAM leads are set per SRAM toward the balance of read and input setup (`c0/sram_leads.tcl`);
+  the capture SRAMs' balance lies above what the tree reaches, and the balance moved between
+  two trial builds (the input slack fell 1.8 to 2.5 ns per ns of lead, not one), so the leads
+  are not yet balanced.
+- Clock insertion: C0's extra 0.31 ns of release 1.2 lies in the first trunk from the port to
+  the first split (9 stages to 0.828 ns against B0's 7 to 0.498 ns), where the tree builder
+  pads with drive-1 and drive-2 cells; more levels, wires, leaf loads, gates, SRAM climbs and
+  the reset synchroniser were each measured and are not the cause (`scripts/report_tree_levels.tcl`
+  on both release 1.2 layouts with sign-off's slow SPEF). A tree without drive-1 and drive-2
+  cells read 2.12 ns on release 1.2's placement for about 6,600 um2 more, and was not taken.
+- C0's lower "other logic" power (7.39 mW against B0) compares B0 at 160 MHz with C0 at
+  180 MHz; at equal clock it is about 10.1 mW (B0 scaled). The FIR multipliers take
+  7.36 mW of it: built from the coefficient's Booth digits, each tap's multiplier switches
+  about a third as often (`scripts/power_by_unit.py` on sign-off's per-instance power of both
+  release 1.2 runs).
+- Views: `make views` now writes each corner's SPEF from one OpenROAD extraction with the
+  capacitance unit scaled, as sign-off does; on A0's release 1.2 layout the slow file equals
+  sign-off's slow file but for its date. The layout tool's own extraction, which the views took
+  before, reads about 5% more capacitance (548.2 against 522.3 pF on A0). `make views-compare`
+  compares the views with release 1.2's (`runs/views_release_1_2.tsv`) and `make
+  views-port-slacks` times the models' ports against sign-off's; their figures are for the
+  release run.
+
 ## Release 1.2: revisions A0, A1, B0 and C0
 
 Release 1.2 is **signed off** by one `make signoff` (with its default `--release`) on a clean
