@@ -38,7 +38,7 @@ and measured so far, each on the build named:
   had left 160 pins over the fanout limit of 8 and a few over the capacitance and slew limits.
 - Spares: the clusters of the grid, of the scan pins' channel and those added for reach hold
   one scan flop and one AND2, MUX2, OR2, INV, BUF_4, NOR2 and NAND2, the kinds that A1's change
-  used; those at the register file and the cursor taps stay whole. On that build: 2.59% of
+  used; those at the register file and the cursor taps stay whole. On that build: 2.57% of
   cell area in 258 clusters, every cell within 85.7 um (`make c0-checks`); release 1.2 had
   69,346 um2 in 273 clusters, the trial builds about 40,300 um2.
 - Setup repair given back: the cells that setup repair inserted or resized are marked, and
