@@ -13,12 +13,15 @@ export MACRO_CLOCK_ABOVE_GATES ?=
 export CORNER_RC ?=
 export SPARE_CLUSTERS ?=
 export SETUP_GIVEBACK ?=
+export ROUTED_EXTRACTION ?=
 export MACRO_CLOCK_LEAD_FILE ?=
 export SETUP_GIVEBACK_FLOOR ?=
 
 include flow/config.mk
 include $(PLATFORM_DIR)/config.mk
 include tools/tools.mk
+# OpenROAD, for the extraction of routed designs where ROUTED_EXTRACTION=openroad (flow/extraction.tcl)
+export ROUTED_EXTRACTION_EXE := $(OPENROAD_EXE)
 include eco/a1.mk
 include b0/b0.mk
 include c0/c0.mk

@@ -31,6 +31,10 @@ C0_SPARE_CLUSTERS = reduced
 # Setup repair given back above a floor before detailed routing (flow/giveback.tcl)
 C0_SETUP_GIVEBACK = 1
 
+# The routed design extracted by OpenROAD, as sign-off extracts it, for the hold ECO and C0's
+# own reports (flow/extraction.tcl)
+C0_ROUTED_EXTRACTION = openroad
+
 .PHONY: c0-rtl c0-flow c0
 
 c0-rtl: $(C0_RTL_DIR)/.patched
@@ -52,7 +56,7 @@ $(C0_VERILOG_FILES): $(C0_RTL_DIR)/.patched
 C0_MAKE = $(MAKE) --no-print-directory BUILD=$(C0_BUILD) RTL_DIR=$(C0_RTL_DIR) PIN_PLACEMENT=$(B0_PIN_PLACEMENT) \
   SCAN_IN_BUFFERS=1 KEEP_PORT_BUFFERS=1 SDC_FILE=$(C0_SDC_FILE) PLACE_HOOK=c0/place_hook.tcl \
   MACRO_CLOCK_LEADS="$(C0_MACRO_CLOCK_LEADS)" MACRO_CLOCK_ABOVE_GATES=1 CORNER_RC="$(C0_CORNER_RC)" \
-  SPARE_CLUSTERS=$(C0_SPARE_CLUSTERS) SETUP_GIVEBACK=$(C0_SETUP_GIVEBACK) MACRO_CLOCK_LEAD_FILE=$(C0_MACRO_CLOCK_LEAD_FILE) \
+  SPARE_CLUSTERS=$(C0_SPARE_CLUSTERS) SETUP_GIVEBACK=$(C0_SETUP_GIVEBACK) ROUTED_EXTRACTION=$(C0_ROUTED_EXTRACTION) MACRO_CLOCK_LEAD_FILE=$(C0_MACRO_CLOCK_LEAD_FILE) \
   THREADS=$(THREADS)
 
 c0-flow: $(C0_RTL_DIR)/.patched

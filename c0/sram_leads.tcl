@@ -1,44 +1,52 @@
 # Revision C0: the clock lead of each SRAM over its earliest read register, in ns, as the tree
-# stage (flow/cts.tcl, MACRO_CLOCK_LEAD_FILE) sets it on placement estimates with the slow
-# corner's wires
+# stage (flow/cts.tcl, MACRO_CLOCK_LEAD_FILE) sets it on placement estimates
 #
-# Each lead is set where the SRAM's read setup and its input setup balance at the slow corner
-# with maximum RC on the routed tree: read slack rises one for one with the lead and input slack
-# falls one for one, so the balanced lead is the routed lead plus half the difference of input
-# and read slack. The figures come from the SRAM clock report of C0's build with the corner
-# wires and the leads per SRAM kind (0.60 ns capture, 0.65 ns histogram and store, which gave
-# routed leads of 0.61 to 0.85 ns), less 0.1 ns, since the tree stage stops at the first net of
-# the tree that reaches the lead and the routed lead came out 0.035 ns above it on average.
-# Read hold at the fast corner kept 1.40 to 1.52 ns at the old leads, and the fast corner's lead
-# grows about 0.4 ns for each ns at slow, so the read registers keep about 0.9 ns of hold.
+# Each lead is set toward the balance of the SRAM's read setup and its input setup at the slow
+# corner with maximum RC on the routed tree. Read slack rises one for one with the lead; input
+# slack falls with it, though not one for one, since the input paths are repaired again on each
+# build. The balanced lead is taken as the routed lead plus half the difference of input and read
+# slack. The tree stage places each lead on placement estimates and stops at the first net of
+# the tree that reaches it, at the lead that its log gives; the routed lead came out -0.04 to
+# +0.59 ns from that. Each lead below is therefore the tree stage's lead on the previous build
+# plus that build's half difference. The capture SRAMs can reach no more than about 1.82 ns
+# routed, their tree's first net below the clock port.
 #
-#   SRAM                  routed lead  read setup  input setup  balanced lead
-#   u_cap0.buffer[0]      0.613        0.092       2.484        1.81
-#   u_cap0.buffer[1]      0.695        0.182       2.544        1.88
-#   u_cap1.buffer[0]      0.735        0.291       2.748        1.96
-#   u_cap1.buffer[1]      0.745        0.287       2.879        2.04
-#   u_cap2.buffer[0]      0.848        0.368       2.933        2.13
-#   u_cap2.buffer[1]      0.846        0.363       2.507        1.92
-#   u_cap3.buffer[0]      0.702        0.272       2.771        1.95
-#   u_cap3.buffer[1]      0.647        0.127       3.022        2.10
-#   u_mgn0                0.759        0.143       0.755        1.07
-#   u_mgn1                0.796        0.245       0.709        1.03
-#   u_mgn2                0.807        0.204       0.805        1.11
-#   u_mgn3                0.681        0.137       1.044        1.14
-#   u_store               0.739        0.101       0.997        1.19
+# Third setting, from the SRAM clock report (reports/final_macro_clocks.txt) of C0's build with
+# the second setting, slow corner with maximum RC, on the layout tool's own extraction (the
+# report has read OpenROAD's since):
+#
+#   SRAM                  tree lead  routed lead  read setup  input setup  balanced lead  new lead
+#   u_cap0.buffer[0]      1.715      1.817        1.196       1.540        1.989          1.89
+#   u_cap0.buffer[1]      1.767      1.821        1.217       1.653        2.039          1.98
+#   u_cap1.buffer[0]      1.568      1.814        1.182       1.703        2.075          1.83
+#   u_cap1.buffer[1]      1.625      1.819        1.196       1.831        2.136          1.94
+#   u_cap2.buffer[0]      1.128      1.141        0.611       2.505        2.088          2.07
+#   u_cap2.buffer[1]      1.477      1.442        0.896       1.865        1.926          1.96
+#   u_cap3.buffer[0]      1.433      1.518        0.960       1.839        1.958          1.87
+#   u_cap3.buffer[1]      1.033      1.096        0.577       2.730        2.173          2.11
+#   u_mgn0                1.272      1.333        0.705       0.177        1.069          1.01
+#   u_mgn1                1.011      1.091        0.477       0.312        1.008          0.93
+#   u_mgn2                1.156      1.220        0.604       0.129        0.982          0.92
+#   u_mgn3                0.798      0.854        0.274       0.436        0.935          0.88
+#   u_store               1.164      1.296        0.514       0.708        1.371          1.24
+#
+# The second setting came the same way from the build of commit c628f2f's sources, whose leads
+# (the first setting) came from the build with the leads per SRAM kind (0.60 ns capture, 0.65 ns
+# histogram and store, routed leads 0.61 to 0.85 ns). On the second setting's build the capture
+# SRAMs' input slack rose 1.9 to 2.2 ns where their lead fell 0.64 to 0.68 ns.
 
 set macro_clock_lead_by_instance {
-  u_cap0.buffer[0].u_mem.u_macro 1.71
-  u_cap0.buffer[1].u_mem.u_macro 1.78
-  u_cap1.buffer[0].u_mem.u_macro 1.86
+  u_cap0.buffer[0].u_mem.u_macro 1.89
+  u_cap0.buffer[1].u_mem.u_macro 1.98
+  u_cap1.buffer[0].u_mem.u_macro 1.83
   u_cap1.buffer[1].u_mem.u_macro 1.94
-  u_cap2.buffer[0].u_mem.u_macro 2.03
-  u_cap2.buffer[1].u_mem.u_macro 1.82
-  u_cap3.buffer[0].u_mem.u_macro 1.85
-  u_cap3.buffer[1].u_mem.u_macro 2.00
-  u_mgn0.u_histogram.u_macro 0.97
+  u_cap2.buffer[0].u_mem.u_macro 2.07
+  u_cap2.buffer[1].u_mem.u_macro 1.96
+  u_cap3.buffer[0].u_mem.u_macro 1.87
+  u_cap3.buffer[1].u_mem.u_macro 2.11
+  u_mgn0.u_histogram.u_macro 1.01
   u_mgn1.u_histogram.u_macro 0.93
-  u_mgn2.u_histogram.u_macro 1.01
-  u_mgn3.u_histogram.u_macro 1.04
-  u_store.u_memory.u_macro 1.09
+  u_mgn2.u_histogram.u_macro 0.92
+  u_mgn3.u_histogram.u_macro 0.88
+  u_store.u_memory.u_macro 1.24
 }

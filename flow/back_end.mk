@@ -11,7 +11,7 @@ finish: $(BUILD)/final.gds
 # Each stage reads the database of the stage before it, which is hashed like any other input.
 CTS_INPUTS = $(BUILD)/2_place.odb $(SDC_FILE) $(SDC_SHARED) flow/settings.tcl flow/corner_rc.tcl flow/giveback.tcl flow/cts.tcl $(MACRO_CLOCK_LEAD_FILE)
 ROUTE_INPUTS = $(BUILD)/3_cts.odb $(SDC_FILE) $(SDC_SHARED) flow/settings.tcl flow/corner_rc.tcl flow/giveback.tcl flow/route.tcl
-ECO_INPUTS = $(BUILD)/4_route.odb $(SDC_FILE) $(SDC_SHARED) flow/settings.tcl flow/corner_rc.tcl flow/eco_hold.tcl
+ECO_INPUTS = $(BUILD)/4_route.odb $(SDC_FILE) $(SDC_SHARED) flow/settings.tcl flow/corner_rc.tcl flow/extraction.tcl flow/extract_openroad.tcl flow/eco_hold.tcl
 FINISH_INPUTS = $(BUILD)/4_2_eco.odb flow/settings.tcl flow/finish.tcl flow/merge_gds.py $(GDS_FILES)
 
 $(BUILD)/cts.hash: $(BUILD)/2_place.odb FORCE
@@ -21,7 +21,7 @@ $(BUILD)/route.hash: $(BUILD)/3_cts.odb FORCE
 	$(call hash_inputs,$(ROUTE_INPUTS),$(corner_rc_hash)$(giveback_hash))
 
 $(BUILD)/eco.hash: $(BUILD)/4_route.odb FORCE
-	$(call hash_inputs,$(ECO_INPUTS),$(corner_rc_hash))
+	$(call hash_inputs,$(ECO_INPUTS),$(corner_rc_hash)$(if $(ROUTED_EXTRACTION), ROUTED_EXTRACTION=$(ROUTED_EXTRACTION)))
 
 $(BUILD)/finish.hash: $(BUILD)/4_2_eco.odb FORCE
 	$(call hash_inputs,$(FINISH_INPUTS),FILL_CELLS=$(FILL_CELLS))
@@ -54,7 +54,7 @@ $(BUILD)/final.gds: $(BUILD)/final.odb
 # estimates give every clock wire about Metal2's resistance, and put the far ends of the trunks
 # 0.3 to 0.6 ns later than the routed tree has them.
 $(BUILD)/reports/%_clocks.txt: OPENROAD_EXE = $(PNR_EXE)
-$(BUILD)/reports/%_clocks.txt: $(BUILD)/%.odb scripts/report_clocks.tcl
+$(BUILD)/reports/%_clocks.txt: $(BUILD)/%.odb scripts/report_clocks.tcl flow/extraction.tcl
 	mkdir -p $(@D)
 	rm -f $@.tmp
 	for corner in slow fast; do \
@@ -75,7 +75,7 @@ checks-final: $(BUILD)/final.gds
 
 # Clock gates: enable setup, and the fanout and slew of each gated branch, at the slow corner and
 # at the typical one, where sign-off holds clock pins to their slew limit
-$(BUILD)/reports/%_gates.txt: $(BUILD)/%.odb scripts/report_gated_clocks.tcl
+$(BUILD)/reports/%_gates.txt: $(BUILD)/%.odb scripts/report_gated_clocks.tcl flow/extraction.tcl
 	mkdir -p $(@D)
 	rm -f $@.tmp
 	for corner in slow typ; do \
@@ -87,9 +87,10 @@ $(BUILD)/reports/%_gates.txt: $(BUILD)/%.odb scripts/report_gated_clocks.tcl
 
 # SRAM clocks: each SRAM's lead over its read registers, the arrivals of its write registers, and
 # the worst setup into the read registers and setup and hold at the SRAM's inputs, at the slow and
-# fast corners, read by the layout tool, whose extraction of the routed tree agrees with sign-off's
+# fast corners, read by the layout tool on its own extraction, or on OpenROAD's where
+# ROUTED_EXTRACTION=openroad (flow/extraction.tcl)
 $(BUILD)/reports/%_macro_clocks.txt: OPENROAD_EXE = $(PNR_EXE)
-$(BUILD)/reports/%_macro_clocks.txt: $(BUILD)/%.odb scripts/report_macro_clocks.tcl
+$(BUILD)/reports/%_macro_clocks.txt: $(BUILD)/%.odb scripts/report_macro_clocks.tcl flow/extraction.tcl
 	mkdir -p $(@D)
 	rm -f $@.tmp
 	for corner in slow fast; do \

@@ -1,6 +1,7 @@
 # Hold repair of the routed ffe block on extracted wires, with incremental routing
 
 source flow/settings.tcl
+source flow/extraction.tcl
 set_thread_count $::env(THREADS)
 set results $::env(RESULTS_DIR)
 
@@ -26,8 +27,7 @@ file mkdir $results/reports
 # The extraction rules hold one process model, so one extraction serves both corners, each
 # with its own capacitance where CORNER_RC scales it.
 proc read_extracted_wires {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  extract_routed $spef
   foreach corner {slow fast} {
     read_spef -corner $corner [corner_spef $spef $corner]
   }

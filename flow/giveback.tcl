@@ -9,7 +9,8 @@
 # slack are sized back to that master or, if inserted buffers, taken out; each change stays only
 # if the worst slack through it and through its driver stays above the floor. No other cell is
 # touched: hold buffers, port buffers, the spares, the SRAM clock buffers, the tree and the
-# repairs of slew, capacitance and fanout (repair_design) are not marked. Without
+# repairs of slew, capacitance and fanout (repair_design) are not marked. A buffer whose removal
+# would put its driver over the cells' fanout limit is not taken out. Without
 # SETUP_GIVEBACK nothing is marked and nothing is given back.
 
 proc giveback_set {} {
@@ -86,6 +87,25 @@ proc giveback_slack {inst} {
   return $worst
 }
 
+# The cells' fanout limit (Liberty max_fanout of the kit's cells)
+set ::giveback_fanout_limit 8
+
+# Loads that net a would drive if the buffer between nets a and b were taken out: a's sinks less
+# the buffer, and b's sinks and ports
+proc giveback_loads_joined {a b} {
+  set loads 0
+  foreach net [list $a $b] {
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    incr loads [llength [$net getBTerms]]
+  }
+  return [expr {$loads - 1}]
+}
+
 # Gives back the marked cells above the floor (ns), on the session's current wires, and clears
 # the marks. Returns the area given back in um2.
 proc give_back_setup_repair {floor} {
@@ -98,6 +118,7 @@ proc give_back_setup_repair {floor} {
     lappend candidates [list [$inst getName] [$mark getValue]]
   }
   set counts {}
+  set fanout_kept {}
   set area_before 0.0
   set area_after 0.0
   set kept 0
@@ -126,11 +147,20 @@ proc give_back_setup_repair {floor} {
       }
       if {$kind eq "buf"} {
         set driver ""
+        set old_kind [$master getName]
         set input_net [[$inst findITerm A] getNet]
         foreach iterm [$input_net getITerms] {
           if {[$iterm isOutputSignal]} {
             set driver "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
           }
+        }
+        # Taken out, the buffer's loads join its driver's net: where that net would then have more
+        # loads than the cells' fanout limit, the buffer stays (on the build of commit c628f2f,
+        # electrical repair after the give-back found 200 nets over the limit and inserted 721
+        # buffers, about 6,000 um2, where buffers had been taken out)
+        if {$driver ne "" && [giveback_loads_joined $input_net [[$inst findITerm X] getNet]] > $::giveback_fanout_limit} {
+          dict incr fanout_kept $old_kind
+          set driver ""
         }
         if {$driver ne "" && [llength [$input_net getBTerms]] == 0} {
           set area [master_area $master]
@@ -193,6 +223,9 @@ proc give_back_setup_repair {floor} {
   dict for {kind count} $counts {
     puts [format "give-back: %5d %s" $count $kind]
     incr total $count
+  }
+  dict for {kind count} $fanout_kept {
+    puts [format "give-back: %5d %s not taken out, since its driver would exceed the fanout limit" $count $kind]
   }
   puts [format "give-back: %d of %d marked cells changed, floor %.3f ns, %.0f um2 given back (%.0f to %.0f um2)" \
     $total [llength $candidates] $floor [expr {$area_before - $area_after}] $area_before $area_after]

@@ -18,6 +18,7 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 }
 read_def $results/$stage.def
 source flow/settings.tcl
+source flow/extraction.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -27,13 +28,12 @@ set_routing_layers -signal $signal_layers
 # Parasitics of the routed wires, or estimates on a placement
 if {[design_is_routed]} {
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
   # The extracted wires are written and read back: only read_spef annotates them for timing
   set spef [file join $results reports ${stage}_macro_clocks_$corner.spef]
   file mkdir [file dirname $spef]
-  write_spef $spef
+  extract_routed $spef
   read_spef [corner_spef $spef $corner]
-  set wires "extracted wires[expr {[corner_rc_set] ? ", capacitance times [corner_rc_factor $corner]" : ""}]"
+  set wires "[routed_extraction_name][expr {[corner_rc_set] ? ", capacitance times [corner_rc_factor $corner]" : ""}]"
 } else {
   estimate_parasitics -placement
   set wires "placement estimates[expr {[corner_rc_set] ? ", capacitance times [corner_rc_factor $corner]" : ""}]"
