@@ -1377,6 +1377,16 @@ for every SRAM at the slow and fast corners, its clock arrival, the arrivals of 
 write registers, the lead, and the worst setup into its read registers and setup and hold at
 its inputs.
 
+Read slack rises one for one with the lead, so the leads per kind leave read setup short where
+the input paths have slack to spare. Each SRAM therefore takes a lead of its own
+(``c0/sram_leads.tcl``, ``MACRO_CLOCK_LEAD_FILE``), set toward the lead where its read setup and
+its input setup balance at the slow corner with maximum RC on the routed tree: the routed lead
+plus half the difference of input and read slack, carried back to the tree stage's placement
+estimate. The climb stops at the first net of the tree that reaches the lead, so the routed
+lead follows the set lead in steps; the capture SRAMs reach no more than about 1.85 ns, their
+tree's first net below the clock port, where their balance lies above that. The file's header
+gives each setting and the report it came from.
+
 Core reset
 ~~~~~~~~~~
 
@@ -1404,6 +1414,52 @@ third capture SRAMs, which a soft blockage keeps free of logic in global placeme
 placement moved the grid's cluster out of that channel, and a scan-input buffer there lay
 107 um from the nearest cluster in C0's first build. The placement hook therefore fixes one more
 cluster in that channel before global placement.
+
+The clusters of the grid, of the scan pins' channel and those added for reach are reduced
+(``SPARE_CLUSTERS=reduced``) to the kinds that A1's change used: one scan flop, AND2, MUX2, OR2,
+INV, BUF_4, NOR2 and NAND2, about 156 um2 with its tie cells against 254 um2 for a whole one. The clusters at
+the register file and at the cursor taps stay whole (two scan flops and NAND2, NOR2, AND2,
+OR2, XOR2, MUX2, two inverters and a BUF_4). Spares stay at least 2.5% of cell area with every
+cell within 100 um of a cluster, so near every point of the die a metal-only change can build
+from one reduced cluster: one flop (a register bit, a delay stage or a synchronised copy), any
+two-input AND, OR, NAND or NOR, a 2:1 multiplexer, an XOR or XNOR from the MUX2 and the
+inverter (the MUX2 selecting between a signal and its inverse), an inversion and a buffer for a
+long wire; the seven gates compose into one function of up to four inputs, such as the gated
+enables and the forced-off tap of A1's change. A larger change near one point takes the next
+clusters, 120 um apart on the grid, with longer wires: a change of the size of A1's at the
+register file (23 gates) is built from the whole clusters there.
+
+Setup repair given back
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Setup repair at placement, after the tree and on global routes sizes cells up and inserts
+buffers until each path meets the period with a margin, and the later stages move the paths
+again, so some of that area ends on paths with far more slack than they need. With
+``SETUP_GIVEBACK=1`` each setup repair marks the cells that it inserted or resized, and before
+detailed routing, on the global routes at the slow corner with maximum RC, every marked cell
+whose worst slack through it and through its driver stays above a floor of 0.25 ns
+(``setup_giveback_floor``) is sized back to its master before setup repair, or, if an inserted
+buffer, taken out or sized to drive 1 (``flow/giveback.tcl``). A buffer whose removal would put
+its driver over the fanout limit of 8 stays. Hold buffers, port buffers, the spares, the tree,
+the SRAM clock buffers and the fanout, slew and capacitance repairs (the scan enable's, the
+core reset's and the clock-gate enables' among them) are never marked. The electrical limits
+are repaired again after the give-back, and hold at the fast corner with minimum RC after it.
+The floor comes from the slack lost between global routes and the finished design: endpoints
+with 0.2 to 0.4 ns on global routes lost at most 0.109 ns.
+
+Wires by corner
+~~~~~~~~~~~~~~~
+
+Sign-off times the slow corner with maximum RC and the fast corner with minimum RC, for this
+kit the nominal capacitance times 1.12 and 0.88. From placement on, C0's flow times and repairs
+each corner on its own wires (``CORNER_RC`` in ``c0/c0.mk``, ``flow/corner_rc.tcl``): the
+estimates of placement, of the tree and of global routes, and the routed extraction, whose one
+nominal SPEF file is copied per corner with its capacitance unit scaled. The tree itself is
+built on nominal values, and timed and repaired on the corner's. The routed design is extracted
+by OpenROAD, as sign-off extracts it (``ROUTED_EXTRACTION=openroad``, ``flow/extraction.tcl``),
+for the hold ECO and for C0's own clock, gate, SRAM clock and endpoint reports; the layout
+tool's own extraction reads about 5% more capacitance. A0, A1 and B0 keep their flow as
+released.
 
 What stays as in B0
 ~~~~~~~~~~~~~~~~~~~

@@ -61,17 +61,17 @@ ffe_c0,bench_fir_outputs_per_valid,1
 ffe_c0,bench_latency_cycles,5
 ffe_c0,bench_lms_pass_cycles,1662
 ffe_c0,bench_taps,26
-ffe_c0,cell_area_um2,1.58701e+06
+ffe_c0,cell_area_um2,1.56496e+06
 ffe_c0,core_area_um2,3.50174e+06
 ffe_c0,die_area_um2,3.56445e+06
 ffe_c0,excepted_endpoints,44824
 ffe_c0,exceptions,22
-ffe_c0,hold_slack_ns,0.08473
+ffe_c0,hold_slack_ns,0.095843
 ffe_c0,lms_pass_ratio,0.998798
 ffe_c0,max_delays_ns,45.555
 ffe_c0,period_ns,5.555
-ffe_c0,power_mw,120.693
-ffe_c0,setup_slack_ns,0.077098
+ffe_c0,power_mw,119.595
+ffe_c0,setup_slack_ns,0.122275
 ffe_c0,synth_cells,73937
-ffe_c0,timed_endpoints,112582
-ffe_c0,wire_length_um,3.69592e+06
+ffe_c0,timed_endpoints,111718
+ffe_c0,wire_length_um,3.62523e+06
