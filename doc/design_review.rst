@@ -670,7 +670,137 @@ Open: utilisation of C0 in A1's outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 C0 must fit A1's place in the chip, so its outline is A1's, sized for 62% with spares. The
-Booth digits, the sample copies and the faster arithmetic that synthesis builds for 5.555 ns take
-C0 to 63.5% finished with the keep-out excluded (59.8% in sign-off's reading), above the target
-of 62% within half a point, where B0 lies below it. Severity C. It stays listed; a larger outline
-would break the drop-in rule.
+Booth digits, the sample copies and the faster arithmetic that synthesis builds for 5.555 ns took
+C0 to 63.5% finished with the keep-out excluded in release 1.2 (59.8% in sign-off's reading),
+above the target of 62% within half a point, where B0 lies below it. Release 1.3 took three
+levers against it (DR-25, DR-27, DR-29, below): C0 now reads 62.8% by the project's check on the
+build of commit d091238 (59.1% in sign-off's reading), still 0.3 points above 62.5%, about
+10,000 um2 of cells. Severity C. It stays listed; a larger outline would break the drop-in rule.
+
+
+Review of release 1.3
+=====================
+
+The plan of release 1.3 (C0's flow on each corner's own wires, C0's area toward the outline's
+62%, every revision's views on the corner wires) was worked through once before the work, from
+release 1.2's finished C0 and its sign-off. The plan was changed as stated, and no requirement
+was eased. Figures of C0 below come from its build of commit d091238 and that build's whole
+sign-off (the run record of C0, part "Release 1.3"), unless another build is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 5 30 28 22 8
+
+   * - id
+     - sev
+     - failing case
+     - fix
+     - covered by
+     - state
+   * - DR-25
+     - A
+     - The plan would synthesise the prune controller, register file, LMS control and pairing
+       line for area as units with slack to spare, but C0 keeps +0.272 ns on the pairing path
+       by the flow, +0.275 ns on LMS control and +0.615 ns in the prune controller, and B0's
+       netlist fails these groups at 5.555 ns (-0.399, -0.322, -0.101 ns); maximum RC lowers
+       them further. The shorter period itself cost 888 cells, C0's RTL the other 4,772.
+     - No list of units: a unit is synthesised for area only where its endpoints keep more
+       than 1 ns at slow with maximum RC, measured, and the lever is sized from the 888 cells.
+     - Endpoint report by group with maximum RC; C0's netlist proof and cross-revision proof.
+     - measured, lever not taken: on a trial build with the corner wires every unit with logic
+       has an endpoint below 1 ns at slow with maximum RC (``u_regs`` 0.668 ns the most), so no
+       unit qualifies; on the finished C0 the worst setup by group at slow with maximum RC
+       (sign-off's SPEF) is 0.122 ns (S1 broadcast) to 0.795 ns (store read), every group
+       below 1 ns but the capture SRAMs' read (1.086 ns) and the scan outputs. C0's RTL and
+       synthesis are unchanged, so the netlist and cross-revision proofs stand as in release 1.2
+       and run again in the release run
+   * - DR-26
+     - A
+     - Setting every SRAM lead back to its plan of 0.65 ns fails the reads: read slack falls
+       one for one with the lead (store 0.949 ns lead, +0.300 ns read slack, so zero at about
+       0.65 ns; ``u_mgn0`` 1.138 ns, +0.487 ns), and 0.55 ns leaves about -0.10 ns before
+       maximum RC.
+     - Each SRAM's lead is set where its read setup and its input setup balance, on the routed
+       tree with maximum RC; both are reported per SRAM.
+     - The SRAM clock report of the finished C0 at slow with maximum RC and at fast with
+       minimum RC (``make c0-macro-clocks``); sign-off.
+     - passed, not balanced everywhere: leads per SRAM in three settings
+       (``c0/sram_leads.tcl``). At slow with maximum RC the store's read and input setup are
+       +0.795 and +0.753 ns (lead 1.639 ns), ``u_mgn0`` +0.547 and +0.797 ns (lead
+       1.179 ns), the other histograms 0.39 to 0.49 ns read against 0.60 to 1.07 ns input
+       setup; the capture SRAMs' balance lies above the largest lead that the tree gives them
+       (about 1.85 ns), and their input slack moved by 1.9 to 2.2 ns between builds where the
+       lead moved 0.64 to 0.68 ns, since the input paths are repaired again. Worst SRAM slack
+       +0.388 ns at slow; input hold at least +0.244 ns at fast; sign-off passes
+   * - DR-27
+     - A
+     - Giving back buffers on paths with large positive slack after routing removes hold
+       buffers, port buffers (B0 failed sign-off's electrical check when ``scan_in[7]`` and
+       ``slc_dec[11]`` lost theirs) and the fanout repairs of the scan enable and core reset;
+       shift-mode hold, fast hold, fanout and slew fail, and resizing routed cells leaves pins
+       open without an ECO route.
+     - Only cells that setup repair upsized or inserted are given back, above a slack floor,
+       before detailed routing; hold, port and fanout or slew repairs stay; hold at fast with
+       minimum RC, the electrical limits and routing are checked again.
+     - C0's sign-off (slack in every mode and corner, electrical checks, routing); the count of
+       cells given back by kind in the run record.
+     - passed: 2,153 of 6,721 marked cells given back above the floor of 0.25 ns, 8,187 um2
+       (by kind in the run record), before the electrical repair put back 214 buffers; sign-off
+       passes slack in every mode and corner, electrical and routing. On the build of commit
+       67d0776 sign-off's electrical check failed (160 pins over the fanout limit where buffers
+       were taken out; see "Found later: fanout after the give-back")
+   * - DR-28
+     - B
+     - The plan said that A0's and A1's views change only in SPEF and Liberty, but the SDC view
+       step picks the reference pin nearest the mean clock arrival at both corners; 1.4 fF of
+       coupling moved that pin between A0 and A1, so 11% heavier and lighter wires move it
+       again.
+     - The SDC views of every revision are rebuilt from the per-corner SPEF; the view comparison
+       states each view that changed, the reference pin each mode file names, and that the GDS,
+       abstract and netlists did not.
+     - The view comparison of A0, A1, B0 and C0 against release 1.2's views, in the release
+       run (``make views-compare``).
+     - passed on A0, A1 and B0 (local run on their layouts, which rebuild byte for byte as at
+       release 1.2): GDS, abstract and both netlists the same, SPEF, Liberty and all three SDC
+       files changed, and the reference pin of ``clk`` moved on all three (A0 from
+       ``u_fir3.tap[15].sum_q[4]`` to ``u_fir3.tap[9].sum_q[15]``); the release run's
+       comparison is in its run record
+   * - DR-29
+     - B
+     - The plan cut spare clusters to inverters, a ``BUF_4``, NAND and a flop, but A1's change
+       took 18 AND2, 5 MUX2, 5 OR2, 5 INV, 4 BUF_4, 2 NOR2, 1 NAND2 and a scan flop (23 gates at
+       the register file alone); a change built from NAND and INV needs about twice the cells
+       from several clusters. At 2.5% the spares give about 29,500 um2, short of the
+       33,000 um2 needed.
+     - Reduced clusters are made of the kinds that A1's change used; the clusters at the
+       register file and the cursor taps stay whole; the area budget is summed from each
+       lever's measured gain before the next is tried.
+     - C0's spare check; the specification's statement of what the reduced clusters build;
+       utilisation by the project's check, the miss listed with its best figure after three
+       attempts.
+     - passed with a listed miss: 2.57% of cell area in 258 clusters (40,258 um2 against
+       69,346 um2 in 273), every cell within 85.3 um; the specification (section "Revision
+       C0", "Spares") states what a reduced cluster builds. Utilisation 62.8% against 62.5%
+       after the three levers (see "Open: utilisation of C0 in A1's outline")
+
+Found later: fanout after the give-back
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On C0's build of commit 67d0776 sign-off's electrical check failed: taking out setup-repair
+buffers had joined their loads to their drivers' nets, and 160 pins stood over the fanout limit
+of 8, with a few over the capacitance and slew limits. Severity B. Commit c628f2f repairs the
+electrical limits again after the give-back (it put back 721 buffers on that build, about
+6,000 um2); commit d091238 leaves every buffer whose removal would put its driver over the limit
+(596 on the build of d091238), after which the repair put back 214.
+
+Found later: the flow's extraction against sign-off's
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the corner wires in place, the flow's setup slack on C0's build of commit c628f2f's sources
+lay 66.6 ps below sign-off's on average at the 200 worst endpoints (110.9 ps at most), and its
+hold slack 28.4 ps above sign-off's at the worst hold endpoint: the layout tool's extraction reads
+about 5% more capacitance than OpenROAD's, which sign-off uses. Read into the layout tool,
+sign-off's own SPEF gave hold within 0.1 ps at the worst endpoint. Severity C (the correlation
+target of 20 ps). Commit d091238 extracts C0's routed design with OpenROAD for the hold ECO and
+C0's reports (``ROUTED_EXTRACTION=openroad``): the correlation then reads -2.0 ps at the worst
+setup endpoint and 0.0 ps at the worst hold endpoint, 12.4 and 7.0 ps at most.

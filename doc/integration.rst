@@ -627,17 +627,21 @@ settings.
   from the slicer 3.1 ns, outputs to the DFE needed 2.8 ns before it, register port 16 ns.
   Constraints: ``constraints/ffe_c0_func.sdc`` for the functional mode, with the shift and
   capture modes of A0.
-* Power: 120.69 mW at the sustained workload at 180 MHz (typical corner, functional mode), of
-  which the clock network takes 27.69 mW, against the budget of 148.1 mW (B0 114.11 mW at
-  160 MHz). The static drop fed at the TopMetal2 crossings above is 0.0463% (0.56 mV) on ``VSS``,
-  the worse rail, and 0.0449% on ``VDD``.
-* Timing: worst setup +0.077 ns at the slow corner and hold +0.085 ns at the fast corner on
-  the project's constraints. The ``clk`` insertion delay is 2.50 ns in sign-off's reading (B0
-  2.19 ns), so the port budgets are met against that arrival, and the chip's clock tree should
-  be balanced to C0's timing views, not to A1's or B0's.
+* Power: 119.60 mW at the sustained workload at 180 MHz (typical corner, functional mode), of
+  which the clock network takes 29.06 mW, against the budget of 148.1 mW (B0 114.11 mW at
+  160 MHz); release 1.2's C0 took 120.69 mW. The static drop fed at the TopMetal2 crossings
+  above is 0.084% (1.01 mV) on ``VDD``, the worse rail, and 0.080% on ``VSS`` (release 1.2's C0:
+  0.045% and 0.046%; the cause of the rise was not traced, and both stay far below the limit of
+  3%).
+* Timing: worst setup +0.122 ns at the slow corner and hold +0.096 ns at the fast corner on
+  the project's constraints (whole sign-off of C0 on its build of commit d091238). The ``clk``
+  insertion delay is 2.28 ns in sign-off's reading (B0 2.19 ns; release 1.2's C0 2.50 ns), so
+  the port budgets are met against that arrival, and the chip's clock tree should be balanced to
+  C0's timing views, not to A1's or B0's.
 * Latency: five ``clk`` edges from the ``afe_`` pins to the ``dfe_`` pins, 27.8 ns at 180 MHz;
   one output for each valid sample.
-* Scan: 8 chains of 1,652 or 1,653 flops, each scan input with a buffer of its own.
+* Scan: 8 chains of 1,616 or 1,617 flops (release 1.2: 1,652 or 1,653; the reduced spare clusters
+  hold one flop), each scan input with a buffer of its own.
 * Views: ``make views VIEW_BUILDS=build/ffe_c0`` writes C0's GDS, abstract LEF, netlists,
   Liberty and SPEF at the three corners, each Liberty in a session of its own, and the SDC of
   each mode, as for the other revisions (section "Views"). The chip's clock tree should be

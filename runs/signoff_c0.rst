@@ -6,6 +6,307 @@ C0 is the 180 MHz speed grade: B0's function, clock gates and pins with the core
 whose locked limits hold ``clk`` to 5.555 ns with 0.1667 ns of setup uncertainty, keep B0's
 other targets and bound the power at the workload, now at 180 MHz, at 148.1 mW.
 
+Release 1.3
+-----------
+
+Release 1.3 keeps C0's RTL, latency, pins, outline, macros and their places and changes only
+its implementation: the flow times and repairs each corner on its own wires, three levers go
+after the area, and each SRAM takes a lead of its own. The whole ``signoff run
+signoff/ffe_c0.toml --record`` on C0's build of commit d091238 (``make c0 THREADS=8``) gave
+SIGNOFF PASS, 30 checks passed and four not applicable (report excerpt
+``signoff_c0_r13.txt``, layout picture ``ffe_c0_r13_routed.png``, drawn from the GDS by
+``scripts/gds_picture.py``). Rebuilt from those sources after a change of comments only, the
+final DEF was byte for byte the same.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Release 1.2 is its recorded build (commit de94652, which its release run rebuilt byte for byte).
+Cell areas by kind come from the finished databases, with fill left out: spares by their
+names, the tree and SRAM clock buffers, hold buffers, the buffers that setup repair inserted,
+the electrical repairs, the port buffers, and the rest (synthesised cells, resized or not).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - release 1.2
+     - release 1.3
+   * - sign-off: setup, hold (all modes and corners)
+     - +0.077, +0.085 ns
+     - +0.122, +0.096 ns
+   * - power at the workload: total, internal, switching
+     - 120.69, 92.99, 27.68 mW
+     - 119.60, 91.96, 27.61 mW
+   * - power by kind: clock, sequential, combinational, macros, leakage
+     - 27.69, 63.34, 14.54, 15.13, 0.02 mW
+     - 29.06, 61.01, 14.40, 15.13, 0.02 mW
+   * - utilisation, project's check (sign-off's)
+     - 63.5% (59.8%)
+     - 62.8% (59.1%)
+   * - standard-cell area
+     - 1,587,009 um2
+     - 1,564,962 um2
+   * - spares (cells, clusters, share of cell area)
+     - 69,346 um2 (4,368, 273)
+     - 40,258 um2 (2,838, 258, 2.57%)
+   * - buffers inserted by setup repair (remaining)
+     - 53,456 um2 (7,426)
+     - 54,561 um2 (7,901)
+   * - electrical repair buffers
+     - 10,148 um2 (1,245)
+     - 12,057 um2 (1,460)
+   * - hold buffers
+     - 1,978 um2 (202)
+     - 4,471 um2 (353)
+   * - tree and SRAM clock buffers
+     - 41,922 um2 (3,266)
+     - 45,295 um2 (3,667)
+   * - port buffers, antenna cells
+     - 1,343 um2, 33 um2
+     - 1,335 um2, 54 um2
+   * - other cells
+     - 1,408,784 um2 (73,072)
+     - 1,406,931 um2 (73,078)
+   * - ``clk`` insertion and skew, sign-off (B0: 2.195, 0.247 ns)
+     - 2.498, 0.272 ns
+     - 2.276, 0.219 ns
+   * - ``clk`` tree: sinks, cells, levels (C0's clock report)
+     - 13,140, 3,224, 27
+     - 12,852, 3,625, 29
+   * - port skew of ``clk`` at slow
+     - 0.128 ns
+     - 0.090 ns
+   * - static drop, ``VDD`` and ``VSS`` (cause of the rise not traced)
+     - 0.045%, 0.046%
+     - 0.084%, 0.080%
+
+Worst setup slack by group at slow with maximum RC, on each build's sign-off SPEF
+(``scripts/report_endpoints.tcl`` with a margin of 6 ns, so that every group shows its worst):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - group
+     - release 1.2, ns
+     - release 1.3, ns
+   * - S2 tap product
+     - 0.109
+     - 0.265
+   * - S3 tap sum
+     - 0.111
+     - 0.174
+   * - S1 broadcast
+     - 1.442
+     - 0.122
+   * - FIR, other
+     - 0.771
+     - 0.755
+   * - SRAM read, capture
+     - 0.220
+     - 1.086
+   * - SRAM read, store
+     - 0.332
+     - 0.795
+   * - SRAM read, histogram
+     - 0.246
+     - 0.388
+   * - SRAM inputs
+     - 0.077
+     - 0.436
+   * - LMS lanes
+     - 0.221
+     - 0.293
+   * - LMS, other
+     - 0.247
+     - 0.337
+   * - ``dfe_`` outputs
+     - 0.767
+     - 0.765
+   * - other outputs
+     - 2.805
+     - 2.728
+   * - core reset recovery
+     - 0.714
+     - 0.597
+   * - margin monitors
+     - 0.278
+     - 0.557
+   * - prune controller
+     - 0.482
+     - 0.665
+   * - input and pairing
+     - 0.218
+     - 0.212
+   * - other
+     - 0.722
+     - 0.756
+
+The levers, each measured on its build:
+
+* Spares (DR-29): clusters of the grid, of the scan pins' channel and for reach reduced to one
+  scan flop with AND2, MUX2, OR2, INV, BUF_4, NOR2 and NAND2; the register-file and cursor-tap
+  clusters whole. 29,088 um2 less (69,346 to 40,258 um2), 2.57% of cell area, every cell within
+  85.3 um (``make c0-checks``), 0 of 258 spare flops behind a clock gate (``make c0-gates``).
+* Setup repair given back (DR-27), floor 0.25 ns on global routes: 2,153 of 6,721 marked cells,
+  8,187 um2 (32,460 to 24,273 um2). By kind: taken out 173 ``buf_1``, 73 ``buf_2``, 22
+  ``buf_4``, 28 ``buf_8``, 1 ``buf_16``; sized back to the master before setup repair 539
+  ``buf_2``, 17 ``buf_4``, 16 ``buf_8`` and 1 ``buf_16`` to ``buf_1``, 27 ``buf_4`` and 4 ``buf_8``
+  to ``buf_2``, 3 ``buf_8`` to ``buf_4``, 198 ``sdfrbpq_2``, 261 ``inv_2``, 25 ``inv_4``, 4
+  ``inv_8`` and 1 ``inv_16`` to ``_1``, 16 ``inv_4`` and 3 ``inv_8`` to ``inv_2``, 4 ``inv_8`` and 2
+  ``inv_16`` to ``inv_4``, 2 ``inv_16`` to ``inv_8``, 110 ``nand2_2``, 91 ``a21oi_2``, 74
+  ``nor2b_2``, 31 ``nand2b_2``, 27 ``a21o_2``, 22 ``and2_2``, 17 ``nor2_2``, 6 ``or2_2`` and 1
+  ``or4_2`` to ``_1``; inserted buffers and inverters sized to drive 1: 80 ``buf_2``, 4
+  ``buf_4``, 1 ``buf_8``, 227 ``inv_2``, 37 ``inv_4``, 5 ``inv_8``. 596 inserted buffers stayed,
+  since their drivers would have exceeded the fanout limit. The electrical repair after it
+  inserted 214 buffers and resized 447 cells (+0.1% of cell area).
+* Synthesis by need (DR-25): no unit qualifies (every unit with logic has an endpoint below
+  1 ns at slow with maximum RC on a trial build), so nothing was taken.
+
+The two measured gains add up to 37,275 um2, which on release 1.2's build would have given
+62.4%; the finished design has 22,047 um2 less than release 1.2's, so 15,228 um2 went to the
+corner wires and the new leads. By the kinds above, what is not spares changed by +7,040 um2
+after the give-back had taken 8,187 um2 out of them: hold buffers +2,493 um2, tree and SRAM
+clock buffers +3,373 um2, electrical repair +1,909 um2 and setup-repair buffers +1,105 um2,
+against 1,853 um2 less in the other cells, where the give-back's resizing lies. The 62.5%
+target is missed by 0.3 points, about 10,000 um2 (listed in the README and the design review).
+
+Insertion: the tree is now built on nominal values and timed on the corner's. Built on the
+scaled values, a trial had 4,029 cells in 28 levels and 2.96 ns of mean insertion at slow with
+maximum RC (C0's clock report). Release 1.2's extra 0.31 ns over B0 lay in the first trunk
+from the port to the first split (9 stages to 0.828 ns against B0's 7 to 0.498 ns), where the
+tree builder pads with drive-1 and drive-2 cells; more levels, wires, leaf loads, gates, SRAM
+climbs and the reset synchroniser were each measured and were not the cause
+(``scripts/report_tree_levels.tcl`` on both release 1.2 layouts with sign-off's slow SPEF). A
+tree without drive-1 and drive-2 cells read 2.12 ns on release 1.2's placement for about
+6,600 um2 more and was not taken, against the area target. Sign-off now reads 2.276 ns,
+0.081 ns above B0's 2.195 ns.
+
+SRAM leads (DR-26), C0's SRAM clock report of the finished design, OpenROAD's extraction, slow
+corner with maximum RC and fast with minimum RC (ns):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - SRAM
+     - lead at slow
+     - read setup at slow
+     - input setup at slow
+     - input hold at fast
+   * - ``u_cap0.buffer[0]``
+     - 1.854
+     - 1.218
+     - 1.448
+     - 0.550
+   * - ``u_cap0.buffer[1]``
+     - 1.875
+     - 1.258
+     - 1.588
+     - 0.574
+   * - ``u_cap1.buffer[0]``
+     - 1.847
+     - 1.183
+     - 1.541
+     - 0.596
+   * - ``u_cap1.buffer[1]``
+     - 1.853
+     - 1.221
+     - 1.840
+     - 0.598
+   * - ``u_cap2.buffer[0]``
+     - 1.806
+     - 1.121
+     - 0.436
+     - 0.574
+   * - ``u_cap2.buffer[1]``
+     - 1.829
+     - 1.165
+     - 0.916
+     - 0.576
+   * - ``u_cap3.buffer[0]``
+     - 1.865
+     - 1.171
+     - 1.122
+     - 0.422
+   * - ``u_cap3.buffer[1]``
+     - 1.740
+     - 1.086
+     - 0.748
+     - 0.519
+   * - ``u_mgn0``
+     - 1.179
+     - 0.547
+     - 0.797
+     - 0.331
+   * - ``u_mgn1``
+     - 1.088
+     - 0.481
+     - 0.952
+     - 0.294
+   * - ``u_mgn2``
+     - 1.001
+     - 0.404
+     - 0.597
+     - 0.244
+   * - ``u_mgn3``
+     - 0.994
+     - 0.388
+     - 1.073
+     - 0.279
+   * - ``u_store``
+     - 1.639
+     - 0.795
+     - 0.753
+     - 0.372
+
+The store's read and input setup balance within 0.05 ns and ``u_mgn0``'s within 0.25 ns; the other
+histograms keep 0.19 to 0.69 ns more input than read slack, and the capture SRAMs sit at the
+largest lead that the tree gives them (about 1.85 ns), below their balance. Three settings were
+made (``c0/sram_leads.tcl``): the climb stops at the first net that reaches the lead, the routed
+lead comes out -0.04 to +0.59 ns from the tree stage's estimate, and the capture SRAMs' input
+slack moved by 1.9 to 2.2 ns where their lead moved 0.64 to 0.68 ns, so a fourth setting would
+not settle them.
+
+Correlation of the flow's slack with sign-off's (``make c0-correlation``; the tables
+``c0_correlation_slow.txt`` and ``c0_correlation_fast.txt``): at the 200 worst setup endpoints
+of sign-off's functional mode at slow, -2.0 ps at the worst endpoint (sign-off +0.122 ns, the
+flow +0.120 ns), -12.4 ps at most and -0.7 ps on average; at the 200 worst hold endpoints at
+fast, 0.0 ps at the worst (+0.096 ns), -7.0 ps at most and -1.0 ps on average. Both targets
+(20 ps at the worst endpoint, 50 ps at each) are met; ``make c0-correlation-case`` shows that a
+30 ps error at one endpoint fails. What remains lies mostly on paths from input ports (the
+largest differences at ``u_in.slc_dec_q[4]``, ``u_in.slc_dec_q[0]`` and ``u_in.afe_data_q[26]``),
+where the flow's timer and sign-off's take the same wires: with sign-off's own SPEF read into the
+layout tool on the build of commit c628f2f's sources, hold differed by 27.0 ps at most.
+
+Other logic power (the review of release 1.2): C0's "other logic" power fell by 7.39 mW against
+B0 in release 1.2, but B0 ran at 160 MHz and C0 at 180 MHz; at equal clock the gap is about
+10.1 mW (B0 scaled). The FIR multipliers take 7.36 mW of it: built from the coefficient's Booth
+digits, each tap's multiplier switches about a third as often (``scripts/power_by_unit.py`` on
+sign-off's per-instance power of both release 1.2 runs).
+
+What failed on the way in release 1.3:
+
+* The layout tool's ``-corner`` values of ``set_layer_rc`` and ``set_wire_rc``: a capacitance 1%
+  above nominal on one corner moved the worst setup on global routes from +0.156 to -0.415 ns,
+  so each repair sets its corner's values for all corners at once (``flow/corner_rc.tcl``).
+* A tree built on the scaled values (4,029 cells, 2.96 ns), above.
+* The build of commit 67d0776 read 62.6% but failed sign-off's electrical check: 160 pins over
+  the fanout limit where the give-back had taken out buffers. Commit c628f2f repaired the limits
+  again (721 buffers put back, 62.8%), and commit d091238 keeps the buffers whose removal breaks
+  the limit (62.8%, 1,562,008 um2 with the second lead setting, 1,564,962 um2 with the third).
+* Give-back floors of 0.20 and 0.15 ns gave no lower utilisation, and 0.15 ns left -0.062 ns of
+  setup.
+* The correlation on the build of commit c628f2f's sources, with the layout tool's own
+  extraction, failed: setup -22.3 ps at the worst endpoint and 110.9 ps at most, hold +28.4 ps
+  at the worst. Commit d091238 extracts with OpenROAD, as above.
+* Two whole sign-offs were stopped when the builds that they judged were replaced (the build of
+  commit c628f2f's sources, and the build with the second lead setting).
+
+The sections below are release 1.2's.
+
 Result
 ------
 
