@@ -129,11 +129,13 @@ The earlier A0 build of commit 49d4d1b gave 3.689, 2.330 and 1.546 ns for the fi
 Its placement and clock tree differ, so the chip must take the timing models of the build
 that it receives.
 
-The platform's extraction rules hold a single model, so the three SPEF files carry the same
-values. Sign-off timed the block with that model's capacitance about 11% higher at the slow
-corner and lower at the fast one (the sign-off command's timing notes), so timing at the
-chip on these views reads the block's wires slightly lighter at the slow corner than
-sign-off did.
+Since release 1.3 each corner's SPEF file carries that corner's wires as sign-off derives them:
+one nominal extraction by OpenROAD with the platform's rules, copied for each corner with its
+capacitance unit scaled, by 1.12 at slow and 0.88 at fast (maximum and minimum RC for this kit,
+the sign-off command's timing notes), and the slow and fast models and the SDC views are built
+on those files (section "Views of release 1.3"). The arcs and slacks above were taken on the
+views as first built, whose three SPEF files were the layout tool's nominal extraction; that extraction reads
+about 5% more capacitance than OpenROAD's (548.2 against 522.3 pF on A0).
 
 The SDC files name ports and leaf pins of the block. Their port delays refer, with
 ``-reference_pin``, to the register clock pin nearest the mean clock arrival at both the slow
@@ -146,6 +148,124 @@ constraints, +0.29 ns setup and +0.20 ns hold, and with the fast corner's it giv
 hold (nominal wires, so these are not sign-off's figures). On the A1 build the project's
 own constraints give the same three slacks (the ECO's log), and A1's func file was not read
 back.
+
+
+Views of release 1.3
+====================
+
+The views of release 1.3 replace those of release 1.2 for all four revisions; the chip takes
+them in place of the earlier ones. A0's, A1's and B0's layouts are unchanged, so their GDS,
+abstract and netlists are those of release 1.2, but every SPEF file, timing model and SDC view
+is new: each corner's SPEF carries that corner's wires (nominal capacitance times 1.12 at slow,
+1 at typical, 0.88 at fast, from one OpenROAD extraction, as sign-off takes them), the slow and
+fast models are built on them (one corner a session), and each SDC view picks its reference
+pins on them. The reference pin of ``clk`` and of ``mclk`` moved on every revision (A0's ``clk``
+pin from ``u_fir3.tap[15].sum_q[4]`` to ``u_fir3.tap[9].sum_q[15]``). C0's layout is new in
+release 1.3, so all of its views are new. ``make views-compare`` states each view that changed
+against the manifest of release 1.2's views (``runs/views_release_1_2.tsv``) and fails if the
+GDS, abstract or a netlist of A0, A1 or B0 changed; the release run's comparison is in its run
+record ("Release 1.3: make signoff on a clean checkout").
+
+``make views-port-slacks`` times each revision's slow model for setup and fast model for hold as
+an instance in a wrapper, with the port delays of its func SDC view, and the netlist with the
+same constraints and SPEF, against sign-off's port slacks. Worst slack of each kind in the
+release 1.3 run, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - ports, check
+     - model
+     - netlist
+     - sign-off
+   * - A0
+     - input, setup at slow
+     - +1.310 (``slc_dec[1]``)
+     - +1.340 (``slc_dec[1]``)
+     - +1.340 (``slc_dec[1]``)
+   * - A0
+     - output, setup at slow
+     - +1.016 (``dfe_data[21]``)
+     - +1.077 (``dfe_data[21]``)
+     - +1.226 (``dfe_data[21]``)
+   * - A0
+     - input, hold at fast
+     - +0.090 (``afe_data[23]``)
+     - +0.090 (``afe_data[23]``)
+     - +0.090 (``afe_data[23]``)
+   * - A0
+     - output, hold at fast
+     - +0.080 (``dfe_valid[3]``)
+     - +0.110 (``dfe_valid[3]``)
+     - +0.166 (``dfe_valid[3]``)
+   * - A1
+     - input, setup at slow
+     - +1.310 (``slc_dec[1]``)
+     - +1.339 (``slc_dec[1]``)
+     - +1.339 (``slc_dec[1]``)
+   * - A1
+     - output, setup at slow
+     - +0.952 (``dfe_data[21]``)
+     - +1.126 (``dfe_data[21]``)
+     - +1.163 (``dfe_data[21]``)
+   * - A1
+     - input, hold at fast
+     - +0.090 (``afe_data[23]``)
+     - +0.090 (``afe_data[23]``)
+     - +0.091 (``afe_data[23]``)
+   * - A1
+     - output, hold at fast
+     - +0.080 (``dfe_valid[3]``)
+     - +0.105 (``dfe_valid[3]``)
+     - +0.167 (``dfe_valid[3]``)
+   * - B0
+     - input, setup at slow
+     - +0.907 (``slc_dec[12]``)
+     - +0.905 (``slc_dec[12]``)
+     - +0.905 (``slc_dec[12]``)
+   * - B0
+     - output, setup at slow
+     - +0.764 (``dfe_data[5]``)
+     - +0.861 (``dfe_data[5]``)
+     - +0.989 (``dfe_data[5]``)
+   * - B0
+     - input, hold at fast
+     - +0.075 (``afe_valid[1]``)
+     - +0.077 (``afe_valid[1]``)
+     - +0.077 (``afe_valid[1]``)
+   * - B0
+     - output, hold at fast
+     - +0.125 (``dfe_data[39]``)
+     - +0.146 (``dfe_data[39]``)
+     - +0.217 (``dfe_data[39]``)
+   * - C0
+     - input, setup at slow
+     - +0.236 (``slc_dec[7]``)
+     - +0.235 (``slc_dec[7]``)
+     - +0.233 (``slc_dec[7]``)
+   * - C0
+     - output, setup at slow
+     - +0.514 (``dfe_valid[2]``)
+     - +0.584 (``dfe_valid[2]``)
+     - +0.746 (``dfe_valid[2]``)
+   * - C0
+     - input, hold at fast
+     - +0.102 (``afe_data[28]``)
+     - +0.102 (``afe_data[28]``)
+     - +0.104 (``afe_data[28]``)
+   * - C0
+     - output, hold at fast
+     - +0.110 (``dfe_valid[3]``)
+     - +0.148 (``scan_out[4]``)
+     - +0.211 (``dfe_valid[3]``)
+
+On the inputs the models agree with sign-off within 3 ps; C0's slow model reads 0.003 ns more
+setup slack at ``slc_dec[7]`` than sign-off, the only figure on the optimistic side. On the
+outputs the models read 0.086 to 0.232 ns less slack than sign-off, and the netlist on the
+views' constraints 0.037 to 0.162 ns less, so most of that margin comes with the views'
+constraints, which count each port delay from the reference pin. The chip's timing on the
+views is therefore a little pessimistic at the outputs.
 
 
 Outline, keep-out and pins

@@ -166,6 +166,17 @@ is standard cells without fill, macros excluded.
      - 0
      - 95,411 (A0, A1), 84,826 (B0), 89,770 (C0) placed
      - 1,547,807 (A0, A1), 1,481,859 (B0), 1,587,010 (C0)
+   * - c0_r13
+     - d091238
+     - 26
+     - revision C0 at 5.555 ns on the corner wires, GDS; whole sign-off with ``--record``
+     - +0.122
+     - 0
+     - +0.096
+     - 0 (3 gcell edges over adjusted capacity, none short of tracks)
+     - 0
+     - 89,504 placed
+     - 1,564,962
 
 Records:
 
@@ -182,6 +193,16 @@ Records:
   by group against B0 and what failed on the way, with the excerpts ``signoff_c0.txt``,
   ``signoff_c0_b0_endpoints.txt`` and ``signoff_c0_endpoints.txt`` and the layout
   ``ffe_c0_routed.png``.
+* ``signoff_c0.rst``, part "Release 1.3": C0 on the corner wires against release 1.2, with the
+  excerpt ``signoff_c0_r13.txt``, the correlation tables ``c0_correlation_slow.txt`` and
+  ``c0_correlation_fast.txt`` and the layout ``ffe_c0_r13_routed.png``.
+* ``signoff_release_1_3.rst``: release 1.3, ``make signoff`` with ``--release`` on a clean
+  checkout with the locked limits beside it, A0, A1, B0 and C0 signed off, every revision's
+  views on the corner wires and their comparison with release 1.2's, with the excerpts
+  ``signoff_release_1_3_a0.txt``, ``signoff_release_1_3_a1.txt``, ``signoff_release_1_3_b0.txt``
+  and ``signoff_release_1_3_c0.txt``.
+* ``views_release_1_2.tsv``: the manifest of release 1.2's views, written by
+  ``scripts/compare_views.py manifest``, against which ``make views-compare`` compares.
 * ``signoff_release_1_2.rst``: release 1.2, ``make signoff`` with ``--release`` on a clean
   checkout with the locked limits beside it, A0, A1, B0 and C0 signed off and their views built,
   with the excerpts ``signoff_release_1_2_a0.txt``, ``signoff_release_1_2_a1.txt``,
@@ -214,3 +235,6 @@ C0's whole sign-off shared the machine, passed all 33 steps in 25 minutes.
 Clean-checkout CI of commit 591cd89: ``bash .ci/run`` with an empty HOME and four threads, while
 the release 1.2 run shared the machine, passed all 33 steps in 31 minutes; the same for commit
 352e3e4 in 29 minutes.
+
+Clean-checkout CI of commit 19970ff: ``bash .ci/run`` with an empty HOME and eight threads, while
+the release 1.3 run shared the machine, passed all 33 steps in 25 minutes.

@@ -12,70 +12,63 @@ function and latency.
 
 ![Routed layout of revision A0](runs/ffe_routed.png)
 
-## Release 1.3 (in progress): corner wires, C0's area and tree
+## Release 1.3: corner wires in every view, C0's flow on them, C0's area and tree
 
-Release 1.3 is not released. Commit `67d0776` and the next hold its flow; C0 has not been signed off on it,
-the views of the four revisions have not been rebuilt in a release run, and `make signoff` has
-not run on it. Released are still the four layouts of release 1.2 (next section). What was built
-and measured so far, each on the build named:
+Release 1.3 is **signed off** by one `make signoff` (with its default `--release`) on a clean
+checkout of commit `ebc83da`, with `build/` linked to an empty folder, an empty HOME and the
+project's locked limits beside the checkout. It rebuilt A0 to GDS, A1 by the ECO, B0 and C0
+from their own RTL, ran `signoff run --release` on all four configurations, built every
+revision's views on the corner wires, compared them with release 1.2's, timed the models' ports
+against sign-off's, measured C0's correlation, and ran the project's own checks: 51 steps passed, none failed, and B0's and C0's utilisation checks missed as listed (see "Open"). All four
+sign-offs gave SIGNOFF PASS with nothing pending and the lock check passing (8 locked files
+unchanged), in 121 minutes in all (run record `runs/signoff_release_1_3.rst`, excerpts
+`runs/signoff_release_1_3_a0.txt`, `_a1.txt`, `_b0.txt` and `_c0.txt`). A0's, A1's and B0's final
+DEFs are byte for byte those of release 1.2; C0's is that of its recorded build (commit
+`d091238`). The later commits change documents and run records only. CI (`bash .ci/run`) on a clean
+checkout of commit `19970ff` passed 33 of 33 steps in 25 minutes.
 
-- Wires by corner. C0's flow and its own reports time the slow corner with the capacitance
-  times 1.12 and the fast corner times 0.88, as sign-off takes maximum and minimum RC for this
-  kit (`flow/corner_rc.tcl`, `CORNER_RC`); A0, A1 and B0 keep their flow. The layout tool's
-  values given with `-corner` put C0's worst setup on global routes from +0.156 to -0.415 ns
-  for a capacitance 1% above nominal, so each repair sets the values of the corner it serves
-  for all corners at once. The tree is built on nominal values: on the scaled ones it took
-  4,029 cells in 28 levels, and C0's mean insertion at slow with maximum RC read 2.96 ns;
-  built on nominal values, 3,625 cells in 29 levels and 2.33 ns (trial builds, `final_clocks`
-  report; release 1.2: 2.51 ns).
-- C0's build of the commit after `67d0776` (`make c0`, 8 threads; the commit repairs the
-  electrical limits again after the give-back): 62.8% utilisation by the project's check
-  (release 1.2: 63.5%), so the 62.5% target is missed; worst setup +0.016 ns at slow and worst
-  hold +0.097 ns at fast on the flow's own extraction, which reads about 5% more capacitance
-  than sign-off's (below). `signoff run signoff/ffe_c0.toml --only slack,electrical` on it:
-  both pass, setup +0.055 ns, hold +0.082 ns; the whole sign-off has not run. The build of
-  `67d0776` itself read 62.6%, but sign-off's electrical check failed on it: taking out buffers
-  had left 160 pins over the fanout limit of 8 and a few over the capacitance and slew limits.
-- Spares: the clusters of the grid, of the scan pins' channel and those added for reach hold
-  one scan flop and one AND2, MUX2, OR2, INV, BUF_4, NOR2 and NAND2, the kinds that A1's change
-  used; those at the register file and the cursor taps stay whole. On that build: 2.57% of
-  cell area in 258 clusters, every cell within 85.7 um (`make c0-checks`); release 1.2 had
-  69,346 um2 in 273 clusters, the trial builds about 40,300 um2.
-- Setup repair given back: the cells that setup repair inserted or resized are marked, and
-  before detailed routing those whose slack on global routes at slow with maximum RC stays
-  above 0.25 ns are sized back or taken out (`flow/giveback.tcl`), and the electrical limits are
-  repaired again; on the build of `67d0776` 2,967 of 7,308 marked cells, 16,399 um2, before
-  that repair. Floors of 0.20 and 0.15 ns gave no lower utilisation in trials,
-  and 0.15 ns left -0.062 ns of setup.
-- Synthesis by need: on a trial build every unit with logic has an endpoint below 1 ns at slow
-  with maximum RC (`u_regs` 0.668 ns the most), so no unit qualifies and the lever was not
-  taken.
-- SRAM leads are set per SRAM toward the balance of read and input setup (`c0/sram_leads.tcl`);
-  the capture SRAMs' balance lies above what the tree reaches, and the balance moved between
-  two trial builds (the input slack fell 1.8 to 2.5 ns per ns of lead, not one), so the leads
-  are not yet balanced.
-- Clock insertion: C0's extra 0.31 ns of release 1.2 lies in the first trunk from the port to
-  the first split (9 stages to 0.828 ns against B0's 7 to 0.498 ns), where the tree builder
-  pads with drive-1 and drive-2 cells; more levels, wires, leaf loads, gates, SRAM climbs and
-  the reset synchroniser were each measured and are not the cause (`scripts/report_tree_levels.tcl`
-  on both release 1.2 layouts with sign-off's slow SPEF). A tree without drive-1 and drive-2
-  cells read 2.12 ns on release 1.2's placement for about 6,600 um2 more, and was not taken.
-- C0's lower "other logic" power (7.39 mW against B0) compares B0 at 160 MHz with C0 at
-  180 MHz; at equal clock it is about 10.1 mW (B0 scaled). The FIR multipliers take
-  7.36 mW of it: built from the coefficient's Booth digits, each tap's multiplier switches
-  about a third as often (`scripts/power_by_unit.py` on sign-off's per-instance power of both
-  release 1.2 runs).
-- Views: `make views` now writes each corner's SPEF from one OpenROAD extraction with the
-  capacitance unit scaled, as sign-off does; on A0's release 1.2 layout the slow file equals
-  sign-off's slow file but for its date. The layout tool's own extraction, which the views took
-  before, reads about 5% more capacitance (548.2 against 522.3 pF on A0). `make views-compare`
-  compares the views with release 1.2's (`runs/views_release_1_2.tsv`) and `make
-  views-port-slacks` times the models' ports against sign-off's; their figures are for the
-  release run.
+- **Views on each corner's wires** (all four revisions, layouts unchanged): `make views` writes
+  each corner's SPEF from one OpenROAD extraction with the capacitance unit scaled by 1.12 at
+  slow and 0.88 at fast, as sign-off derives maximum and minimum RC for this kit, and builds the
+  slow and fast Liberty models (one corner a session) and the SDC views from them. The views of
+  release 1.2, whose three SPEF files were the layout tool's nominal extraction, are replaced.
+  `make views-compare` states every view that changed against release 1.2's manifest
+  (`runs/views_release_1_2.tsv`): 52 views, 40 changed; A0, A1 and B0 keep their GDS, abstract and both netlists, and every SPEF, Liberty model and SDC view of theirs changed, each SDC with new reference pins; all of C0's views changed with its new layout. The integration notes (section "Views of release
+  1.3") give each revision's worst port slacks from the slow and fast models against sign-off's.
+- **C0's flow on the corner wires** (`flow/corner_rc.tcl`, `CORNER_RC`): from placement on,
+  slow is timed and repaired with the capacitance times 1.12 and fast times 0.88; the tree is
+  built on nominal values; the routed design is extracted by OpenROAD, as sign-off extracts it,
+  for the hold ECO and C0's own reports (`flow/extraction.tcl`). A0, A1 and B0 keep their flow.
+- **Correlation** of C0's flow slack with sign-off's (`make c0-correlation`,
+  `runs/c0_correlation_slow.txt` and `_fast.txt`): -2.0 ps at the worst setup endpoint at slow,
+  12.4 ps at most over the 200 worst; 0.0 ps at the worst hold endpoint at fast, 7.0 ps at most
+  (targets 20 and 50 ps). With the layout tool's own extraction it had been -22.3 and 110.9 ps.
+- **C0 signed off** at 5.555 ns on its build of commit `d091238`: setup +0.122 ns, hold
+  +0.096 ns, 119.60 mW at the workload (release 1.2: +0.077, +0.085 ns, 120.69 mW; bound
+  148.1 mW), 89,504 placed cells, 1,564,962 um2 of standard cells (whole sign-off with
+  `--record`, `runs/signoff_c0.rst`, part "Release 1.3").
+- **C0's area**: 62.8% by the project's check (release 1.2: 63.5%), a listed miss against
+  62.5% after three levers: reduced spare clusters -29,088 um2 (2.57% of cell area in 258
+  clusters, every cell within 85.3 um), setup repair given back above 0.25 ns -8,187 um2
+  (2,153 cells), synthesis by need not taken (no unit keeps 1 ns at slow with maximum RC). The
+  corner wires and the new leads took 15,228 um2 back.
+- **C0's tree**: `clk` insertion 2.276 ns and skew 0.219 ns in sign-off's reading (release 1.2:
+  2.498 and 0.272 ns; B0 2.195 and 0.247 ns). The remaining 0.08 ns over B0 lies in the first
+  trunk, where the tree builder pads with drive-1 and drive-2 cells; a tree without them read
+  2.12 ns on release 1.2's placement for about 6,600 um2 more and was not taken.
+- **SRAM leads** per SRAM toward the balance of read and input setup (`c0/sram_leads.tcl`, three
+  settings): the store within 0.05 ns, `u_mgn0` within 0.25 ns; the capture SRAMs stay below
+  their balance at the largest lead the tree gives them (about 1.85 ns). Worst SRAM slack
+  +0.388 ns at slow with maximum RC, input hold at least +0.244 ns at fast.
+- **C0's other-logic power** against B0 (release 1.2's 7.39 mW): B0 ran at 160 MHz and C0 at
+  180 MHz; at equal clock the gap is about 10.1 mW, 7.36 mW of it in the FIR multipliers, which,
+  built from Booth digits, switch about a third as often (`scripts/power_by_unit.py`).
+- The design review gives DR-25 to DR-29 with their states (`doc/design_review.rst`, section
+  "Review of release 1.3").
 
 ## Release 1.2: revisions A0, A1, B0 and C0
 
-Release 1.2 is **signed off** by one `make signoff` (with its default `--release`) on a clean
+Release 1.2 was **signed off** by one `make signoff` (with its default `--release`) on a clean
 checkout of commit `591cd89`, with `build/` linked to an empty folder, an empty HOME and the
 project's locked limits beside the checkout. It rebuilt A0 to GDS, A1 by the ECO, B0 and C0
 from their own RTL, ran `signoff run --release` on `signoff/ffe.toml`, `signoff/ffe_a1.toml`,
@@ -151,39 +144,39 @@ passed, both sign-offs with SIGNOFF PASS and nothing pending (run record
 
 ## Targets and results
 
-"Release run" figures come from the sign-off reports of the release 1.2 run
-(`runs/signoff_release_1_2.rst`), which for A0, A1 and B0 equal those of release 1.1 (and for
-A0 and A1 those of release 1.0 except for the IR drop), and "checks" from the project's own
+"Release run" figures come from the sign-off reports of the release 1.3 run
+(`runs/signoff_release_1_3.rst`), which for A0, A1 and B0 equal those of releases 1.2 and 1.1
+(and for A0 and A1 those of release 1.0 except for the IR drop), and "checks" from the project's own
 steps of the release 1.1 run for A0, A1 and B0 (`make
 checks-final`, `make a1-checks`, `make b0-checks`, `make b0-gates`, the equivalence proofs,
 `make b0-cross-equivalence`, `make in-compare`, the scan shift and four-state tests, `make
 a1-xor`, `make b0-abstract`). The IR drop is fed at the chip's TopMetal2 crossings
 (integration notes, section "Power"). B0's first whole sign-off, of commit `072a86b`
 (`runs/signoff_b0.rst`), gave the same B0 figures. C0's figures are the same in its whole sign-off
-with `--record` on the build of commit `de94652` (`runs/signoff_c0.rst`), and its "checks"
-come from the project's own checks of that build, whose final DEF the release run rebuilt
-byte for byte. The run table is `runs/README.rst`.
+with `--record` on the build of commit `d091238` (`runs/signoff_c0.rst`, part "Release 1.3"),
+and its "checks" come from the project's own checks of that build, whose final DEF the release
+1.3 run rebuilt byte for byte. The run table is `runs/README.rst`.
 
 | target | specification | A0 | A1 | B0 | C0 | source |
 |---|---|---|---|---| --- |---|
-| core clock `clk` | 6.25 ns, slow corner, 3% setup uncertainty, 5% OCV | +0.294 ns worst setup slack over all modes and corners | +0.294 ns | +0.221 ns | 5.555 ns (180 MHz), 0.1667 ns setup uncertainty: +0.077 ns | release run |
-| hold | 50 ps uncertainty, every corner | +0.086 ns worst hold slack (fast corner) | +0.086 ns | +0.071 ns | +0.085 ns | release run |
+| core clock `clk` | 6.25 ns, slow corner, 3% setup uncertainty, 5% OCV | +0.294 ns worst setup slack over all modes and corners | +0.294 ns | +0.221 ns | 5.555 ns (180 MHz), 0.1667 ns setup uncertainty: +0.122 ns | release run |
+| hold | 50 ps uncertainty, every corner | +0.086 ns worst hold slack (fast corner) | +0.086 ns | +0.071 ns | +0.096 ns | release run |
 | management clock `mclk`, scan clock | 40 ns | met in every mode; shift and capture +16.7 ns | the same; shift and capture +16.7 ns | met in every mode | met in every mode; shift and capture +16.1 ns | release run |
 | latency, sample to output | at most 7 cycles | 5 | 5 | 5 | 5 | bench, release run |
 | FIR throughput | one output per accepted sample | 1.000 in every bench run | 1.000 | 1.000 | 1.000 | release run |
 | LMS pass | at most 256 x TAPS / 4 = 1,664 cycles | 1,662 (ratio 0.9988) | 1,662 | 1,662 | 1,662 | bench, release run |
 | prune settling | at most 7 windows at 26 taps, no timeout | 2 windows after the first warning (bench run `cursor`) | 2 windows | 2 windows | 2 windows | release run |
-| size | about 110,000 placed cells, TAPS 12 to 26 | TAPS 26, the largest allowed: 79,052 cells synthesized, 95,411 placed; the planned 110,000 is corrected to this measured size | 79,316 cells synthesized from the patched RTL; the same 95,411 placed cells | 68,290 cells synthesized from A1's RTL with the power patch, 84,826 placed; the clock gates replace about 7,800 hold multiplexers | 73,937 cells synthesized (ceiling 150,000), 89,770 placed; Booth digits, sample copies and faster arithmetic for 5.555 ns | release run |
+| size | about 110,000 placed cells, TAPS 12 to 26 | TAPS 26, the largest allowed: 79,052 cells synthesized, 95,411 placed; the planned 110,000 is corrected to this measured size | 79,316 cells synthesized from the patched RTL; the same 95,411 placed cells | 68,290 cells synthesized from A1's RTL with the power patch, 84,826 placed; the clock gates replace about 7,800 hold multiplexers | 73,937 cells synthesized (ceiling 150,000), 89,504 placed; Booth digits, sample copies and faster arithmetic for 5.555 ns | release run |
 | SRAM macros | 13, 505,588 um2 | 13, 505,588 um2 | the same | the same macros in the same places | the same macros in the same places | release run |
-| outline | twice as wide as tall, 62% utilisation with spares, fixed at RTL freeze; die 3,564,400 to 3,564,500 um2 | 2,670 x 1,335 um (3,564,450 um2); 62.3% finished (keep-out excluded), 58.6% by sign-off's reading | the same | the same outline; 60.3% finished (keep-out excluded), a listed miss, see "Open" | the same outline; 63.5% finished (keep-out excluded), a listed miss, see "Open" | checks, release run |
+| outline | twice as wide as tall, 62% utilisation with spares, fixed at RTL freeze; die 3,564,400 to 3,564,500 um2 | 2,670 x 1,335 um (3,564,450 um2); 62.3% finished (keep-out excluded), 58.6% by sign-off's reading | the same | the same outline; 60.3% finished (keep-out excluded), a listed miss, see "Open" | the same outline; 62.8% finished (keep-out excluded; release 1.2: 63.5%), a listed miss against 62.5%, see "Open" | checks, release run |
 | keep-out | southwest, 0.2 W x 0.3 H, all layers | 534 x 400.5 um, empty on every layer of the GDS | the same | empty on every layer of the GDS | empty on every layer of the GDS | checks |
 | routing layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | signals on Metal2 to Metal5, grid on Metal1, Metal5 and TopMetal1 | the same | the same | the same | checks, release run |
 | router, DRC, LVS | no violation | 0 router markers; DRC and LVS pass (kit deck, extra rules off, density not checked) | the same: 0 router markers, DRC and LVS pass | 0 router markers, DRC and LVS pass | 0 router markers, DRC and LVS pass | release run |
-| IR drop | 3% per rail | 0.064% (0.77 mV) on VDD and 0.057% on VSS at 148.2 mW, fed at the chip's TopMetal2 crossings (release 1.0, with every TopMetal1 strap fed: 0.055%) | the same | 0.0515% (0.62 mV) on VSS and 0.0496% on VDD at 114.1 mW | 0.0463% (0.56 mV) on VSS and 0.0449% on VDD at 120.7 mW | release run |
-| power | at most 125.9 mW for B0, at the workload, functional mode, typical corner | 148.16 mW | 148.17 mW | 114.11 mW | at most 148.1 mW at 180 MHz: 120.69 mW | release run, B0 run |
-| clock tree | fanout 8, SRAM clocks no later than their registers | `clk`: 12,263 sinks, insertion 1.97 to 2.27 ns, skew 0.306 ns at slow by the project's clock report (sign-off: latency 2.05 ns, skew 0.293 ns); `mclk`: 80 sinks, 1.04 to 1.08 ns; every SRAM clocked 0.27 to 0.40 ns ahead of its registers | the same tree (frozen check); sign-off latency 2.05 ns, skew 0.293 ns | sign-off latency 2.19 ns, skew 0.247 ns; 522 clock gates with 8,518 registers behind them, no gated net over 8 loads, gated-branch slew at most 0.152 ns at slow and 0.103 ns at typical, enable setup at least 2.414 ns at slow and 3.745 ns at typical | sign-off latency 2.50 ns, skew 0.272 ns (more than B0, see "Open"); every SRAM 0.64 to 1.14 ns ahead of its read registers at slow | clock report of the build, release run |
-| scan | full scan, 8 chains | 12,341 flops in 8 chains of 1,542 to 1,543, 2 lockup latches, each chain flushed in a gate-level shift test | the same chains; all 12,341 scan inputs keep their A0 register; shift test passes | 12,382 flops in 8 chains of 1,547 to 1,548, each chain flushed in a gate-level shift test; four-state reset test of the netlist passes | 13,218 flops in 8 chains of 1,652 to 1,653, shift test and four-state reset test of the netlist | checks |
-| spares | at least 2% of cell area, every cell within 100 um | 4.41% of cell area in 269 clusters, farthest cell 95.7 um | 41 spares used; those still unused 4.38% of cell area in 269 clusters, farthest cell 95.7 um | 4.61% of cell area in 269 clusters, farthest cell 97.4 um; all 538 spare flops on ungated clk leaves | 4.36% of cell area in 273 clusters, farthest cell 85.1 um | checks |
+| IR drop | 3% per rail | 0.064% (0.77 mV) on VDD and 0.057% on VSS at 148.2 mW, fed at the chip's TopMetal2 crossings (release 1.0, with every TopMetal1 strap fed: 0.055%) | the same | 0.0515% (0.62 mV) on VSS and 0.0496% on VDD at 114.1 mW | 0.084% (1.01 mV) on VDD and 0.080% on VSS at 119.6 mW | release run |
+| power | at most 125.9 mW for B0, at the workload, functional mode, typical corner | 148.16 mW | 148.17 mW | 114.11 mW | at most 148.1 mW at 180 MHz: 119.60 mW | release run, B0 run |
+| clock tree | fanout 8, SRAM clocks no later than their registers | `clk`: 12,263 sinks, insertion 1.97 to 2.27 ns, skew 0.306 ns at slow by the project's clock report (sign-off: latency 2.05 ns, skew 0.293 ns); `mclk`: 80 sinks, 1.04 to 1.08 ns; every SRAM clocked 0.27 to 0.40 ns ahead of its registers | the same tree (frozen check); sign-off latency 2.05 ns, skew 0.293 ns | sign-off latency 2.19 ns, skew 0.247 ns; 522 clock gates with 8,518 registers behind them, no gated net over 8 loads, gated-branch slew at most 0.152 ns at slow and 0.103 ns at typical, enable setup at least 2.414 ns at slow and 3.745 ns at typical | sign-off latency 2.28 ns, skew 0.219 ns (release 1.2: 2.50, 0.272 ns; latency 0.08 ns above B0's, see "Open"); every SRAM 0.99 to 1.88 ns ahead of its read registers at slow with maximum RC, leads set per SRAM | clock report of the build, release run |
+| scan | full scan, 8 chains | 12,341 flops in 8 chains of 1,542 to 1,543, 2 lockup latches, each chain flushed in a gate-level shift test | the same chains; all 12,341 scan inputs keep their A0 register; shift test passes | 12,382 flops in 8 chains of 1,547 to 1,548, each chain flushed in a gate-level shift test; four-state reset test of the netlist passes | 12,930 flops in 8 chains of 1,616 to 1,617, shift test and four-state reset test of the netlist | checks |
+| spares | at least 2% of cell area, every cell within 100 um | 4.41% of cell area in 269 clusters, farthest cell 95.7 um | 41 spares used; those still unused 4.38% of cell area in 269 clusters, farthest cell 95.7 um | 4.61% of cell area in 269 clusters, farthest cell 97.4 um; all 538 spare flops on ungated clk leaves | 2.57% of cell area in 258 clusters, reduced to the kinds A1's change used but at the register file and cursor taps, farthest cell 85.3 um; all 258 spare flops on ungated clk leaves | checks |
 | equivalence | final netlist equal to the RTL | proved (scan held off), and sign-off's equiv and rtl | the A1 netlist proved equal to the patched RTL, and sign-off's equiv and rtl | the B0 netlist proved equal to the B0 RTL, and sign-off's equiv and rtl; the B0 RTL proved equal to A1's outside `u_in`, and `u_in` compared with A1's by the unit testbench | the C0 netlist proved equal to the C0 RTL, and sign-off's equiv and rtl (random runs for 1,345 registers, see "Open"); the C0 RTL proved equal to B0's outside `ffe_fir`, and `ffe_fir` compared with B0's by the unit testbench | checks, release run |
 | coverage | lines and branches | 99.6% of lines, 98.9% of branches | 99.6% of lines, 98.9% of branches (A1 bench) | 99.6% of lines, 98.9% of branches | 99.6% of lines, 99.0% of branches | release run |
 | mutants | sign-off's bars, 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20; four survivors listed with reasons in the design review | 27 of 30 and 19 of 20 in the release 1.2 run, which drew `core_up` stuck at 1, as A0 does and as the run of `9f0a4c9` did; 20 of 20 in release 1.1's run | 28 of 30 and 19 of 20; survivors listed in the design review | 29 of 30 and 19 of 20; survivors listed in the design review | release run |
@@ -271,14 +264,27 @@ OpenROAD-flow-scripts platform for it, KLayout's Python module (`$PYTHON_EXE`) a
 
 ## Open
 
-- C0's utilisation is 63.5% in A1's outline by the project's check (`make c0-utilisation` in the
-  release 1.2 run and on the build of commit `de94652`), above the 62% within half a
-  point that the outline was sized for: the Booth digit flops, the sample copies and the faster
-  arithmetic for 5.555 ns (design review, "Open: utilisation of C0 in A1's outline"). `make
-  c0-utilisation` fails on it and `make signoff` shows it as a listed miss.
-- C0's `clk` insertion delay (2.50 ns by sign-off) and skew (0.272 ns) exceed B0's (2.19 ns,
-  0.247 ns), against the plan's "as in B0 or less"; the tree script and its bounds are B0's and
-  the cause was not traced. Sign-off's clock checks pass.
+- C0's utilisation is 62.8% in A1's outline by the project's check (`make c0-utilisation` in the
+  release 1.3 run and on the build of commit `d091238`; release 1.2: 63.5%), above the 62.5%
+  that release 1.3 aimed for and the 62% within half a point that the outline was sized for. Three
+  levers were taken or measured (reduced spares -29,088 um2, setup repair given back -8,187 um2,
+  synthesis by need not applicable), and the corner wires and new leads took 15,228 um2 back;
+  what limits it is the Booth digit flops, the sample copies and the faster arithmetic for
+  5.555 ns (design review, "Open: utilisation of C0 in A1's outline"). `make c0-utilisation`
+  fails on it and `make signoff` shows it as a listed miss.
+- C0's `clk` insertion delay (2.28 ns by sign-off) stays 0.08 ns above B0's (2.19 ns); its skew
+  (0.219 ns) is now below B0's (0.247 ns). The remainder lies in the first trunk, where the tree
+  builder pads with drive-1 and drive-2 cells; a tree without them costs about 6,600 um2 and was
+  not taken (C0's run record, part "Release 1.3"). Sign-off's clock checks pass.
+- C0's SRAM leads are not balanced everywhere: the store's read and input setup lie within
+  0.05 ns and `u_mgn0`'s within 0.25 ns, but the other histograms keep up to 0.69 ns more input
+  than read slack, and the capture SRAMs' balance lies above the largest lead that the tree
+  gives them (design review, DR-26).
+- The timing models' output slacks read 0.09 to 0.23 ns below sign-off's, most of it from the
+  views' constraints; the cause within them was not traced (integration notes, "Views of
+  release 1.3").
+- C0's static drop rose from 0.046% to 0.084% on the worse rail; the cause was not traced
+  (limit 3%).
 - C0's product registers have no reset, so sign-off's rtl check proves 11,327 of C0's 12,672
   registers' next states and rests the other 1,345 on 64 random runs of 20,000 cycles; the
   project's own proof of C0's netlist against its RTL (`make c0-equivalence`) is complete.
@@ -288,7 +294,7 @@ OpenROAD-flow-scripts platform for it, KLayout's Python module (`$PYTHON_EXE`) a
 - Mutants surviving in C0: `u_mgn1.tail_last_count` never reset and `core_up` stuck at 1, both
   survivors of B0 too, listed with their reasons in the design review.
 
-- B0's utilisation is 60.3% in A1's outline (`make b0-utilisation` in the release 1.1 and 1.2
+- B0's utilisation is 60.3% in A1's outline (`make b0-utilisation` in the release 1.1, 1.2 and 1.3
   runs, and on the build of commit `072a86b`), against the 62% that the outline was sized for:
   the clock gates removed about 7,800 hold multiplexers, and the drop-in rule keeps the outline
   (design review, "Open: utilisation of B0 in A1's outline"). `make b0-utilisation` fails on it
@@ -312,5 +318,7 @@ OpenROAD-flow-scripts platform for it, KLayout's Python module (`$PYTHON_EXE`) a
   `doc/design_review.rst`. The bars are met.
 - DRC ran the kit's deck without its extra rules and without density, as sign-off runs it
   on a design of this size; the SRAMs are black boxes to it.
-- The platform's extraction rules hold one RC model, so the three SPEF files of each revision are
-  the same and the timing models use nominal wires (integration notes, section "Views").
+- The platform's extraction rules hold one RC model; since release 1.3 each corner's SPEF file
+  is that extraction with its capacitance scaled as sign-off scales it (1.12 at slow, 0.88 at
+  fast), not an extraction of the corner's own (integration notes, section "Views of release
+  1.3").
