@@ -238,3 +238,6 @@ the release 1.2 run shared the machine, passed all 33 steps in 31 minutes; the s
 
 Clean-checkout CI of commit 19970ff: ``bash .ci/run`` with an empty HOME and eight threads, while
 the release 1.3 run shared the machine, passed all 33 steps in 25 minutes.
+
+Clean-checkout CI of commit 1637958, the commit that records release 1.3: ``bash .ci/run`` with an
+empty HOME and eight threads passed all 33 steps in 24 minutes.

@@ -25,7 +25,8 @@ unchanged), in 121 minutes in all (run record `runs/signoff_release_1_3.rst`, ex
 `runs/signoff_release_1_3_a0.txt`, `_a1.txt`, `_b0.txt` and `_c0.txt`). A0's, A1's and B0's final
 DEFs are byte for byte those of release 1.2; C0's is that of its recorded build (commit
 `d091238`). The later commits change documents and run records only. CI (`bash .ci/run`) on a clean
-checkout of commit `19970ff` passed 33 of 33 steps in 25 minutes.
+checkout of commit `19970ff` passed 33 of 33 steps in 25 minutes, and on one of commit `1637958`
+in 24 minutes.
 
 - **Views on each corner's wires** (all four revisions, layouts unchanged): `make views` writes
   each corner's SPEF from one OpenROAD extraction with the capacitance unit scaled by 1.12 at
