@@ -16,6 +16,9 @@ export SETUP_GIVEBACK ?=
 export ROUTED_EXTRACTION ?=
 export MACRO_CLOCK_LEAD_FILE ?=
 export SETUP_GIVEBACK_FLOOR ?=
+export OUTLINE ?=
+# The floorplan scripts of an outline other than the requirements' (revision D0's)
+FLOORPLAN_OUTLINE_FILES ?=
 
 include flow/config.mk
 include $(PLATFORM_DIR)/config.mk
@@ -25,6 +28,7 @@ export ROUTED_EXTRACTION_EXE := $(OPENROAD_EXE)
 include eco/a1.mk
 include b0/b0.mk
 include c0/c0.mk
+include d0/d0.mk
 include tools/in_compare.mk
 include tools/event_bit.mk
 include tools/fir_compare.mk
@@ -56,14 +60,15 @@ define hash_inputs
 endef
 
 SYNTH_INPUTS = $(VERILOG_FILES) $(SDC_FILE) $(SDC_SHARED) flow/config.mk tools/tools.mk tools/synth.tcl tools/synth_report.tcl
-FLOORPLAN_INPUTS = $(BUILD)/synth.v $(SDC_FILE) $(SDC_SHARED) flow/settings.tcl flow/floorplan.tcl flow/cell_overhang.py flow/pdn.tcl flow/scan.tcl $(PIN_PLACEMENT)
+FLOORPLAN_INPUTS = $(BUILD)/synth.v $(SDC_FILE) $(SDC_SHARED) flow/settings.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
+  flow/cell_overhang.py flow/pdn.tcl flow/scan.tcl $(PIN_PLACEMENT) $(FLOORPLAN_OUTLINE_FILES)
 PLACE_INPUTS = $(BUILD)/floorplan.hash $(SDC_FILE) $(SDC_SHARED) flow/settings.tcl flow/corner_rc.tcl flow/giveback.tcl flow/place.tcl flow/scan.tcl flow/spares.tcl $(PLACE_HOOK)
 
 $(BUILD)/synth.hash: FORCE
 	$(call hash_inputs,$(SYNTH_INPUTS),TAPS=$(TAPS) DONT_USE=$(SYNTH_DONT_USE))
 
 $(BUILD)/floorplan.hash: $(BUILD)/synth.v FORCE
-	$(call hash_inputs,$(FLOORPLAN_INPUTS),DIE_WIDTH=$(DIE_WIDTH))
+	$(call hash_inputs,$(FLOORPLAN_INPUTS),DIE_WIDTH=$(DIE_WIDTH)$(if $(OUTLINE), OUTLINE=$(OUTLINE)))
 
 $(BUILD)/place.hash: $(BUILD)/floorplan.hash FORCE
 	$(call hash_inputs,$(PLACE_INPUTS),SCAN_IN_BUFFERS=$(SCAN_IN_BUFFERS) KEEP_PORT_BUFFERS=$(KEEP_PORT_BUFFERS)$(corner_rc_hash)$(if $(SPARE_CLUSTERS), SPARE_CLUSTERS=$(SPARE_CLUSTERS))$(giveback_hash))
@@ -105,6 +110,26 @@ check-cases: $(BUILD)/2_place.odb
 # Worst paths by group on the placed design
 report: $(BUILD)/2_place.odb
 	mkdir -p $(BUILD)/reports; set -o pipefail; $(call run_openroad,scripts/report_paths.tcl) 2>&1 | grep -v '^\[INFO' | tee $(BUILD)/reports/2_place_paths.txt
+
+# Cell area by unit against the rows' area of each region of the floorplan, on any stage
+REGION_STAGE ?= 2_place
+.PHONY: regions
+regions:
+	mkdir -p $(BUILD)/reports
+	set -o pipefail; env CHECK_STAGE=$(REGION_STAGE) $(call run_openroad,scripts/report_regions.tcl) 2>&1 | grep -v '^\[INFO' \
+	  | tee $(BUILD)/reports/$(REGION_STAGE)_regions.txt
+
+# Worst setup path of clk by named group on any stage (GROUP_STAGE), with the extracted wires of
+# GROUP_SPEF where given
+GROUP_STAGE ?= 2_place
+GROUP_SPEF ?=
+.PHONY: groups
+groups:
+	mkdir -p $(BUILD)/reports $(BUILD)/logs
+	set -o pipefail; env RESULTS_DIR=$(BUILD) CHECK_STAGE=$(GROUP_STAGE) GROUP_SPEF=$(GROUP_SPEF) GROUP_REPORT=$(BUILD)/reports/$(GROUP_STAGE)_groups.txt \
+	  THREADS=$(THREADS) $(PNR_EXE) -exit scripts/report_groups.tcl > $(BUILD)/logs/$(GROUP_STAGE)_groups.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/$(GROUP_STAGE)_groups.log; exit 1; }
+	cat $(BUILD)/reports/$(GROUP_STAGE)_groups.txt
 
 # Setup endpoints of clk by group at the slow corner, on any stage (ENDPOINT_STAGE), with the
 # extracted wires of ENDPOINT_SPEF where given

@@ -89,58 +89,27 @@ if {[llength $margin_macros] != 4 || [llength $capture_macros] != 8 || [llength 
   error "expected 4, 8 and 1 macros, found [llength $margin_macros], [llength $capture_macros] and [llength $store_macros]"
 }
 
-# Histograms along the north edge, pins facing the margin logic below
-# Pair 3's memory is flush with the east end, and the register port takes the west part of the edge.
-lassign [macro_size [lindex $margin_macros 0]] margin_width margin_height
-set north_row_y [expr {$core_top - $margin_height}]
-foreach inst $margin_macros {
-  if {![regexp {u_mgn(\d)} [$inst getName] -> pair]} {
-    error "[$inst getName] belongs to no margin monitor"
-  }
-  set x [expr {$core_right - (4 - $pair) * $margin_width - (3 - $pair) * $margin_macro_gap}]
-  place_at $inst $x $north_row_y R0
-}
-set north_row_left [expr {$core_right - 4 * $margin_width - 3 * $margin_macro_gap}]
-
-# LMS store, flush with the south edge at the east, pins facing north
-set store [lindex $store_macros 0]
-lassign [macro_size $store] store_width store_height
-set store_x [expr {$core_right - $store_width}]
-place_at $store $store_x $core_bottom MX
-
-# Capture memories, one column per pair between the keep-out and the store
-# The lower row (buffer 0) faces up and the upper row (buffer 1) faces down, across the capture logic channel.
-lassign [macro_size [lindex $capture_macros 0]] capture_width capture_height
-set capture_gap [expr {($store_x - $keepout_width - 4 * $capture_width) / 5.0}]
-set upper_row_y [expr {$core_bottom + $capture_height + $capture_channel}]
-foreach inst $capture_macros {
-  if {![regexp {u_cap(\d)} [$inst getName] -> pair]} {
-    error "[$inst getName] belongs to no capture unit"
-  }
-  dict lappend capture_pairs $pair $inst
-}
-dict for {pair insts} $capture_pairs {
-  set x [expr {$keepout_width + $capture_gap + $pair * ($capture_width + $capture_gap)}]
-  place_at [lindex $insts 0] $x $core_bottom MX
-  place_at [lindex $insts 1] $x $upper_row_y R0
-}
-
-# Channels between macros of one row
-# Soft blockages keep the global placer out of these channels, whose mouths would crowd.
+# A soft placement blockage, in um
 proc soft_blockage {x1 y1 x2 y2} {
   set blockage [odb::dbBlockage_create [ord::get_db_block] [microns_to_dbu $x1] [microns_to_dbu $y1] [microns_to_dbu $x2] [microns_to_dbu $y2]]
   $blockage setSoft
 }
-for {set pair 0} {$pair < 3} {incr pair} {
-  set x [expr {$north_row_left + ($pair + 1) * $margin_width + $pair * $margin_macro_gap}]
-  soft_blockage $x $north_row_y [expr {$x + $margin_macro_gap}] $core_top
-}
-for {set pair 0} {$pair < 4} {incr pair} {
-  set x [expr {$keepout_width + $capture_gap + $pair * ($capture_width + $capture_gap) + $capture_width}]
-  soft_blockage $x $core_bottom [expr {$x + $capture_gap}] [expr {$core_bottom + $capture_height}]
-  if {$pair < 3} {
-    soft_blockage $x $upper_row_y [expr {$x + $capture_gap}] [expr {$upper_row_y + $capture_height}]
+
+# The bits of a bus, as pin names
+proc bus_bits {name low high} {
+  set bits {}
+  for {set i $low} {$i <= $high} {incr i} {
+    lappend bits "$name\[$i\]"
   }
+  return $bits
+}
+
+# Macros and the channels between them, by outline: the requirements' outline, or the square
+# outline of revision D0 (OUTLINE=square) in D0's own script
+if {$outline eq "square"} {
+  source d0/macros.tcl
+} else {
+  source flow/macros.tcl
 }
 
 # Rows around macros and the keep-out
@@ -164,42 +133,12 @@ foreach row [$block getRows] {
   odb::dbRow_destroy $row
 }
 
-# FIR strips, pair 0 at the top, between the keep-out's top and the histogram row
-set band_bottom $keepout_height
-set band_top [expr {$north_row_y - $macro_halo}]
-set strip_height [expr {($band_top - $band_bottom) / 4.0}]
-
-# Pins of each pair, level with its FIR strip
-proc bus_bits {name low high} {
-  set bits {}
-  for {set i $low} {$i <= $high} {incr i} {
-    lappend bits "$name\[$i\]"
-  }
-  return $bits
+# Pin regions, by outline
+if {$outline eq "square"} {
+  source d0/pins.tcl
+} else {
+  source flow/pins.tcl
 }
-for {set pair 0} {$pair < 4} {incr pair} {
-  set top [expr {$band_top - $pair * $strip_height}]
-  set bottom [expr {$top - $strip_height}]
-  set west_pins [concat "afe_valid\[$pair\]" [bus_bits afe_data [expr {8 * $pair}] [expr {8 * $pair + 7}]]]
-  set east_pins [concat "dfe_valid\[$pair\]" [bus_bits dfe_data [expr {10 * $pair}] [expr {10 * $pair + 9}]] \
-    "slc_valid\[$pair\]" [bus_bits slc_dec [expr {8 * $pair}] [expr {8 * $pair + 7}]] \
-    [bus_bits slc_err [expr {8 * $pair}] [expr {8 * $pair + 7}]]]
-  set_io_pin_constraint -pin_names $west_pins -region left:[expr {$bottom + 10}]-[expr {$top - 10}]
-  set_io_pin_constraint -pin_names $east_pins -region right:[expr {$bottom + 10}]-[expr {$top - 10}]
-}
-
-# Core clock and reset on the west edge, midway up the FIR band
-set band_middle [expr {($band_top + $band_bottom) / 2.0}]
-set_io_pin_constraint -pin_names {clk rst_n} -region left:[expr {$band_middle - 10}]-[expr {$band_middle + 10}]
-
-# Register port and management clock on the north edge, west of the histograms
-set north_pins [concat reg_req reg_wr reg_ack mclk mrst_n [bus_bits reg_addr 0 7] [bus_bits reg_wdata 0 15] [bus_bits reg_rdata 0 15]]
-set_io_pin_constraint -pin_names $north_pins -region top:[expr {$core_left + 20}]-[expr {$north_row_left - 20}]
-
-# Test pins on the south edge, in the channel between the second and third capture columns
-set test_x [expr {$keepout_width + 2 * ($capture_width + $capture_gap)}]
-set test_pins [concat scan_en test_mode [bus_bits scan_in 0 7] [bus_bits scan_out 0 7]]
-set_io_pin_constraint -pin_names $test_pins -region bottom:[expr {$test_x + $macro_halo}]-[expr {$test_x + $capture_gap - $macro_halo}]
 
 # A later revision for the same place in the chip takes its pins from a placement file instead
 if {[info exists ::env(PIN_PLACEMENT)] && $::env(PIN_PLACEMENT) ne ""} {

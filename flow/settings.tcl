@@ -28,6 +28,32 @@ set keepout_height_fraction 0.3
 set keepout_width [expr {$keepout_width_fraction * $die_width}]
 set keepout_height [expr {$keepout_height_fraction * $die_height}]
 
+# Square outline of revision D0 (OUTLINE=square), the second chip's slot (specification, section
+# "Revision D0"). The fuse bank keeps its size, 534 x 400.5 um at the southwest corner, whatever
+# the die's size, so the keep-out is fixed in um and its fractions follow from the die. The first
+# layout takes 1,898 x 1,898 um, where C0's finished cells and macros of release 1.3 come to 62%
+# of the core outside the keep-out; DIE_WIDTH tries another size. The FIR band lies between the
+# rows above the store, whose place is fixed by the keep-out, and the margin logic under the lower
+# row of histogram SRAMs, whose place follows the north edge.
+set outline requirements
+if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne ""} {
+  if {$::env(OUTLINE) ne "square"} {
+    error "OUTLINE is square or empty, not $::env(OUTLINE)"
+  }
+  set outline square
+  set die_width 1898.0
+  if {[info exists ::env(DIE_WIDTH)] && $::env(DIE_WIDTH) ne ""} {
+    set die_width $::env(DIE_WIDTH)
+  }
+  set die_height $die_width
+  set keepout_width 534.0
+  set keepout_height 400.5
+  set keepout_width_fraction [expr {$keepout_width / $die_width}]
+  set keepout_height_fraction [expr {$keepout_height / $die_height}]
+  set fir_band_bottom 560.0
+  set fir_band_top [expr {$die_height - 468.0}]
+}
+
 # Macros
 set macro_halo 15.0
 set margin_macro RM_IHPSG13_2P_256x16_c2_bm_bist

@@ -2,7 +2,8 @@
 #
 # Seen to fail on copies of the placed design with one cell moved into the keep-out, afe_data[0]
 # moved to the north edge, a histogram memory turned MX, and one scan data pin disconnected, and
-# on the final design whose rows began at the keep-out's edge.
+# on the final design whose rows began at the keep-out's edge; in the square outline of revision
+# D0, also on copies with the store turned R0 and the die made wider than tall.
 
 source scripts/layout.tcl
 source flow/scan.tcl
@@ -30,11 +31,16 @@ proc wire_shapes {wire} {
 set die [box_of [$block getDieArea]]
 lassign $die die_x1 die_y1 die_x2 die_y2
 
-# Outline: twice as wide as tall
+# Outline: twice as wide as tall, or square in the square outline of revision D0
 set die_w [expr {$die_x2 - $die_x1}]
 set die_h [expr {$die_y2 - $die_y1}]
-verdict outline [expr {$die_w == 2 * $die_h}] [format "die %.2f x %.2f um, %.0f um2" \
-  [um $die_w] [um $die_h] [expr {[um $die_w] * [um $die_h]}]]
+if {$outline eq "square"} {
+  set outline_right [expr {$die_w == $die_h}]
+} else {
+  set outline_right [expr {$die_w == 2 * $die_h}]
+}
+verdict outline $outline_right [format "die %.2f x %.2f um, %.0f um2, %s outline" \
+  [um $die_w] [um $die_h] [expr {[um $die_w] * [um $die_h]}] $outline]
 
 # Keep-out: no cell, row, pin or wire, and blockages for placement and on every routing layer
 # Cells and rows keep the distance by which the cells' wells and implants reach past their outlines.
@@ -124,6 +130,12 @@ foreach inst [$block getInsts] {
 }
 set band_bottom [lindex $keepout 3]
 set band_top [expr {$north_row_y - round($macro_halo * $dbu)}]
+# In the square outline the band lies between the rows above the store and the margin logic
+# under the lower histogram row, at the heights that the settings give
+if {$outline eq "square"} {
+  set band_bottom [expr {$die_y1 + round($fir_band_bottom * $dbu)}]
+  set band_top [expr {$die_y1 + round($fir_band_top * $dbu)}]
+}
 set strip [expr {($band_top - $band_bottom) / 4.0}]
 
 # Pin edges

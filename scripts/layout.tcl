@@ -52,9 +52,14 @@ proc box_of {box} {
   return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
-# The keep-out of the design as read, from its own die: the checks judge a layout of any width
+# The keep-out of the design as read, from its own die: the checks judge a layout of any width.
+# In the square outline (OUTLINE=square) the keep-out is the fuse bank at its fixed size.
 set die_box [box_of [$block getDieArea]]
 lassign $die_box die_x1 die_y1 die_x2 die_y2
-set keepout [list $die_x1 $die_y1 \
-  [expr {$die_x1 + round($keepout_width_fraction * ($die_x2 - $die_x1))}] \
-  [expr {$die_y1 + round($keepout_height_fraction * ($die_y2 - $die_y1))}]]
+if {$outline eq "square"} {
+  set keepout [list $die_x1 $die_y1 [expr {$die_x1 + round($keepout_width * $dbu)}] [expr {$die_y1 + round($keepout_height * $dbu)}]]
+} else {
+  set keepout [list $die_x1 $die_y1 \
+    [expr {$die_x1 + round($keepout_width_fraction * ($die_x2 - $die_x1))}] \
+    [expr {$die_y1 + round($keepout_height_fraction * ($die_y2 - $die_y1))}]]
+}

@@ -58,6 +58,22 @@ switch $damage {
     set die [$block getDieArea]
     $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] [$die xMax]]
   }
+  store_flipped {
+    foreach inst [$block getInsts] {
+      if {[regexp {^u_store\.} [$inst getName]] && [[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set x [$box xMin]
+        set y [$box yMin]
+        $inst setPlacementStatus PLACED
+        $inst setOrient R0
+        $inst setLocation $x $y
+      }
+    }
+  }
+  die_wide {
+    set die [$block getDieArea]
+    $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + 20 * $dbu}] [$die yMax]]
+  }
   cells_removed {
     set count 0
     foreach inst [$block getInsts] {
