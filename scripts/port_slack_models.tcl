@@ -31,12 +31,13 @@ proc write_port_slacks {file names} {
 # Port constraints moved to the clock port
 # The view SDC counts each port delay from the clock arrival at a reference register pin. The
 # wrapper has no such pin, so each delay is moved by that pin's arrival at this corner: an input
-# arrives that much later and an output is needed that much later. Input delays take the late
-# arrival for setup (-max) and the early one for hold (-min), and output delays the early arrival
-# for setup and the late one for hold, as the timer takes them from the reference pin. Path
-# exceptions name the block's own cells and are left out. The derates stay: the model's
-# clock-to-output arcs are written without them and take them at the instance like any cell's,
-# while its setup and hold arcs already hold the block's derated paths.
+# arrives that much later and an output is needed that much later. Every delay takes the late
+# arrival for setup (-max) and the early one for hold (-min), as sign-off's timer takes them.
+# Note that the layout tool takes the opposite arrival on the capture side of an output check,
+# less the common clock path's pessimism, so its netlist slacks on the view SDC read below
+# sign-off's at the outputs. Path exceptions name the block's own cells and are left out.
+# The derates stay: the model's clock-to-output arcs are written without them and take them at
+# the instance like any cell's, while its setup and hold arcs already hold the block's derated paths.
 if {$step eq "ports"} {
   set corner $::env(PORT_CORNER)
   set views $::env(PORT_VIEWS)
@@ -84,10 +85,9 @@ if {$step eq "ports"} {
       puts "reference pin $pin, $clock at $corner: early $early ns, late $late ns"
     }
     lassign [dict get $arrivals $pin] early late
-    if {$command eq "set_input_delay"} {
-      set shift [expr {$side eq "max" ? $late : $early}]
-    } else {
-      set shift [expr {$side eq "max" ? -$early : -$late}]
+    set shift [expr {$side eq "max" ? $late : $early}]
+    if {$command eq "set_output_delay"} {
+      set shift [expr {-$shift}]
     }
     lappend kept [format "%s %.6f -clock \[get_clocks {%s}\] -%s -add_delay %s" $command [expr {$delay + $shift}] $clock $side $ports]
     incr moved
@@ -164,7 +164,8 @@ if {$step eq "model"} {
 # PORT_SLACK_COLUMNS lists label, session (model or netlist) and title of each column of ours.
 # Each entry of PORT_SLACK_BUILDS is REVISION=SIGN_OFF_FOLDER=WORK_FOLDER. Sign-off's figure is the
 # worst slack of the endpoints whose worst path starts at one of the ports (inputs) or ends at
-# one (outputs), since its sta.tsv gives one path an endpoint.
+# one (outputs), since its sta.tsv gives one path an endpoint. The inputs get one row a check, and
+# the outputs a row for each kind, named by the port's prefix (dfe_, reg_, scan_).
 if {$step eq "table"} {
   set corner_folders {slow slow_1p08V_125C fast fast_1p32V_m40C}
   set signoff_types {input,max setup input,min hold output,max {output setup} output,min {output hold}}
@@ -179,13 +180,13 @@ if {$step eq "table"} {
     return $lines
   }
 
-  # {slack port} of the worst port of a direction
-  proc worst_ours {file direction side} {
+  # {slack port} of the worst port of a direction whose name matches a pattern
+  proc worst_ours {file direction pattern side} {
     set worst {}
     foreach line [read_lines $file] {
       lassign [split $line "\t"] port port_direction setup hold
       set slack [expr {$side eq "max" ? $setup : $hold}]
-      if {$port_direction ne $direction || $slack eq ""} continue
+      if {$port_direction ne $direction || $slack eq "" || ![string match $pattern $port]} continue
       if {![llength $worst] || $slack < [lindex $worst 0]} {
         set worst [list $slack $port]
       }
@@ -193,13 +194,13 @@ if {$step eq "table"} {
     return $worst
   }
 
-  proc worst_signoff {file ports direction type side} {
+  proc worst_signoff {file ports direction pattern type side} {
     set worst {}
     foreach line [read_lines $file] {
       set fields [split $line "\t"]
       if {[lindex $fields 0] ne "slack" || [lindex $fields 1] ne $side || [lindex $fields 2] ne $type} continue
       set port [lindex $fields [expr {$direction eq "input" ? 6 : 5}]]
-      if {![dict exists $ports $port]} continue
+      if {![dict exists $ports $port] || ![string match $pattern $port]} continue
       set slack [lindex $fields 4]
       if {![llength $worst] || $slack < [lindex $worst 0]} {
         set worst [list $slack $port]
@@ -233,15 +234,37 @@ if {$step eq "table"} {
         dict set ports $port 1
       }
     }
-    foreach {direction check corner side} {input setup slow max output setup slow max input hold fast min output hold fast min} {
+
+    # Output kinds
+    set kinds {}
+    lassign $::env(PORT_SLACK_COLUMNS) label session
+    foreach line [read_lines $work/${label}_slow_$session.tsv] {
+      lassign [split $line "\t"] port port_direction
+      if {$port_direction eq "output" && [regexp {^[A-Za-z0-9]+_} $port prefix]} {
+        dict set kinds $prefix 1
+      }
+    }
+    set rows {}
+    foreach {check corner side} {setup slow max hold fast min} {
+      lappend rows input * $check $corner $side
+      foreach prefix [lsort [dict keys $kinds]] {
+        lappend rows output $prefix* $check $corner $side
+      }
+    }
+
+    foreach {direction pattern check corner side} $rows {
       puts "   * - $revision"
-      puts "     - $direction, $check at $corner"
+      if {$pattern eq "*"} {
+        puts "     - $direction, $check at $corner"
+      } else {
+        puts "     - $direction ``$pattern``, $check at $corner"
+      }
       foreach {label session title} $::env(PORT_SLACK_COLUMNS) {
         set file $work/${label}_${corner}_$session.tsv
-        puts "     - [cell [worst_ours $file $direction $side] $file]"
+        puts "     - [cell [worst_ours $file $direction $pattern $side] $file]"
       }
       set tsv $signoff/timing/func/[dict get $corner_folders $corner]/sta.tsv
-      puts "     - [cell [worst_signoff $tsv $ports $direction [dict get $signoff_types $direction,$side] $side] $tsv]"
+      puts "     - [cell [worst_signoff $tsv $ports $direction $pattern [dict get $signoff_types $direction,$side] $side] $tsv]"
     }
   }
 }
