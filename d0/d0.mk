@@ -8,12 +8,13 @@
 
 D0_BUILD ?= build/ffe_d0
 
-# Die side in um: the locked window is 1,870 to 1,920 um, square within 0.5%
+# Die side in um for a trial, in place of the size fixed in flow/settings.tcl (1,900.5 um); the
+# locked window is 1,870 to 1,920 um, square within 0.5%
 D0_DIE_WIDTH ?=
 
-# Lead of each SRAM instance on D0's own tree (d0/sram_leads.tcl, empty until it is set from
-# D0's routed tree); the leads by SRAM kind are C0's
-D0_MACRO_CLOCK_LEAD_FILE ?=
+# Lead of each SRAM instance, set on D0's own routed tree (d0/sram_leads.tcl); the leads by SRAM kind
+# are C0's
+D0_MACRO_CLOCK_LEAD_FILE ?= d0/sram_leads.tcl
 
 D0_MAKE = $(MAKE) --no-print-directory BUILD=$(D0_BUILD) RTL_DIR=$(C0_RTL_DIR) PIN_PLACEMENT= \
   OUTLINE=square DIE_WIDTH=$(D0_DIE_WIDTH) FLOORPLAN_OUTLINE_FILES="d0/macros.tcl d0/pins.tcl" \
@@ -110,3 +111,25 @@ d0-power-sources:
 d0-power-sources-check:
 	$(MAKE) --no-print-directory power-sources-check POWER_SOURCES=$(D0_POWER_SOURCES) POWER_SOURCE_DEFS=$(D0_BUILD)/final.def \
 	  ABSTRACT_WORK=$(D0_BUILD)/power_sources
+
+# Worst setup path by named group, and cell area by unit against region area, on D0's placed
+# design and on the finished design, the latter with the wires of the routed tree's extraction
+.PHONY: d0-groups d0-regions
+d0-groups: d0-flow
+	$(D0_MAKE) groups GROUP_STAGE=2_place
+	$(D0_MAKE) $(D0_BUILD)/reports/final_clocks.txt
+	$(D0_MAKE) groups GROUP_STAGE=final GROUP_SPEF=$(D0_BUILD)/reports/final_clocks.spef
+
+d0-regions: d0-flow
+	$(D0_MAKE) regions REGION_STAGE=2_place
+	$(D0_MAKE) regions REGION_STAGE=final
+
+# Correlation of the flow's slacks with sign-off's on the finished D0, as on C0 (c0/c0.mk): the
+# 200 worst setup endpoints of sign-off's functional mode at the slow corner and its 200 worst hold
+# endpoints at the fast corner, 20 ps at the worst endpoint and 50 ps at every one
+.PHONY: d0-correlation d0-correlation-case
+d0-correlation:
+	$(MAKE) --no-print-directory c0-correlation C0_BUILD=$(D0_BUILD) CORRELATION_SIGNOFF=build/signoff/ffe_d0
+
+d0-correlation-case: d0-correlation
+	$(MAKE) --no-print-directory c0-correlation-case C0_BUILD=$(D0_BUILD) CORRELATION_SIGNOFF=build/signoff/ffe_d0

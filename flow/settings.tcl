@@ -31,8 +31,12 @@ set keepout_height [expr {$keepout_height_fraction * $die_height}]
 # Square outline of revision D0 (OUTLINE=square), the second chip's slot (specification, section
 # "Revision D0"). The fuse bank keeps its size, 534 x 400.5 um at the southwest corner, whatever
 # the die's size, so the keep-out is fixed in um and its fractions follow from the die. The first
-# layout takes 1,898 x 1,898 um, where C0's finished cells and macros of release 1.3 come to 62%
-# of the core outside the keep-out; DIE_WIDTH tries another size. The FIR band lies between the
+# layout took 1,898 x 1,898 um, where C0's finished cells and macros of release 1.3 come to 62%
+# of the core outside the keep-out. D0's own first routed design there held 1,566,440 um2 of
+# standard cells and 505,588 um2 of SRAMs, 62.09% of the core less the keep-out (3,336,994 um2);
+# 62.0% needs 3,341,981 um2, 2.65 um more core width at the same 498 rows, so the die is fixed at
+# 1,900.5 um a side (2.40 um more core, five sites), 62.01% on those cells. DIE_WIDTH tries
+# another size. The FIR band lies between the
 # rows above the store, whose place is fixed by the keep-out, and the margin logic under the lower
 # row of histogram SRAMs, whose place follows the north edge.
 set outline requirements
@@ -41,7 +45,7 @@ if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne ""} {
     error "OUTLINE is square or empty, not $::env(OUTLINE)"
   }
   set outline square
-  set die_width 1898.0
+  set die_width 1900.5
   if {[info exists ::env(DIE_WIDTH)] && $::env(DIE_WIDTH) ne ""} {
     set die_width $::env(DIE_WIDTH)
   }
