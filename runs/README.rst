@@ -175,7 +175,7 @@ is standard cells without fill, macros excluded.
      - +0.096
      - 0 (3 gcell edges over adjusted capacity, none short of tracks)
      - 0
-     - 89,504 placed
+     - 89,491 placed
      - 1,564,962
 
 Records:

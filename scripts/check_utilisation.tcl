@@ -8,14 +8,16 @@ source scripts/layout.tcl
 set cell_area 0
 set macro_area 0
 set cells 0
+set macros 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[is_filler $master]} continue
-  incr cells
   set area [expr {[$master getWidth] * double([$master getHeight])}]
   if {[$master isBlock]} {
+    incr macros
     set macro_area [expr {$macro_area + $area}]
   } else {
+    incr cells
     set cell_area [expr {$cell_area + $area}]
   }
 }
@@ -27,8 +29,8 @@ set keepout_area [overlap $core $keepout]
 set specification_pct [expr {100.0 * ($cell_area + $macro_area) / ($core_area - $keepout_area)}]
 set signoff_pct [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set square [expr {double($dbu) * $dbu}]
-puts [format "placed cells %d, standard cells %.0f um2, macros %.0f um2, core %.0f um2, keep-out in the core %.0f um2" \
-  $cells [expr {$cell_area / $square}] [expr {$macro_area / $square}] [expr {$core_area / $square}] [expr {$keepout_area / $square}]]
+puts [format "placed cells %d and %d macros, standard cells %.0f um2, macros %.0f um2, core %.0f um2, keep-out in the core %.0f um2" \
+  $cells $macros [expr {$cell_area / $square}] [expr {$macro_area / $square}] [expr {$core_area / $square}] [expr {$keepout_area / $square}]]
 puts [format "utilisation, keep-out excluded (specification) %.1f%%" $specification_pct]
 puts [format "utilisation, keep-out counted (sign-off's utilisation_pct) %.1f%%" $signoff_pct]
 

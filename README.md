@@ -46,7 +46,8 @@ in 24 minutes.
   (targets 20 and 50 ps). With the layout tool's own extraction it had been -22.3 and 110.9 ps.
 - **C0 signed off** at 5.555 ns on its build of commit `d091238`: setup +0.122 ns, hold
   +0.096 ns, 119.60 mW at the workload (release 1.2: +0.077, +0.085 ns, 120.69 mW; bound
-  148.1 mW), 89,504 placed cells, 1,564,962 um2 of standard cells (whole sign-off with
+  148.1 mW), 89,491 placed cells by sign-off's count (standard cells; the project's
+  utilisation check counts the 13 SRAMs as well and reads 89,504), 1,564,962 um2 of standard cells (whole sign-off with
   `--record`, `runs/signoff_c0.rst`, part "Release 1.3").
 - **C0's area**: 62.8% by the project's check (release 1.2: 63.5%), a listed miss against
   62.5% after three levers: reduced spare clusters -29,088 um2 (2.57% of cell area in 258
@@ -167,7 +168,7 @@ and its "checks" come from the project's own checks of that build, whose final D
 | FIR throughput | one output per accepted sample | 1.000 in every bench run | 1.000 | 1.000 | 1.000 | release run |
 | LMS pass | at most 256 x TAPS / 4 = 1,664 cycles | 1,662 (ratio 0.9988) | 1,662 | 1,662 | 1,662 | bench, release run |
 | prune settling | at most 7 windows at 26 taps, no timeout | 2 windows after the first warning (bench run `cursor`) | 2 windows | 2 windows | 2 windows | release run |
-| size | about 110,000 placed cells, TAPS 12 to 26 | TAPS 26, the largest allowed: 79,052 cells synthesized, 95,411 placed; the planned 110,000 is corrected to this measured size | 79,316 cells synthesized from the patched RTL; the same 95,411 placed cells | 68,290 cells synthesized from A1's RTL with the power patch, 84,826 placed; the clock gates replace about 7,800 hold multiplexers | 73,937 cells synthesized (ceiling 150,000), 89,504 placed; Booth digits, sample copies and faster arithmetic for 5.555 ns | release run |
+| size | about 110,000 placed cells, TAPS 12 to 26 | TAPS 26, the largest allowed: 79,052 cells synthesized, 95,411 placed; the planned 110,000 is corrected to this measured size | 79,316 cells synthesized from the patched RTL; the same 95,411 placed cells | 68,290 cells synthesized from A1's RTL with the power patch, 84,826 placed; the clock gates replace about 7,800 hold multiplexers | 73,937 cells synthesized (ceiling 150,000), 89,491 placed; Booth digits, sample copies and faster arithmetic for 5.555 ns | release run |
 | SRAM macros | 13, 505,588 um2 | 13, 505,588 um2 | the same | the same macros in the same places | the same macros in the same places | release run |
 | outline | twice as wide as tall, 62% utilisation with spares, fixed at RTL freeze; die 3,564,400 to 3,564,500 um2 | 2,670 x 1,335 um (3,564,450 um2); 62.3% finished (keep-out excluded), 58.6% by sign-off's reading | the same | the same outline; 60.3% finished (keep-out excluded), a listed miss, see "Open" | the same outline; 62.8% finished (keep-out excluded; release 1.2: 63.5%), a listed miss against 62.5%, see "Open" | checks, release run |
 | keep-out | southwest, 0.2 W x 0.3 H, all layers | 534 x 400.5 um, empty on every layer of the GDS | the same | empty on every layer of the GDS | empty on every layer of the GDS | checks |
