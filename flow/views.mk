@@ -31,7 +31,8 @@ VIEW_CAP_FACTOR_fast = 0.88
 # and the tool, the layout tool unless $(5) names another
 define run_view
 	mkdir -p $(1)/views $(1)/views_work $(1)/logs
-	env RESULTS_DIR=$(1) VIEWS_DIR=$(1)/views VIEWS_WORK_DIR=$(1)/views_work THREADS=$(THREADS) VIEW_STEP=$(2) $(4) \
+	env RESULTS_DIR=$(1) VIEWS_DIR=$(1)/views VIEWS_WORK_DIR=$(1)/views_work THREADS=$(THREADS) VIEW_STEP=$(2) \
+	  OUTLINE=$(VIEW_OUTLINE_$(notdir $(1))) $(4) \
 	  $(or $(5),$(PNR_EXE)) -exit flow/views.tcl > $(1)/logs/views_$(3).log 2>&1 || { tail -30 $(1)/logs/views_$(3).log; exit 1; }
 endef
 
@@ -58,6 +59,11 @@ endef
 # keyed by the folder's name (revision C0's functional mode runs its core clock at 180 MHz)
 view_mode_sdc = $(or $(VIEW_MODE_SDC_$(notdir $(1))_$(2)),constraints/ffe_$(2).sdc)
 VIEW_MODE_SDC_$(notdir $(C0_BUILD))_func = $(C0_SDC_FILE)
+VIEW_MODE_SDC_$(notdir $(D0_BUILD))_func = $(C0_SDC_FILE)
+
+# The outline of a build folder: revision D0's is square (OUTLINE=square), the others the
+# requirements'
+VIEW_OUTLINE_$(notdir $(D0_BUILD)) = square
 
 # The view rule of one mode's constraints: build folder, mode, constraints
 # The rule ends in an empty line, so that the rules of several modes stay apart.
@@ -79,7 +85,7 @@ $(1)/views/ffe.gds: $(1)/final.gds
 $(1)/views/ffe.lef $(1)/views/ffe.v $(1)/views/ffe_pg.v &: $(1)/final.odb flow/views.tcl flow/settings.tcl scripts/check_views.tcl
 	$$(call run_view,$(1),abstract,abstract)
 	$$(call check_outputs,$(1)/views/ffe.lef $(1)/views/ffe.v $(1)/views/ffe_pg.v)
-	tclsh scripts/check_views.tcl $(1)/views/ffe.v $(1)/views/ffe.lef
+	env OUTLINE=$(VIEW_OUTLINE_$(notdir $(1))) tclsh scripts/check_views.tcl $(1)/views/ffe.v $(1)/views/ffe.lef
 
 # One nominal extraction, then each corner's copy
 $(1)/views_work/ffe_nominal.spef: $(1)/final.odb flow/views.tcl
@@ -110,7 +116,7 @@ $(VIEW_CORNERS:%=$(1)/views/ffe_%.lib): $(1)/views/ffe_%.lib: $(1)/final.odb $(1
   $(1)/views_work/liberty_func.sdc $(1)/views/ffe.v flow/views.tcl scripts/check_views.tcl
 	$$(call run_view,$(1),liberty,liberty_$$*,VIEW_CORNER=$$* VIEW_LIB_FILES="$$(VIEW_LIB_FILES_$$*)" VIEW_SDC=$(1)/views_work/liberty_func.sdc)
 	$$(call check_outputs,$$@)
-	tclsh scripts/check_views.tcl $(1)/views/ffe.v $$@
+	env OUTLINE=$(VIEW_OUTLINE_$(notdir $(1))) tclsh scripts/check_views.tcl $(1)/views/ffe.v $$@
 endef
 
 $(foreach build,$(sort $(VIEW_BUILDS)),$(eval $(call view_rules,$(build))))
@@ -137,17 +143,18 @@ VIEW_REVISION_ffe = A0
 VIEW_REVISION_ffe_a1 = A1
 VIEW_REVISION_ffe_b0 = B0
 VIEW_REVISION_ffe_c0 = C0
+VIEW_REVISION_ffe_d0 = D0
 view_revision = $(or $(VIEW_REVISION_$(notdir $(1))),$(error $(1): the folder's name gives no revision))
 view_folders = $(foreach build,$(VIEW_BUILDS),$(call view_revision,$(build))=$(build)/views)
 
 # Views against those of a release
 # The manifest holds each view's content hash with its dates left out, and its key figures.
-# A0, A1 and B0 keep their layouts after release 1.2, so the comparison fails if their GDS,
-# abstract or netlists change. C0's implementation changes, and its views may change with it.
+# A0, A1, B0 and C0 keep their layouts after release 1.3, so the comparison fails if their GDS,
+# abstract or netlists change. Revision D0 is new in release 1.4 and has no views to compare.
 # 'make views-manifest' writes the manifest from the release's own build folders.
-VIEW_RELEASE = 1.2
+VIEW_RELEASE = 1.3
 VIEW_MANIFEST = runs/views_release_$(subst .,_,$(VIEW_RELEASE)).tsv
-VIEW_KEPT_LAYOUTS = A0,A1,B0
+VIEW_KEPT_LAYOUTS = A0,A1,B0,C0
 view_compare = python3 scripts/compare_views.py compare --release $(VIEW_RELEASE) --kept $(VIEW_KEPT_LAYOUTS) $(VIEW_MANIFEST)
 
 views-manifest:

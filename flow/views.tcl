@@ -35,6 +35,11 @@ if {$step eq "abstract"} {
   set die_y2 [expr {[$die yMax] / double($dbu)}]
   set keepout_x2 [expr {$die_x1 + $keepout_width_fraction * ($die_x2 - $die_x1)}]
   set keepout_y2 [expr {$die_y1 + $keepout_height_fraction * ($die_y2 - $die_y1)}]
+  # In the square outline of revision D0 (OUTLINE=square) the keep-out is the fuse bank at its size
+  if {$outline eq "square"} {
+    set keepout_x2 [expr {$die_x1 + $keepout_width}]
+    set keepout_y2 [expr {$die_y1 + $keepout_height}]
+  }
   set east_part [format "%.3f %.3f %.3f %.3f" $keepout_x2 $die_y1 $die_x2 $die_y2]
   set north_part [format "%.3f %.3f %.3f %.3f" $die_x1 $keepout_y2 $keepout_x2 $die_y2]
 

@@ -84,7 +84,7 @@ proc overlaps {a b} {
 
 proc check_lef {path} {
   global ports chip_layers block_metals top_strap_layer pin_layer_horizontal pin_layer_vertical
-  global keepout_width_fraction keepout_height_fraction
+  global keepout_width_fraction keepout_height_fraction outline keepout_width keepout_height
 
   # Shapes by pin and of the obstructions
   set size {}
@@ -139,6 +139,9 @@ proc check_lef {path} {
   }
   lassign $size width height
   set keepout [list 0 0 [expr {$keepout_width_fraction * $width}] [expr {$keepout_height_fraction * $height}]]
+  if {$outline eq "square"} {
+    set keepout [list 0 0 $keepout_width $keepout_height]
+  }
 
   # Pins against ports
   set supplies [dict keys [dict filter $uses value {[PG][OR]*}]]
