@@ -75,6 +75,15 @@ step fir-compare make fir-compare
 step fir-compare-cases make fir-compare-cases
 step c0-abstract make c0-abstract THREADS="$THREADS"
 
+# Revision D0, C0 in the square outline: the flow through detailed routing on C0's RTL, the
+# proof of its netlist against C0's RTL, its floorplan, keep-out, spare and utilisation checks,
+# and the floorplan checks on damaged copies of its placed design
+step d0-flow make d0-flow THREADS="$THREADS"
+step d0-equivalence make d0-equivalence THREADS="$THREADS"
+step d0-checks make d0-checks
+step d0-utilisation make d0-utilisation
+step d0-check-cases make d0-check-cases THREADS="$THREADS"
+
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
   echo "failed steps: ${failed_steps[*]}"

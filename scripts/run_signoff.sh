@@ -1,11 +1,12 @@
 #!/usr/bin/env bash
-# Release sign-off of the four revisions: every step runs, and the run fails if any step does.
-# A0 is rebuilt to GDS, A1 is built from A0's finished database by the ECO, and B0 and C0 from
-# their own RTL. The sign-off command then runs with --release on each configuration in turn,
-# each followed by the hand-off views of its revision, while the project's own checks run beside
-# it, and the views are compared with those of release 1.2. SIGNOFF_MODE is --release by default. The sign-off command compares a release with the
-# figures of runs/signoff.csv and refuses to write them in the same run, so SIGNOFF_MODE=--record
-# renews that file in a run of its own.
+# Release sign-off of the five revisions: every step runs, and the run fails if any step does.
+# A0 is rebuilt to GDS, A1 is built from A0's finished database by the ECO, B0 and C0 from their
+# own RTL, and D0 from C0's RTL in its square outline. The sign-off command then runs with
+# --release on each configuration in turn, each followed by the hand-off views of its revision,
+# while the project's own checks run beside it; the views of A0 to C0 are compared with those of
+# release 1.3. SIGNOFF_MODE is --release by default. The sign-off command compares a release with
+# the figures of runs/signoff.csv and refuses to write them in the same run, so
+# SIGNOFF_MODE=--record renews that file in a run of its own.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -72,14 +73,17 @@ step a1-eco make a1 THREADS="$THREADS"
 step a1-spares-list git diff --exit-code doc/a1_spares.rst
 step b0-flow make b0 b0-gates THREADS="$THREADS"
 step c0-flow make c0 c0-gates c0-macro-clocks c0-endpoints c0-tap-order THREADS="$THREADS"
+step d0-flow make d0 d0-gates d0-macro-clocks d0-endpoints d0-groups d0-regions THREADS="$THREADS"
 
 # After the builds no make call may start one again: two make runs side by side would otherwise
 # both rewrite the stages' input hashes.
-keep="-o build/ffe/final.odb -o build/ffe/2_place.odb -o build/ffe_a1/final.odb -o build/ffe_b0/final.odb -o build/ffe_c0/final.odb"
+keep="-o build/ffe/final.odb -o build/ffe/2_place.odb -o build/ffe_a1/final.odb -o build/ffe_b0/final.odb -o build/ffe_c0/final.odb -o build/ffe_d0/final.odb -o build/ffe_d0/2_place.odb"
 
-# Sign-off and views, one revision at a time, then the views of all four against release 1.2's,
-# the port slacks of their timing models and C0's correlation of flow and sign-off slacks
+# Sign-off and views, one revision at a time, then the views of A0 to C0 against release 1.3's,
+# the port slacks of all five revisions' timing models, and C0's and D0's correlation of flow and
+# sign-off slacks
 all_builds="build/ffe build/ffe_a1 build/ffe_b0 build/ffe_c0"
+five_builds="$all_builds build/ffe_d0"
 signoff_and_views() {
   step a0-signoff signoff_pass ffe
   step a0-views make $keep views VIEW_BUILDS=build/ffe THREADS="$THREADS"
@@ -94,9 +98,13 @@ signoff_and_views() {
   step c0-abstract make $keep c0-abstract
   step c0-correlation make $keep c0-correlation THREADS="$THREADS"
   step c0-correlation-case make $keep c0-correlation-case THREADS="$THREADS"
+  step d0-signoff signoff_pass ffe_d0
+  step d0-views make $keep views VIEW_BUILDS=build/ffe_d0 THREADS="$THREADS"
+  step d0-correlation make $keep d0-correlation THREADS="$THREADS"
+  step d0-correlation-case make $keep d0-correlation-case THREADS="$THREADS"
   step views-compare make $keep views-compare VIEW_BUILDS="$all_builds"
   step views-compare-case make $keep views-compare-case
-  step views-port-slacks make $keep views-port-slacks VIEW_BUILDS="$all_builds" THREADS="$CHECK_THREADS"
+  step views-port-slacks make $keep views-port-slacks VIEW_BUILDS="$five_builds" THREADS="$CHECK_THREADS"
 }
 signoff_and_views &
 signoff_job=$!
@@ -134,6 +142,13 @@ step c0-fir-compare-cases make $keep fir-compare-cases
 step c0-scan-shift make $keep c0-scan-shift
 step c0-four-state make $keep c0-fourstate
 step power-sources make $keep power-sources-check power-sources-case
+step d0-own-checks make $keep d0-checks THREADS="$CHECK_THREADS"
+step d0-utilisation make $keep d0-utilisation
+step d0-check-cases make $keep d0-check-cases THREADS="$CHECK_THREADS"
+step d0-equivalence make $keep d0-equivalence THREADS="$CHECK_THREADS"
+step d0-scan-shift make $keep d0-scan-shift
+step d0-four-state make $keep d0-fourstate
+step d0-power-sources make $keep d0-power-sources-check
 
 wait "$signoff_job"
 
