@@ -113,10 +113,11 @@ report: $(BUILD)/2_place.odb
 
 # Cell area by unit against the rows' area of each region of the floorplan, on any stage
 REGION_STAGE ?= 2_place
+REGION_POWER ?=
 .PHONY: regions
 regions:
 	mkdir -p $(BUILD)/reports
-	set -o pipefail; env CHECK_STAGE=$(REGION_STAGE) $(call run_openroad,scripts/report_regions.tcl) 2>&1 | grep -v '^\[INFO' \
+	set -o pipefail; env CHECK_STAGE=$(REGION_STAGE) REGION_POWER=$(REGION_POWER) $(call run_openroad,scripts/report_regions.tcl) 2>&1 | grep -v '^\[INFO' \
 	  | tee $(BUILD)/reports/$(REGION_STAGE)_regions.txt
 
 # Worst setup path of clk by named group on any stage (GROUP_STAGE), with the extracted wires of

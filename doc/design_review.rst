@@ -804,3 +804,100 @@ sign-off's own SPEF gave hold within 0.1 ps at the worst endpoint. Severity C (t
 target of 20 ps). Commit d091238 extracts C0's routed design with OpenROAD for the hold ECO and
 C0's reports (``ROUTED_EXTRACTION=openroad``): the correlation then reads -2.0 ps at the worst
 setup endpoint and 0.0 ps at the worst hold endpoint, 12.4 and 7.0 ps at most.
+
+
+Review of revision D0
+=====================
+
+The plan of revision D0 (C0 in the square outline of a second chip, the architecture's section on
+D0) was worked through once before the work. Four faults were found and fixed in the plan; no
+requirement was eased. Figures below come from D0's build of commit d975317 (``make d0
+THREADS=8``, final DEF md5 6e4a70c5..., the same as the trial build with the third lead setting)
+and its whole sign-off (D0's run record), unless another build is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 5 30 28 22 8
+
+   * - id
+     - sev
+     - failing case
+     - fix
+     - covered by
+     - state
+   * - DR-30
+     - A
+     - The requirements fix the outline twice as wide as tall and the keep-out as a fifth of the
+       width by 30% of the height; D0's plan and limits fix a square with a 534 x 400.5 um
+       keep-out (0.28 x 0.21 of the square). The requirements' fractions applied to a square
+       (380 x 569 um) would not hold the 534 um fuse bank.
+     - D0's outline is the second chip's, a target of the derivative as C0's clock is of C0;
+       A0 to C0 keep the requirements' outline. The keep-out is the fuse bank itself, kept at
+       its size at the same corner (``OUTLINE=square`` fixes it in um).
+     - The specification's section "Revision D0"; D0's keep-out check (all layers, no grid, no
+       cell, the GDS included) at 534 x 400.5 um; A0 to C0 signed off unchanged in the release
+       run.
+     - passed: ``make d0-checks`` reads 0 objects in the keep-out and 0 GDS layers with shapes
+       in it; its damaged case with a cell moved in is rejected. A0 to C0: see the release 1.4
+       run record.
+   * - DR-31
+     - B
+     - All 342 signal pins of the 64x64 store are on Metal2 along its 784 um long edge. Placed
+       R0 above the fuse bank, 222 of them (DIN, DOUT, address, clock) face the keep-out with
+       only the 15 um halo to leave by; R90 needs 784 um of height where about 95 um is free.
+     - The store is placed MX at y = 415.5 um, pins facing north; its read and input
+       registers, the arbiter, the loader and the prune controller sit in the rows above the
+       pin edge; the FIR band starts at 560 um.
+     - Store read and input setup and hold at placement and finished; the SRAM clock report;
+       global-route overflow around the store.
+     - passed: store read +0.892 ns and store inputs +0.527 ns at slow with maximum RC on the
+       finished design (C0: +0.795, +0.753), input hold +1.110 ns at slow and +0.129 ns at fast
+       (SRAM clock report); global routing left 2 gcell edges over capacity on Metal2 (their places are
+       not reported), with the tightest area in the band at (547, 1,253) um, 90% full; the floorplan check's damaged case with
+       the store turned R0 is rejected.
+   * - DR-32
+     - B
+     - The plan put all four pairs' margin logic in the 120 um channel of the north block
+       (about 79,000 um2 of rows against 840 flops alone, about 53,000 um2, plus adders), and
+       the lower row faced north, away from the band, so the lowest pair's ``slc_err`` would run
+       1,150 to 1,400 um.
+     - Both rows R0, pins facing south; the channel holds the upper row's pairs, the other two
+       pairs' logic lies between the lower row and the band. ``d0/macros.tcl`` chooses each
+       pair's memory from the ``slc_err`` distances (the longest of the four the shortest):
+       pair 3 lower east (998 um), pair 2 upper east, pair 1 lower west, pair 0 upper west
+       (1,060 um).
+     - Placement density in the histogram block; the error-to-bin-address and histogram groups
+       at slow with maximum RC; sign-off.
+     - passed: the histogram block's rows are 50.3% used on the placed design; ``slc_err`` to
+       bin address +0.820 ns (C0: +0.881), histogram read +0.559 ns, histogram inputs
+       +0.299 ns (C0: +0.388, +0.597) on the finished design; SIGNOFF PASS.
+   * - DR-33
+     - C
+     - The plan compared the band with A1's pin window and called it 30% taller; A1's band is
+       774 um (2.06 mm2), D0's about 870 by 1,880 um (1.64 mm2), 20% less area.
+     - Figures corrected; the band is budgeted by area from C0's cells by unit, with the
+       north-west beside the histogram block counted for the FIR cells that the band does not
+       hold.
+     - Cell area by unit against region area at the trial placement (``make regions``,
+       ``scripts/report_regions.tcl``), in D0's run record.
+     - passed: at the trial placement (1,898 um) the band's 1.638 mm2 of rows held
+       0.974 mm2 of cells (59.4%); of the four pairs' 1.014 mm2, 0.164 mm2 of pair 0 lay in the
+       north-west and 0.128 mm2 of pair 3 in the south band, as the plan allows.
+
+Found later: the hold stage's slack at a capture SRAM's enable
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On D0's build with the third lead setting the hold stage's log reads a worst setup slack of
+-0.114 ns at ``u_cap2.buffer[0]``'s ``A_MEN`` at the slow corner, where the project's group and
+SRAM clock reports on the OpenROAD extraction of the same design read +0.654 ns on the same path
+and sign-off's timing reads setup +0.222 ns as its worst. The difference of 0.77 ns on one SRAM
+pin is not traced. Severity C: the endpoint is not among sign-off's 200 worst, so the
+correlation check does not see it, and the flow's repairs act on the smaller figure. Open.
+
+Found later: a stale list of feed points
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+D0's feed points were first written from its floorplan at 1,898 um; at 1,900.5 um one VDD strap
+moves by 2.28 um, and the list still named the old place. The comparison of the committed list
+with one written from the routed DEF (``make d0-power-sources-check``) shows it; the list was
+written again before D0's recorded sign-off. Severity C.

@@ -1474,3 +1474,150 @@ valid patterns of 25 of 32 and 25 of 36 cycles, bursts and idle stretches, extre
 coefficients, commits in valid cycles, prunes and restores beside the main cursor with the
 warning toggling, and ``rst_n`` asserted in traffic. It must fail on C0 with one wrong partial
 product and with the sum chain one stage early (``make fir-compare-cases``).
+
+
+Revision D0
+===========
+
+D0 is revision C0 for a second chip, a compact single-port PHY that takes the equalizer at
+180 MHz in a square slot, with the same AFE and trim fuse bank at its south-west corner. D0 is
+C0's RTL unchanged (B0's RTL with ``c0/timing.patch``, read from C0's build folder, no further
+patch), C0's constraints (``constraints/ffe_c0_func.sdc`` and the test modes) and C0's function,
+interface and limits: 5.555 ns, the port budgets in ns, latency 5, throughput, 8 chains, 13
+SRAMs at full size, IR drop within 3%. Its outline, floorplan, pins, grid, clock tree, spares,
+scan chains and hand-off views are its own. It is not a drop-in for A1: its abstract is its
+own and nothing is frozen against another revision. ``make d0`` builds it in ``build/ffe_d0``
+and ``signoff/ffe_d0.toml`` signs it off. The power budget is the second chip's, 125.6 mW at
+the sustained workload (C0's 119.60 mW of release 1.3 and 5%).
+
+Outline and keep-out
+~~~~~~~~~~~~~~~~~~~~
+
+D0's outline is the second chip's: square, a target of this derivative as C0's clock is of C0.
+The requirements' outline, twice as wide as tall with a keep-out of a fifth of the width by
+30% of the height, stays the target of A0, A1, B0 and C0 and is not eased. The requirements'
+keep-out is the AFE trim fuse bank, a fixed object: 534 x 400.5 um in A1's outline. D0 keeps
+the bank at that size at the die's south-west corner, with no cell, wire or grid on any layer
+(0.28 x 0.21 of D0's side); the same fractions of a square (380 x 569 um) would not hold the
+bank. ``OUTLINE=square`` selects the square outline in ``flow/settings.tcl``, where the keep-out
+is fixed in um, and the floorplan and layout checks judge the square and the fixed keep-out.
+
+The first layout took 1,898 x 1,898 um, where C0's finished cells of release 1.3
+(1,564,962 um2) and the SRAMs (505,588 um2) come to 62% of the core outside the keep-out, with
+A1's core margins. D0's own first routed design there held 1,566,440 um2 of standard cells,
+62.09% by the project's check (``make d0-utilisation``). 62.0% on those cells needs
+3,341,981 um2 of core outside the keep-out, 2.65 um more core width at the same 498 rows, so
+the outline is fixed at **1,900.5 x 1,900.5 um** (3.612 mm2), which adds five sites (2.40 um)
+of core width: 62.01% on the first design's cells. The floorplan was redone at that size. The
+finished design is held to 62% within half a point.
+
+Regions
+~~~~~~~
+
+::
+
+    y=1900.5 +------------------------------------------------------------+
+             | register port, register file, | MGN0 2P     | MGN2 2P     |  upper row, R0,
+             | mclk logic (reg_ pins)        | pairs 0 and 2: channel     |  flush with north
+             |                               | MGN1 2P     | MGN3 2P     |  lower row, R0
+             | FIR cells the band does not   | pairs 1 and 3 margin logic |
+    y~1432   |- - - - - - - - - - - - - - - - - - - - - - - - - - - - - - -|
+      afe    | FIR pair 0                                                 | dfe, slc
+      pins   | FIR pair 1                                                 | pins
+             | FIR pair 2                                                 |
+             | FIR pair 3                                                 |
+    y=560    |- - - - - - - - - - - - - - - - - - - - - - - - - - - - - - -|
+             | store registers, arbiter, loader, prune; LMS                |
+             | 64x64 store, MX, pins north |                                |
+             | KEEP-OUT       | CAP row B (R0, pins down)  |  scan pins     |
+             | 534 x 400.5    |   capture logic channel    |                |
+    y=0      |                | CAP row A (MX, pins up)    |                |
+             +------------------------------------------------------------+
+
+The macros are placed by ``d0/macros.tcl`` and the pin regions set by ``d0/pins.tcl``, both
+sourced by ``flow/floorplan.tcl`` in the square outline; A0's macro and pin parts are
+``flow/macros.tcl`` and ``flow/pins.tcl``.
+
+* South band, to y = 560 um. The 64x64 store lies above the fuse bank from the west edge, at
+  y = 415.5 um (the keep-out's top and a halo), orientation MX. All 342 of its signal pins are
+  on Metal2 along one long edge; R0 would turn 222 of them, DIN, DOUT, address and clock among
+  them, toward the keep-out with only the halo to leave by, and R90 needs 784 um of height.
+  With MX the pin edge faces north, toward the rows where its read and input registers, the
+  store arbiter, the loader and the prune controller sit, and the FIR band starts about 80 um
+  above the store. The eight capture memories lie east of the keep-out from x = 549 um (the
+  keep-out and a halo) in two rows of four, 60 um apart, across a channel of 120 um that holds
+  the capture logic: the lower row MX with its pins up, the upper row R0 with its pins down.
+  Soft blockages keep the placer out of the gaps between the columns, which stay open for the
+  channel's routes north. The LMS lies above the capture rows.
+* FIR band, y = 560 um to 468 um below the north edge (1,432.5 um), four strips of about 218 um,
+  pair 0 at the top. Each pair's ``afe_`` pins are level with its strip on the west edge and its
+  ``dfe_`` and ``slc_`` pins on the east edge. The band (1.64 mm2 of rows) does not hold the four
+  pairs with the LMS, the prune controller and the pairing line; the placer is not fenced, and
+  the FIR cells that the band does not hold lie in the north-west beside the histogram block
+  and in the south band. The core reset synchroniser is fixed at the band's centre, half way
+  across the core (``d0/place_hook.tcl``), as in C0.
+* North-east: the four histogram memories as two rows of two, both R0 with their pins facing
+  south, the upper row flush with the north edge, 60 um apart in a row with a soft blockage
+  between them. The channel of 120 um between the rows holds the margin logic of the upper
+  row's pairs, and the rows between the lower row and the FIR band that of the other two. Each
+  pair's memory is chosen by the floorplan script from the distance between its ``slc_err``
+  pins on the east edge and the place of its margin logic, so that the longest of the four is
+  the shortest (at 1,900.5 um a side): pair 3, whose pins are lowest, takes the lower east
+  memory (998 um), pair 2 the upper east (1,016 um), pair 1 the lower west (1,041 um) and
+  pair 0 the upper west (1,060 um). The register port, the register file and the ``mclk`` logic lie in the
+  north-west under the ``reg_`` pins.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 10 20
+
+   * - edge
+     - ports
+     - pins
+     - place
+   * - west
+     - ``afe_valid[3:0]``, ``afe_data[31:0]``, ``clk``, ``rst_n``
+     - 38
+     - each pair level with its strip; ``clk`` and ``rst_n`` at the band's middle
+   * - east
+     - ``dfe_valid[3:0]``, ``dfe_data[39:0]``, ``slc_valid[3:0]``, ``slc_dec[31:0]``,
+       ``slc_err[31:0]``
+     - 112
+     - 28 per pair, level with its strip
+   * - north
+     - ``reg_*``, ``mclk``, ``mrst_n``
+     - 45
+     - north-west, west of the die's middle
+   * - south
+     - ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``, ``test_mode``
+     - 18
+     - east of the capture memories, clear of every macro
+
+Pins are on Metal3 (west and east) and Metal2 (north and south), placed by the pin placer in
+these regions. Port registers stay at their pins on the balanced tree, as in C0.
+
+Grid
+~~~~
+
+As in A1's floorplan: Metal1 followpins, Metal5 horizontal straps over the SRAMs, TopMetal1
+vertical straps as the block's supply pins, nothing on TopMetal2. The IR check is fed at the
+second chip's TopMetal2 straps on the same plan as the first chip's, every 200 um a net, VSS
+from y = 67.5 um and VDD from y = 167.5 um, where they cross D0's TopMetal1 straps
+(``signoff/ffe_d0_power_sources.toml``, written by ``make d0-power-sources`` from D0's routed
+DEF and compared with it by ``make d0-power-sources-check``).
+
+What D0 takes from C0
+~~~~~~~~~~~~~~~~~~~~~
+
+C0's methods, each set for D0 where the floorplan needs it: the wires by corner with the tree
+on nominal wires, the give-back of setup repair above 0.25 ns, the OpenROAD extraction of the
+routed design, the reduced spare clusters at 2.5% or more of cell area with every cell within
+100 um, port and scan-input buffers kept, scan chains that end on flops with a reset, and the
+core reset synchroniser at the band's centre. The SRAM leads per instance are computed again
+for D0's tree by C0's method (``d0/sram_leads.tcl``, whose header gives each setting and the
+report it came from). C0's fixed spare cluster in the channel of the scan pins has no
+counterpart: D0's scan pins lie in open rows east of the capture memories, which the grid
+reaches.

@@ -75,3 +75,23 @@ ffe_c0,setup_slack_ns,0.122275
 ffe_c0,synth_cells,73937
 ffe_c0,timed_endpoints,111718
 ffe_c0,wire_length_um,3.62523e+06
+ffe_d0,bench_cursor_settle_windows,2
+ffe_d0,bench_fir_outputs_per_valid,1
+ffe_d0,bench_latency_cycles,5
+ffe_d0,bench_lms_pass_cycles,1662
+ffe_d0,bench_taps,26
+ffe_d0,cell_area_um2,1.56956e+06
+ffe_d0,core_area_um2,3.54832e+06
+ffe_d0,die_area_um2,3.6119e+06
+ffe_d0,die_aspect,1
+ffe_d0,excepted_endpoints,44824
+ffe_d0,exceptions,22
+ffe_d0,hold_slack_ns,0.085862
+ffe_d0,lms_pass_ratio,0.998798
+ffe_d0,max_delays_ns,45.555
+ffe_d0,period_ns,5.555
+ffe_d0,power_mw,118.593
+ffe_d0,setup_slack_ns,0.222262
+ffe_d0,synth_cells,73937
+ffe_d0,timed_endpoints,111745
+ffe_d0,wire_length_um,3.61044e+06

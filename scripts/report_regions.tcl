@@ -7,7 +7,9 @@
 # band below the FIR band, the FIR band, the north-west beside the histogram block and the
 # histogram block with its channels; in the requirements' outline the FIR band between the
 # keep-out's top and the histogram row, the band below it and the row above it. A cell belongs
-# to the region that holds its centre, and a row's area is split at the regions' edges.
+# to the region that holds its centre, and a row's area is split at the regions' edges. Where
+# REGION_POWER names sign-off's power by instance (power/instances.tsv of a run), the power of
+# each unit is given too, by the same attribution.
 
 source scripts/layout.tcl
 
@@ -63,7 +65,7 @@ proc unit_of {name} {
     return $unit
   }
   if {[regexp {^spare_} $name]} { return "spare clusters" }
-  if {[regexp {^(clkbuf|clkload|cts_|CTS)} $name]} { return "clock tree" }
+  if {[regexp {^(clkbuf|clkload|cts_|CTS|sram_clock_)} $name]} { return "clock tree" }
   if {[regexp {^(TIE|tie)} $name]} { return "ties" }
   return "no unit (ports, repair)"
 }
@@ -174,4 +176,48 @@ foreach unit [lsort [dict keys $unit_area]] {
   puts $line
 }
 puts [format "%-26s %12.0f" total $total]
+
+# Power by unit from sign-off's power by instance
+if {[info exists ::env(REGION_POWER)] && $::env(REGION_POWER) ne ""} {
+  set input [open $::env(REGION_POWER)]
+  gets $input header
+  if {[lindex [split $header "\t"] 0] ne "instance" || [lindex [split $header "\t"] end] ne "total_w"} {
+    error "report_regions: $::env(REGION_POWER) has no instance and total_w columns"
+  }
+  foreach inst [$block getInsts] {
+    set unit_by_plain([string map {\\ {}} [$inst getName]]) [unit_of_inst $inst]
+  }
+  set power_by [dict create]
+  set power_total 0.0
+  set unread 0
+  while {[gets $input line] >= 0} {
+    set fields [split $line "\t"]
+    set name [lindex $fields 0]
+    set watts [lindex $fields end]
+    if {![string is double -strict $watts]} {
+      incr unread
+      continue
+    }
+    if {[info exists unit_by_plain($name)]} {
+      set unit $unit_by_plain($name)
+    } else {
+      set unit "not in the design"
+    }
+    if {![dict exists $power_by $unit]} {
+      dict set power_by $unit 0.0
+    }
+    dict set power_by $unit [expr {[dict get $power_by $unit] + $watts * 1e3}]
+    set power_total [expr {$power_total + $watts * 1e3}]
+  }
+  close $input
+  if {$unread} {
+    error "report_regions: $unread lines of $::env(REGION_POWER) without a power"
+  }
+  puts ""
+  puts [format "Power by unit from %s, mW" $::env(REGION_POWER)]
+  foreach unit [lsort [dict keys $power_by]] {
+    puts [format "%-26s %10.3f" $unit [dict get $power_by $unit]]
+  }
+  puts [format "%-26s %10.3f" total $power_total]
+}
 puts [format "%d cells of no unit by name took the unit of the cells they drive; %d kept none" $named_by_load [llength $unnamed]]
