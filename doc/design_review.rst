@@ -851,7 +851,7 @@ and its whole sign-off (D0's run record), unless another build is named.
      - Store read and input setup and hold at placement and finished; the SRAM clock report;
        global-route overflow around the store.
      - passed: store read +0.892 ns and store inputs +0.527 ns at slow with maximum RC on the
-       finished design (C0: +0.795, +0.753), input hold +1.110 ns at slow and +0.129 ns at fast
+       finished design (C0: +0.795, +0.753), input hold +1.110 ns at slow and +0.431 ns at fast
        (SRAM clock report); global routing left 2 gcell edges over capacity on Metal2 (their places are
        not reported), with the tightest area in the band at (547, 1,253) um, 90% full; the floorplan check's damaged case with
        the store turned R0 is rejected.
