@@ -901,3 +901,29 @@ D0's feed points were first written from its floorplan at 1,898 um; at 1,900.5 u
 moves by 2.28 um, and the list still named the old place. The comparison of the committed list
 with one written from the routed DEF (``make d0-power-sources-check``) shows it; the list was
 written again before D0's recorded sign-off. Severity C.
+
+Found later: the port slacks of the timing models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's port-slack table read the models' outputs 0.086 to 0.232 ns below sign-off's. The
+terms of the worst path of each output kind were compared one by one: launch clock, data arrival,
+output delays, uncertainty, load and the reference pin agree, and the difference is the reference
+pin's arrival on the capture side. Sign-off's timer takes the reference pin's late arrival for
+setup and its early one for hold, without crediting the common clock path; the layout tool takes
+the other arrival and credits the common path, and the wrapper of the port-slack comparison
+copied the layout tool's choice, which loses the late-to-early spread (about 10% of the reference
+latency) since a model arc has no common path. The views are not the cause. Severity C. Commit
+a8f7b15 moves each delay by the late arrival for setup and the early one for hold; on release
+1.3's views every model then read 6 ps below to 3 ps above sign-off at the worst output of each
+kind. Closed for A0 to C0; D0's output hold models read 6 and 7 ps above sign-off (D0's run
+record), open.
+
+Found later: C0's static drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+C0's static drop rose from 0.046% at release 1.2 to 0.084% at release 1.3. Release 1.2's C0,
+rebuilt and checked alone, gave its figures exactly; grid, feed points and method are the same.
+The rise is two local spots: seven capture SRAMs' clock buffers stacked at the tree's level-1
+inverter by the per-SRAM leads (``VSS``), and four slicer-input repeaters moved by setup repair
+onto the east rail ends past the last ``VDD`` strap (C0's run record, part "Release 1.4").
+Severity C: both rails stay far inside 3%. Open; neither remedy was tried.

@@ -751,8 +751,10 @@ settings.
   which the clock network takes 29.06 mW, against the budget of 148.1 mW (B0 114.11 mW at
   160 MHz); release 1.2's C0 took 120.69 mW. The static drop fed at the TopMetal2 crossings
   above is 0.084% (1.01 mV) on ``VDD``, the worse rail, and 0.080% on ``VSS`` (release 1.2's C0:
-  0.045% and 0.046%; the cause of the rise was not traced, and both stay far below the limit of
-  3%).
+  0.045% and 0.046%; both stay far below the limit of 3%). The rise is local: on ``VSS`` seven
+  capture SRAMs' clock buffers stand beside the tree's level-1 inverter at (191, 756) um, where the
+  per-SRAM leads put them, and on ``VDD`` setup repair moved four slicer-input repeaters onto the
+  east rail ends past the last ``VDD`` strap (C0's run record, part "Release 1.4").
 * Timing: worst setup +0.122 ns at the slow corner and hold +0.096 ns at the fast corner on
   the project's constraints (whole sign-off of C0 on its build of commit d091238). The ``clk``
   insertion delay is 2.28 ns in sign-off's reading (B0 2.19 ns; release 1.2's C0 2.50 ns), so
@@ -766,6 +768,78 @@ settings.
   Liberty and SPEF at the three corners, each Liberty in a session of its own, and the SDC of
   each mode, as for the other revisions (section "Views"). The chip's clock tree should be
   balanced to C0's timing views.
+
+Revision D0
+===========
+
+D0 is C0 for a second chip, a compact single-port PHY that takes the equalizer at 180 MHz in a
+square slot with the same AFE and trim fuse bank at its south-west corner. It is not a drop-in for
+A1 or C0: its outline, pins, grid and abstract are its own. Function, registers, reset behaviour,
+constraints, port budgets and the latency of five edges are C0's, so ``SLICER_DELAY`` and the
+chip's cancellers keep C0's settings (section "Revision C0"). Figures below come from D0's build of
+commit d975317 and its whole sign-off (D0's run record).
+
+* Outline: 1,900.5 x 1,900.5 um (3.612 mm2), square, the second chip's outline; the core starts
+  7.68 um inside the die at the west edge and 7.56 um at the south edge. The requirements' outline, twice as wide as
+  tall, stays that of A0 to C0 (specification, section "Revision D0").
+* Keep-out: the fuse bank at its size, 534 x 400.5 um at the die's south-west corner, with no
+  cell, wire, pin, obstruction or grid on any layer; the abstract leaves it open, and its outline
+  is the full square, so the chip's placer must be allowed to put the fuse bank there.
+* Pins, each a 0.72 um stub at the die edge, 0.20 um wide, centres read from D0's abstract:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 10 40 8 10 32
+
+     * - edge
+       - ports
+       - pins
+       - layer
+       - position
+     * - west
+       - ``afe_valid``, ``afe_data``, ``clk``, ``rst_n``
+       - 38
+       - Metal3
+       - pair 0 at y = 1,225.1 to 1,231.9 um, pair 1 at 1,006.7 to 1,204.1, pair 2 at 789.2 to
+         974.8, pair 3 at 570.8 to 577.5; ``clk`` at 986.6, ``rst_n`` at 1,005.9
+     * - east
+       - ``dfe_valid``, ``dfe_data``, ``slc_valid``, ``slc_dec``, ``slc_err``
+       - 112
+       - Metal3
+       - 28 a pair: pair 0 at y = 1,225.1 to 1,421.7 um, pair 1 at 1,006.7 to 1,204.1, pair 2 at
+         788.3 to 985.7, pair 3 at 570.8 to 767.3
+     * - north
+       - ``reg_*``, ``mclk``, ``mrst_n``
+       - 45
+       - Metal2
+       - x = 825.1 to 920.2 um
+     * - south
+       - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+       - 18
+       - Metal2
+       - x = 1,701.6 to 1,871.5 um, east of the capture memories
+
+* Supply pins: vertical TopMetal1 straps, 4 um wide, 39 of ``VDD`` and 41 of ``VSS`` alternating
+  every 25.2 um from a ``VSS`` strap at x = 32.88 um (centre) to a ``VDD`` strap at 1,872.48 um.
+  They run from about y = 7 um to 1,890 um; those west of the keep-out's east edge start at
+  y = 402.14 um, and a few over the histogram memories are cut short. Nothing of the block is on
+  TopVia2 or TopMetal2.
+* Feed points and IR: the drop figure assumes the second chip's TopMetal2 straps on the same plan
+  as the first chip's (section "Power"): ``VSS`` and ``VDD`` alternate 100 um apart, each net every
+  200 um, ``VSS`` from y = 67.5 um and ``VDD`` from y = 167.5 um, joined with TopVia2 where they
+  cross a strap of their own net: 315 ``VDD`` and 352 ``VSS`` points
+  (``signoff/ffe_d0_power_sources.toml``). The static drop is 0.090% of the supply (1.08 mV) on
+  ``VDD`` and 0.081% on ``VSS``, against 3%.
+* Power: 118.59 mW at the sustained workload at 180 MHz (typical corner, functional mode), of
+  which the clock network takes 28.19 mW, against the second chip's budget of 125.6 mW.
+* Timing: worst setup +0.222 ns at the slow corner and hold +0.086 ns at the fast corner; the
+  ``clk`` insertion delay is 2.62 ns in sign-off's reading (C0 2.28 ns), so the chip's tree should
+  be balanced to D0's timing views.
+* Scan: 8 chains of 1,617 or 1,618 flops, each scan input with a buffer of its own.
+* Views: ``make views VIEW_BUILDS=build/ffe_d0`` writes D0's GDS, abstract LEF, netlists, Liberty
+  and SPEF at the three corners and the SDC of each mode; the functional SDC view is written from
+  C0's constraints. The port slacks of D0's timing models against sign-off's are in section
+  "Views of release 1.4".
 
 Revision A1: spares used
 ========================

@@ -6,6 +6,53 @@ C0 is the 180 MHz speed grade: B0's function, clock gates and pins with the core
 whose locked limits hold ``clk`` to 5.555 ns with 0.1667 ns of setup uncertainty, keep B0's
 other targets and bound the power at the workload, now at 180 MHz, at 148.1 mW.
 
+Release 1.4: two figures of release 1.3 traced
+----------------------------------------------
+
+C0's layout is unchanged in release 1.4. Two figures of release 1.3 were traced.
+
+Static drop. C0's worse rail rose from 0.046% (release 1.2) to 0.084% (release 1.3). Release
+1.2's C0 was rebuilt in a separate clone from commit 591cd89 (``make c0 THREADS=4``) and sign-off's
+IR check run on it alone (``signoff run signoff/ffe_c0.toml --only ir``): it gave release 1.2's
+figures exactly, 0.0449% on ``VDD`` and 0.0463% on ``VSS``. The special nets of the two final
+DEFs are the same shape for shape, the feed points (292 ``VDD``, 349 ``VSS``) and the sign-off
+version are the same, and the power fell from 120.7 to 119.6 mW, so grid, feed points, method and
+total power are ruled out. The rise comes from two local spots:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - ``VDD``
+     - ``VSS``
+   * - 1.2
+     - 0.539 mV at (8.6, 411.9) um, west edge above the keep-out
+     - 0.556 mV at (535.7, 362.6) um, the keep-out's corner
+   * - 1.3
+     - 1.012 mV at (2,658.7, 608.4) um, east edge
+     - 0.964 mV at (190.8, 755.6) um, the tree's level-1 inverter
+
+* ``VSS``: the per-SRAM leads of 1.83 to 2.11 ns exceed what the tree gives below its first net,
+  so the tree stage hangs seven capture SRAMs' clock buffers (``sg13g2_buf_8``, 41 to 66 uW each,
+  each driving 600 to 1,400 um of wire) on ``clknet_1_0_0_clk`` and places them at their
+  driver, the level-1 inverter, which grew from ``inv_8`` to ``inv_16``. Within 12 um of that
+  point the power rose from 0.015 to 0.418 mW, and the drop there from 0.130 to 0.964 mV. In
+  release 1.2 the same buffers stood beside their SRAMs.
+* ``VDD``: setup repair on the slow corner's wires in the tree stage moved the repeaters of
+  ``slc_dec[18]`` to ``slc_dec[23]`` from 130 to 200 um inside the east edge to the port buffers
+  and sized four of them to ``buf_4``; they stand on the rail ends east of the last ``VDD`` strap
+  (x = 2,628.48 um), where that rail segment's power rose from 0.029 to 0.067 mW and the drop from
+  0.395 to 1.012 mV.
+
+Both spots stay far inside the limit of 3%. Keeping each SRAM's clock buffer at its SRAM, or the
+slicer-input repeaters inside the last strap, would take them back toward release 1.2's figures;
+neither was tried. D0 shows the same ``VSS``-side cause at its own level-1 inverter (D0's run
+record, "IR drop").
+
+Placed cells. The README and the run table gave C0 89,504 placed cells, the project's utilisation
+check's count, which included the 13 SRAMs; sign-off's ``placed_cells`` counts standard cells only
+and reads 89,491. The check now prints the two apart, and the README gives 89,491.
+
 Release 1.3
 -----------
 
