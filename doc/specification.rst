@@ -1621,3 +1621,18 @@ for D0's tree by C0's method (``d0/sram_leads.tcl``, whose header gives each set
 report it came from). C0's fixed spare cluster in the channel of the scan pins has no
 counterpart: D0's scan pins lie in open rows east of the capture memories, which the grid
 reaches.
+
+What differs from C0, and why
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The outline and the macro places: the second chip's slot is square, so the capture rows and
+  the store no longer fit side by side east of the fuse bank (1,366 um against 2,136 um), and the
+  north edge no longer holds the four histogram memories in a row with the register port beside
+  them; hence the store above the bank and the histogram memories in two rows.
+* The pins: the same edges and the same order by pair, at D0's own positions; the abstract is
+  D0's own and sign-off freezes nothing against another revision.
+* The grid: the same layers and pitches on D0's outline, with its own straps and feed points.
+* The tree and the SRAM leads: D0's own, the leads set again on D0's routed tree. D0's ``clk``
+  insertion is 2.62 ns in sign-off's reading against C0's 2.28 ns (D0's run record, "Clock").
+* The spare cluster that C0 fixes in the channel of its scan pins: D0's scan pins lie in open
+  rows, which the grid of clusters reaches.

@@ -177,6 +177,17 @@ is standard cells without fill, macros excluded.
      - 0
      - 89,491 placed
      - 1,564,962
+   * - d0
+     - d975317
+     - 26
+     - revision D0, C0 in the square outline of 1,900.5 um, GDS; whole sign-off with ``--record``
+     - +0.222
+     - 0
+     - +0.086
+     - 0 (2 gcell edges over capacity, none short of tracks)
+     - 0
+     - 90,289 placed
+     - 1,569,556
 
 Records:
 
@@ -201,8 +212,18 @@ Records:
   views on the corner wires and their comparison with release 1.2's, with the excerpts
   ``signoff_release_1_3_a0.txt``, ``signoff_release_1_3_a1.txt``, ``signoff_release_1_3_b0.txt``
   and ``signoff_release_1_3_c0.txt``.
+* ``signoff_d0.rst``: revision D0 in the square outline, its sizing, floorplan decisions, trials,
+  worst paths by group, SRAM leads, congestion, clock, power by unit and IR against C0, what
+  failed, the correlation and its models' port slacks, with the excerpt ``signoff_d0.txt``, the
+  correlation tables ``d0_correlation_slow.txt`` and ``d0_correlation_fast.txt`` and the layout
+  ``ffe_d0_routed.png``.
+* ``signoff_c0.rst``, part "Release 1.4": the trace of C0's static drop of release 1.3 and its
+  placed-cell count.
+* ``views_release_1_3.tsv``: the manifest of release 1.3's views, written by
+  ``scripts/compare_views.py manifest`` from that release's build folders, against which ``make
+  views-compare`` compares in release 1.4.
 * ``views_release_1_2.tsv``: the manifest of release 1.2's views, written by
-  ``scripts/compare_views.py manifest``, against which ``make views-compare`` compares.
+  ``scripts/compare_views.py manifest``, against which ``make views-compare`` compared in release 1.3.
 * ``signoff_release_1_2.rst``: release 1.2, ``make signoff`` with ``--release`` on a clean
   checkout with the locked limits beside it, A0, A1, B0 and C0 signed off and their views built,
   with the excerpts ``signoff_release_1_2_a0.txt``, ``signoff_release_1_2_a1.txt``,
