@@ -915,8 +915,12 @@ copied the layout tool's choice, which loses the late-to-early spread (about 10%
 latency) since a model arc has no common path. The views are not the cause. Severity C. Commit
 a8f7b15 moves each delay by the late arrival for setup and the early one for hold; on release
 1.3's views every model then read 6 ps below to 3 ps above sign-off at the worst output of each
-kind. Closed for A0 to C0; D0's output hold models read 6 and 7 ps above sign-off (D0's run
-record), open.
+kind. Closed for A0 to C0. D0's fast model reads output hold 6 and 7 ps above sign-off: 5.0 ps
+of it because the model's ``clk`` arcs hold the wire from the pin to the tree's root inverter,
+about 163 um in D0 against 11 um in C0, which the wrapper's lumped pin does not see, and 1.2 ps
+from the views' one reference register for both corners (D0's run record, "Port slacks of D0's
+timing models"). Open: a root at the ``clk`` pin changes D0's layout and was not made in release
+1.4.
 
 Found later: C0's static drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -456,8 +456,17 @@ kind, in ns (model against sign-off):
 
 Every model is within 50 ps of sign-off. Three read more than sign-off: input setup by 5 ps,
 ``dfe_`` and ``scan_`` output hold by 6 and 7 ps, a miss against the bound of 5 ps optimistic.
-The views' reference pin of ``clk`` (``u_prune.energy[112]``) arrives at fast 1.2 ps from
-sign-off's early arrival at its own (``u_fir3.tap[14].digits_q[2]``, 1.098 ns nominal); the rest
-lies in the model's arcs and is not traced. The layout tool's netlist column reads lower at the
-outputs because it takes the reference pin's other arrival (the integration notes, "Views of
-release 1.4").
+Traced term by term on ``dfe_valid[3]`` at fast (the model against the netlist on the views' SDC
+in the same timer): launch clock, derate (none in the model's arcs, 0.95 and 1.05 at the
+instance), common path (0 in both), uncertainty, load and output delay agree, and the data
+arrives 5.0 ps later in the model. The model's ``clk`` arcs are built from an ideal ramp at the
+pin, so they hold the wire from the pin to the tree's root inverter, while the wrapper drives the
+pin as a lumped load; in D0 the root inverter ``clkbuf_0_clk`` stands about 163 um from the
+``clk`` pin (236 ohm, 15.8 fF), where C0's stands 11 um from its pin (+0.7 ps). Rebuilt with the
+``clk`` net's resistance set to zero, the model read 0.17 ps from the netlist. The other 1.2 ps
+is the reference pin: the views pick one register near the mean arrival at both corners
+(``u_prune.energy[112]``), sign-off one per corner (``u_fir3.tap[14].digits_q[2]`` at fast), 1.2 ps
+apart. No change to the views removes the first term; a root placed at the pin (D0's layout, to
+be signed off again) would. Neither was made in release 1.4. The layout tool's netlist column
+reads lower at the outputs because it takes the reference pin's other arrival (the integration
+notes, "Views of release 1.4").
