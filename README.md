@@ -8,7 +8,8 @@ margin holds and restores them when it falls. The block holds 13 SRAM macros: ei
 buffers, four error histograms and one coefficient store. Revision B0, the next all-layer
 stepping, keeps A1's function and pins and gates the clock of every bank that A1 clocks while
 it holds. Revision C0 is the 180 MHz speed grade of B0, a drop-in at A1's place with the same
-function and latency.
+function and latency. Revision D0 is C0 for a second chip, a compact single-port PHY, in a
+square outline of its own with the same fuse bank at its south-west corner.
 
 ![Routed layout of revision A0](runs/ffe_routed.png)
 
@@ -157,32 +158,36 @@ a1-xor`, `make b0-abstract`). The IR drop is fed at the chip's TopMetal2 crossin
 (`runs/signoff_b0.rst`), gave the same B0 figures. C0's figures are the same in its whole sign-off
 with `--record` on the build of commit `d091238` (`runs/signoff_c0.rst`, part "Release 1.3"),
 and its "checks" come from the project's own checks of that build, whose final DEF the release
-1.3 run rebuilt byte for byte. The run table is `runs/README.rst`.
+1.3 run rebuilt byte for byte. D0's figures come from its whole sign-off with `--record` on its
+build of commit `d975317` (`runs/signoff_d0.rst`) and its "checks" from the project's own checks
+of that build (`make d0-checks`, `make d0-utilisation`, `make d0-check-cases`, `make d0-gates`,
+`make d0-macro-clocks`, `make d0-endpoints`; the equivalence proof in CI of commit `2bb2a24`).
+The run table is `runs/README.rst`.
 
-| target | specification | A0 | A1 | B0 | C0 | source |
-|---|---|---|---|---| --- |---|
-| core clock `clk` | 6.25 ns, slow corner, 3% setup uncertainty, 5% OCV | +0.294 ns worst setup slack over all modes and corners | +0.294 ns | +0.221 ns | 5.555 ns (180 MHz), 0.1667 ns setup uncertainty: +0.122 ns | release run |
-| hold | 50 ps uncertainty, every corner | +0.086 ns worst hold slack (fast corner) | +0.086 ns | +0.071 ns | +0.096 ns | release run |
-| management clock `mclk`, scan clock | 40 ns | met in every mode; shift and capture +16.7 ns | the same; shift and capture +16.7 ns | met in every mode | met in every mode; shift and capture +16.1 ns | release run |
-| latency, sample to output | at most 7 cycles | 5 | 5 | 5 | 5 | bench, release run |
-| FIR throughput | one output per accepted sample | 1.000 in every bench run | 1.000 | 1.000 | 1.000 | release run |
-| LMS pass | at most 256 x TAPS / 4 = 1,664 cycles | 1,662 (ratio 0.9988) | 1,662 | 1,662 | 1,662 | bench, release run |
-| prune settling | at most 7 windows at 26 taps, no timeout | 2 windows after the first warning (bench run `cursor`) | 2 windows | 2 windows | 2 windows | release run |
-| size | about 110,000 placed cells, TAPS 12 to 26 | TAPS 26, the largest allowed: 79,052 cells synthesized, 95,411 placed; the planned 110,000 is corrected to this measured size | 79,316 cells synthesized from the patched RTL; the same 95,411 placed cells | 68,290 cells synthesized from A1's RTL with the power patch, 84,826 placed; the clock gates replace about 7,800 hold multiplexers | 73,937 cells synthesized (ceiling 150,000), 89,491 placed; Booth digits, sample copies and faster arithmetic for 5.555 ns | release run |
-| SRAM macros | 13, 505,588 um2 | 13, 505,588 um2 | the same | the same macros in the same places | the same macros in the same places | release run |
-| outline | twice as wide as tall, 62% utilisation with spares, fixed at RTL freeze; die 3,564,400 to 3,564,500 um2 | 2,670 x 1,335 um (3,564,450 um2); 62.3% finished (keep-out excluded), 58.6% by sign-off's reading | the same | the same outline; 60.3% finished (keep-out excluded), a listed miss, see "Open" | the same outline; 62.8% finished (keep-out excluded; release 1.2: 63.5%), a listed miss against 62.5%, see "Open" | checks, release run |
-| keep-out | southwest, 0.2 W x 0.3 H, all layers | 534 x 400.5 um, empty on every layer of the GDS | the same | empty on every layer of the GDS | empty on every layer of the GDS | checks |
-| routing layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | signals on Metal2 to Metal5, grid on Metal1, Metal5 and TopMetal1 | the same | the same | the same | checks, release run |
-| router, DRC, LVS | no violation | 0 router markers; DRC and LVS pass (kit deck, extra rules off, density not checked) | the same: 0 router markers, DRC and LVS pass | 0 router markers, DRC and LVS pass | 0 router markers, DRC and LVS pass | release run |
-| IR drop | 3% per rail | 0.064% (0.77 mV) on VDD and 0.057% on VSS at 148.2 mW, fed at the chip's TopMetal2 crossings (release 1.0, with every TopMetal1 strap fed: 0.055%) | the same | 0.0515% (0.62 mV) on VSS and 0.0496% on VDD at 114.1 mW | 0.084% (1.01 mV) on VDD and 0.080% on VSS at 119.6 mW | release run |
-| power | at most 125.9 mW for B0, at the workload, functional mode, typical corner | 148.16 mW | 148.17 mW | 114.11 mW | at most 148.1 mW at 180 MHz: 119.60 mW | release run, B0 run |
-| clock tree | fanout 8, SRAM clocks no later than their registers | `clk`: 12,263 sinks, insertion 1.97 to 2.27 ns, skew 0.306 ns at slow by the project's clock report (sign-off: latency 2.05 ns, skew 0.293 ns); `mclk`: 80 sinks, 1.04 to 1.08 ns; every SRAM clocked 0.27 to 0.40 ns ahead of its registers | the same tree (frozen check); sign-off latency 2.05 ns, skew 0.293 ns | sign-off latency 2.19 ns, skew 0.247 ns; 522 clock gates with 8,518 registers behind them, no gated net over 8 loads, gated-branch slew at most 0.152 ns at slow and 0.103 ns at typical, enable setup at least 2.414 ns at slow and 3.745 ns at typical | sign-off latency 2.28 ns, skew 0.219 ns (release 1.2: 2.50, 0.272 ns; latency 0.08 ns above B0's, see "Open"); every SRAM 0.99 to 1.88 ns ahead of its read registers at slow with maximum RC, leads set per SRAM | clock report of the build, release run |
-| scan | full scan, 8 chains | 12,341 flops in 8 chains of 1,542 to 1,543, 2 lockup latches, each chain flushed in a gate-level shift test | the same chains; all 12,341 scan inputs keep their A0 register; shift test passes | 12,382 flops in 8 chains of 1,547 to 1,548, each chain flushed in a gate-level shift test; four-state reset test of the netlist passes | 12,930 flops in 8 chains of 1,616 to 1,617, shift test and four-state reset test of the netlist | checks |
-| spares | at least 2% of cell area, every cell within 100 um | 4.41% of cell area in 269 clusters, farthest cell 95.7 um | 41 spares used; those still unused 4.38% of cell area in 269 clusters, farthest cell 95.7 um | 4.61% of cell area in 269 clusters, farthest cell 97.4 um; all 538 spare flops on ungated clk leaves | 2.57% of cell area in 258 clusters, reduced to the kinds A1's change used but at the register file and cursor taps, farthest cell 85.3 um; all 258 spare flops on ungated clk leaves | checks |
-| equivalence | final netlist equal to the RTL | proved (scan held off), and sign-off's equiv and rtl | the A1 netlist proved equal to the patched RTL, and sign-off's equiv and rtl | the B0 netlist proved equal to the B0 RTL, and sign-off's equiv and rtl; the B0 RTL proved equal to A1's outside `u_in`, and `u_in` compared with A1's by the unit testbench | the C0 netlist proved equal to the C0 RTL, and sign-off's equiv and rtl (random runs for 1,345 registers, see "Open"); the C0 RTL proved equal to B0's outside `ffe_fir`, and `ffe_fir` compared with B0's by the unit testbench | checks, release run |
-| coverage | lines and branches | 99.6% of lines, 98.9% of branches | 99.6% of lines, 98.9% of branches (A1 bench) | 99.6% of lines, 98.9% of branches | 99.6% of lines, 99.0% of branches | release run |
-| mutants | sign-off's bars, 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20; four survivors listed with reasons in the design review | 27 of 30 and 19 of 20 in the release 1.2 run, which drew `core_up` stuck at 1, as A0 does and as the run of `9f0a4c9` did; 20 of 20 in release 1.1's run | 28 of 30 and 19 of 20; survivors listed in the design review | 29 of 30 and 19 of 20; survivors listed in the design review | release run |
-| metal-only change | no cell added, removed or moved; layers below Metal1, placement and clock tree unchanged | (A1 only) | 0 cells added, removed, resized or moved; ports, pins, outline, placement, base layers and clock tree unchanged; 41 spares used, 116 nets rerouted by sign-off's count; XOR of the 10 layers below Metal1 empty | (A1 only; B0 is an all-layer stepping whose abstract equals A1's in outline, pins and supply pins, and sign-off's frozen check holds ports, pins, pin order and outline to A1's) | (A1 only; C0 is an all-layer stepping whose abstract equals A1's, as B0's does) | release run, checks |
+| target | specification | A0 | A1 | B0 | C0 | D0 | source |
+|---|---|---|---|---| --- |---|---|
+| core clock `clk` | 6.25 ns, slow corner, 3% setup uncertainty, 5% OCV | +0.294 ns worst setup slack over all modes and corners | +0.294 ns | +0.221 ns | 5.555 ns (180 MHz), 0.1667 ns setup uncertainty: +0.122 ns | 5.555 ns as C0, in the square outline: +0.222 ns | release run |
+| hold | 50 ps uncertainty, every corner | +0.086 ns worst hold slack (fast corner) | +0.086 ns | +0.071 ns | +0.096 ns | +0.086 ns | release run |
+| management clock `mclk`, scan clock | 40 ns | met in every mode; shift and capture +16.7 ns | the same; shift and capture +16.7 ns | met in every mode | met in every mode; shift and capture +16.1 ns | met in every mode; shift and capture +15.6 ns | release run |
+| latency, sample to output | at most 7 cycles | 5 | 5 | 5 | 5 | 5 | bench, release run |
+| FIR throughput | one output per accepted sample | 1.000 in every bench run | 1.000 | 1.000 | 1.000 | 1.000 | release run |
+| LMS pass | at most 256 x TAPS / 4 = 1,664 cycles | 1,662 (ratio 0.9988) | 1,662 | 1,662 | 1,662 | 1,662 | bench, release run |
+| prune settling | at most 7 windows at 26 taps, no timeout | 2 windows after the first warning (bench run `cursor`) | 2 windows | 2 windows | 2 windows | 2 windows | release run |
+| size | about 110,000 placed cells, TAPS 12 to 26 | TAPS 26, the largest allowed: 79,052 cells synthesized, 95,411 placed; the planned 110,000 is corrected to this measured size | 79,316 cells synthesized from the patched RTL; the same 95,411 placed cells | 68,290 cells synthesized from A1's RTL with the power patch, 84,826 placed; the clock gates replace about 7,800 hold multiplexers | 73,937 cells synthesized (ceiling 150,000), 89,491 placed; Booth digits, sample copies and faster arithmetic for 5.555 ns | 73,937 cells synthesized (C0's RTL), 90,289 placed | release run |
+| SRAM macros | 13, 505,588 um2 | 13, 505,588 um2 | the same | the same macros in the same places | the same macros in the same places | 13, 505,588 um2, in D0's own places | release run |
+| outline | twice as wide as tall, 62% utilisation with spares, fixed at RTL freeze; die 3,564,400 to 3,564,500 um2 | 2,670 x 1,335 um (3,564,450 um2); 62.3% finished (keep-out excluded), 58.6% by sign-off's reading | the same | the same outline; 60.3% finished (keep-out excluded), a listed miss, see "Open" | the same outline; 62.8% finished (keep-out excluded; release 1.2: 63.5%), a listed miss against 62.5%, see "Open" | square, the second chip's, 1,870 to 1,920 um a side, 62% with spares: 1,900.5 x 1,900.5 um, fixed from D0's first routed design; 62.1% finished (keep-out excluded), 58.5% by sign-off's reading | checks, release run |
+| keep-out | southwest, 0.2 W x 0.3 H, all layers | 534 x 400.5 um, empty on every layer of the GDS | the same | empty on every layer of the GDS | empty on every layer of the GDS | the fuse bank at its size, 534 x 400.5 um at the southwest corner, empty on every layer of the GDS | checks |
+| routing layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | signals on Metal2 to Metal5, grid on Metal1, Metal5 and TopMetal1 | the same | the same | the same | the same | checks, release run |
+| router, DRC, LVS | no violation | 0 router markers; DRC and LVS pass (kit deck, extra rules off, density not checked) | the same: 0 router markers, DRC and LVS pass | 0 router markers, DRC and LVS pass | 0 router markers, DRC and LVS pass | 0 router markers, DRC and LVS pass | release run |
+| IR drop | 3% per rail | 0.064% (0.77 mV) on VDD and 0.057% on VSS at 148.2 mW, fed at the chip's TopMetal2 crossings (release 1.0, with every TopMetal1 strap fed: 0.055%) | the same | 0.0515% (0.62 mV) on VSS and 0.0496% on VDD at 114.1 mW | 0.084% (1.01 mV) on VDD and 0.080% on VSS at 119.6 mW | 0.090% (1.08 mV) on VDD and 0.081% on VSS at 118.6 mW, fed at the second chip's TopMetal2 crossings | release run |
+| power | at most 125.9 mW for B0, at the workload, functional mode, typical corner | 148.16 mW | 148.17 mW | 114.11 mW | at most 148.1 mW at 180 MHz: 119.60 mW | at most 125.6 mW (second chip): 118.59 mW | release run, B0 run |
+| clock tree | fanout 8, SRAM clocks no later than their registers | `clk`: 12,263 sinks, insertion 1.97 to 2.27 ns, skew 0.306 ns at slow by the project's clock report (sign-off: latency 2.05 ns, skew 0.293 ns); `mclk`: 80 sinks, 1.04 to 1.08 ns; every SRAM clocked 0.27 to 0.40 ns ahead of its registers | the same tree (frozen check); sign-off latency 2.05 ns, skew 0.293 ns | sign-off latency 2.19 ns, skew 0.247 ns; 522 clock gates with 8,518 registers behind them, no gated net over 8 loads, gated-branch slew at most 0.152 ns at slow and 0.103 ns at typical, enable setup at least 2.414 ns at slow and 3.745 ns at typical | sign-off latency 2.28 ns, skew 0.219 ns (release 1.2: 2.50, 0.272 ns; latency 0.08 ns above B0's, see "Open"); every SRAM 0.99 to 1.88 ns ahead of its read registers at slow with maximum RC, leads set per SRAM | `clk`: 12,861 sinks, mean 2.756 ns, skew 0.219 ns at slow by the project's clock report (sign-off: latency 2.62 ns, skew 0.230 ns; C0 2.28 and 0.22 ns); 13 SRAM leads of 1.18 to 2.08 ns | clock report of the build, release run |
+| scan | full scan, 8 chains | 12,341 flops in 8 chains of 1,542 to 1,543, 2 lockup latches, each chain flushed in a gate-level shift test | the same chains; all 12,341 scan inputs keep their A0 register; shift test passes | 12,382 flops in 8 chains of 1,547 to 1,548, each chain flushed in a gate-level shift test; four-state reset test of the netlist passes | 12,930 flops in 8 chains of 1,616 to 1,617, shift test and four-state reset test of the netlist | 12,939 flops in 8 chains of 1,617 to 1,618, each chain ending on a flop with a reset | checks |
+| spares | at least 2% of cell area, every cell within 100 um | 4.41% of cell area in 269 clusters, farthest cell 95.7 um | 41 spares used; those still unused 4.38% of cell area in 269 clusters, farthest cell 95.7 um | 4.61% of cell area in 269 clusters, farthest cell 97.4 um; all 538 spare flops on ungated clk leaves | 2.57% of cell area in 258 clusters, reduced to the kinds A1's change used but at the register file and cursor taps, farthest cell 85.3 um; all 258 spare flops on ungated clk leaves | at least 2.5%, reduced clusters: 2.65% of cell area in 267 clusters, farthest cell 88.5 um | checks |
+| equivalence | final netlist equal to the RTL | proved (scan held off), and sign-off's equiv and rtl | the A1 netlist proved equal to the patched RTL, and sign-off's equiv and rtl | the B0 netlist proved equal to the B0 RTL, and sign-off's equiv and rtl; the B0 RTL proved equal to A1's outside `u_in`, and `u_in` compared with A1's by the unit testbench | the C0 netlist proved equal to the C0 RTL, and sign-off's equiv and rtl (random runs for 1,345 registers, see "Open"); the C0 RTL proved equal to B0's outside `ffe_fir`, and `ffe_fir` compared with B0's by the unit testbench | the D0 netlist proved equal to C0's RTL, and sign-off's equiv and rtl | checks, release run |
+| coverage | lines and branches | 99.6% of lines, 98.9% of branches | 99.6% of lines, 98.9% of branches (A1 bench) | 99.6% of lines, 98.9% of branches | 99.6% of lines, 99.0% of branches | 99.6% of lines, 99.0% of branches | release run |
+| mutants | sign-off's bars, 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20; four survivors listed with reasons in the design review | 27 of 30 and 19 of 20 in the release 1.2 run, which drew `core_up` stuck at 1, as A0 does and as the run of `9f0a4c9` did; 20 of 20 in release 1.1's run | 28 of 30 and 19 of 20; survivors listed in the design review | 29 of 30 and 19 of 20; survivors listed in the design review | 29 of 30 and 19 of 20 | release run |
+| metal-only change | no cell added, removed or moved; layers below Metal1, placement and clock tree unchanged | (A1 only) | 0 cells added, removed, resized or moved; ports, pins, outline, placement, base layers and clock tree unchanged; 41 spares used, 116 nets rerouted by sign-off's count; XOR of the 10 layers below Metal1 empty | (A1 only; B0 is an all-layer stepping whose abstract equals A1's in outline, pins and supply pins, and sign-off's frozen check holds ports, pins, pin order and outline to A1's) | (A1 only; C0 is an all-layer stepping whose abstract equals A1's, as B0's does) | (A1 only) | release run, checks |
 
 ## Building and testing
 
@@ -203,7 +208,9 @@ with its failing case, and the abstract comparison with A1; and for C0 sign-off'
 RTL (`signoff run signoff/ffe_c0.toml --only lock,design,bench`), its flow through detailed
 routing and GDS, its netlist proof, the cross-revision proof against B0 and its failing case,
 the unit comparison of the FIR with B0's and its two failing cases, and the abstract comparison
-with A1. `build/` should be a link to a
+with A1; and for D0 its flow through detailed routing and GDS, its netlist proof against C0's RTL,
+its floorplan, keep-out, spare and utilisation checks and the floorplan checks' damaged cases.
+`build/` should be a link to a
 folder outside the checkout. The slow checks that repeat what CI already builds were moved to
 `make signoff`: A0's layout check cases and final-design checks, A1's checks, its XOR and the
 XOR's failing case, and the cross-revision proof's failing case.
@@ -213,15 +220,18 @@ The sign-off command of the project is
     make signoff
 
 (`scripts/run_signoff.sh`). It rebuilds A0 to GDS, A1 by the ECO (`make a1`), B0 (`make b0
-b0-gates`) and C0 (`make c0` with its gate, SRAM clock, endpoint and tap-order reports), then
-runs `signoff run --release` on `signoff/ffe.toml`, `signoff/ffe_a1.toml`,
-`signoff/ffe_b0.toml` and `signoff/ffe_c0.toml` one after another, each followed by `make
-views` for its revision and, for B0 and C0, the abstract comparison with A1 (B0's with its
-failing case). Beside those runs it runs every own check of the four revisions: layout checks
+b0-gates`), C0 (`make c0` with its gate, SRAM clock, endpoint and tap-order reports) and D0
+(`make d0` with its gate, SRAM clock, endpoint, group and region reports), then runs `signoff run
+--release` on `signoff/ffe.toml`, `signoff/ffe_a1.toml`, `signoff/ffe_b0.toml`,
+`signoff/ffe_c0.toml` and `signoff/ffe_d0.toml` one after another, each followed by `make views`
+for its revision and, for B0 and C0, the abstract comparison with A1 (B0's with its failing
+case), and for C0 and D0 the correlation of flow and sign-off slacks with its case; then the
+views of A0 to C0 against release 1.3's and the port slacks of all five revisions' models.
+Beside those runs it runs every own check of the five revisions: layout checks
 and their cases, equivalence proofs, four-state and scan shift tests, A1's XOR and its case,
 the unit bench of the sticky timeout bit and its case, B0's and C0's cross-revision proofs and
 their cases, the unit comparisons of the pairing buffer and of the FIR and their cases, and the
-IR feed points. B0's and C0's utilisation checks run as listed misses. The sign-off command refuses to write `runs/signoff.csv` in a release
+IR feed points of both chips. B0's and C0's utilisation checks run as listed misses. The sign-off command refuses to write `runs/signoff.csv` in a release
 run, so `make signoff SIGNOFF_MODE=--record` renews it in a run of its own. It fails if any
 step fails.
 
@@ -236,7 +246,11 @@ b0-abstract`, `make b0-scan-shift` and `make b0-fourstate` check it. `make c0` b
 `build/ffe_c0`, `make c0-gates`, `make c0-macro-clocks`, `make c0-endpoints` and `make
 c0-tap-order` report its clock gates, SRAM clocks, setup endpoints by group and tap order, and
 `make c0-checks`, `make c0-equivalence`, `make c0-cross-equivalence`, `make fir-compare`, `make
-c0-abstract`, `make c0-scan-shift` and `make c0-fourstate` check it. `make views` builds the
+c0-abstract`, `make c0-scan-shift` and `make c0-fourstate` check it. `make d0` builds D0
+into `build/ffe_d0`, `make d0-gates`, `make d0-macro-clocks`, `make d0-endpoints`, `make
+d0-groups` and `make d0-regions` report it, and `make d0-checks`, `make d0-utilisation`, `make
+d0-check-cases`, `make d0-equivalence`, `make d0-scan-shift`, `make d0-fourstate`, `make
+d0-power-sources-check` and `make d0-correlation` check it. `make views` builds the
 hand-off views (`VIEW_BUILDS` names the build folders): GDS, abstract LEF, the netlist with and
 without supply pins, Liberty and SPEF at the slow, typical and fast corners, and the SDC of each
 mode (integration notes, section "Views"). No view, netlist, GDS or SPEF is committed.
@@ -253,7 +267,8 @@ OpenROAD-flow-scripts platform for it, KLayout's Python module (`$PYTHON_EXE`) a
 | `eco/` | revision A1: the RTL patch, the metal-only ECO script and its make include |
 | `b0/` | revision B0: the power patch on A1's RTL and its make include |
 | `c0/` | revision C0: the timing patch on B0's RTL, its placement hook, design description and make include |
-| `tb/` | self-checking testbench `ffe_tb` (`+revision=A1` for A1, B0 and C0), locked |
+| `d0/` | revision D0: its macro places, pin regions, placement hook, SRAM leads and make include |
+| `tb/` | self-checking testbench `ffe_tb` (`+revision=A1` for A1, B0, C0 and D0), locked |
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
 | `tests/` | the unit comparison benches of the pairing buffer and of the FIR, the unit bench of the sticky timeout bit, failing cases of the own checks, a netlist top for the four-state test |
 | `constraints/` | SDC for the modes `func`, `shift` and `capture`, and C0's `func` at 180 MHz |
@@ -282,11 +297,26 @@ OpenROAD-flow-scripts platform for it, KLayout's Python module (`$PYTHON_EXE`) a
   0.05 ns and `u_mgn0`'s within 0.25 ns, but the other histograms keep up to 0.69 ns more input
   than read slack, and the capture SRAMs' balance lies above the largest lead that the tree
   gives them (design review, DR-26).
-- The timing models' output slacks read 0.09 to 0.23 ns below sign-off's, most of it from the
-  views' constraints; the cause within them was not traced (integration notes, "Views of
-  release 1.3").
-- C0's static drop rose from 0.046% to 0.084% on the worse rail; the cause was not traced
-  (limit 3%).
+- The timing models' output slacks of release 1.3 read 0.09 to 0.23 ns below sign-off's: the
+  cause was the port-slack comparison, which took the reference pin's arrival as the layout tool
+  does, not the views; corrected in release 1.4, the models of A0 to C0 read 6 ps below to 3 ps
+  above sign-off (design review, "Found later: the port slacks of the timing models").
+- C0's static drop rose from 0.046% to 0.084% on the worse rail: traced to seven capture SRAMs'
+  clock buffers at the tree's level-1 inverter and four slicer-input repeaters past the last VDD
+  strap (C0's run record, part "Release 1.4"); no remedy tried (limit 3%).
+- D0's `clk` insertion is 2.62 ns by sign-off against C0's 2.28 ns (skew 0.230 against
+  0.219 ns); D0's first build, with the leads by SRAM kind, read 2.34 ns. The SRAMs' clock buffers
+  climb to the tree's first nets for leads of 1.2 to 2.1 ns; a build with them kept off the trunk
+  was not tried (D0's run record, "Clock").
+- D0's SRAM leads did not settle over three settings: the worst SRAM slack is +0.299 ns
+  (`u_mgn3`'s input, slow corner with maximum RC), against C0's +0.388 ns.
+- D0's fast timing model reads output hold 6 and 7 ps above sign-off (`dfe_valid[3]`,
+  `scan_out[7]`), a miss against the bound of 5 ps optimistic: 5.0 ps comes from the 163 um of
+  wire between the `clk` pin and the tree's root, which the model's clock arcs hold, and 1.2 ps
+  from the views' one reference register for both corners (D0's run record). A root at the pin
+  changes D0's layout and was not made.
+- On D0's build the hold stage's log reads -0.114 ns at one capture SRAM's `A_MEN` where the
+  project's reports and sign-off read +0.654 ns on the same path; not traced (design review).
 - C0's product registers have no reset, so sign-off's rtl check proves 11,327 of C0's 12,672
   registers' next states and rests the other 1,345 on 64 random runs of 20,000 cycles; the
   project's own proof of C0's netlist against its RTL (`make c0-equivalence`) is complete.
