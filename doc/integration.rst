@@ -265,7 +265,243 @@ setup slack at ``slc_dec[7]`` than sign-off, the only figure on the optimistic s
 outputs the models read 0.086 to 0.232 ns less slack than sign-off, and the netlist on the
 views' constraints 0.037 to 0.162 ns less, so most of that margin comes with the views'
 constraints, which count each port delay from the reference pin. The chip's timing on the
-views is therefore a little pessimistic at the outputs.
+views is therefore a little pessimistic at the outputs. (Release 1.4 found the cause in the
+comparison, not the views: section "Views of release 1.4".)
+
+
+Views of release 1.4
+====================
+
+Release 1.4 adds D0's views (section "Revision D0"); the views of A0, A1, B0 and C0 are those of
+release 1.3, file for file (``make views-compare`` against ``runs/views_release_1_3.tsv``: 52
+views, none changed).
+
+The port-slack comparison of release 1.3 read the models' outputs 0.086 to 0.232 ns below
+sign-off's. The models were not the cause: the comparison's wrapper moved each output delay by
+the reference pin's early arrival for setup and its late one for hold, as the layout tool takes
+them (crediting the common clock path, which a model arc does not have), where sign-off's timer
+takes the late arrival for setup and the early one for hold. The wrapper now does as sign-off
+does. The "netlist" column still times the netlist on the views' SDC in the layout tool, which
+keeps its own reading, so it stays below sign-off's at the outputs; a chip that times the views in
+a timer that reads the reference pin as sign-off does sees the models' figures. Worst slack of
+each kind in the release 1.4 run, in ns (``make views-port-slacks``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - ports, check
+     - model
+     - netlist
+     - sign-off
+   * - A0
+     - input, setup at slow
+     - +1.310 (``slc_dec[1]``)
+     - +1.340 (``slc_dec[1]``)
+     - +1.340 (``slc_dec[1]``)
+   * - A0
+     - output ``dfe_*``, setup at slow
+     - +1.221 (``dfe_data[21]``)
+     - +1.077 (``dfe_data[21]``)
+     - +1.226 (``dfe_data[21]``)
+   * - A0
+     - output ``reg_*``, setup at slow
+     - +20.530 (``reg_rdata[14]``)
+     - +20.498 (``reg_rdata[14]``)
+     - +20.534 (``reg_rdata[14]``)
+   * - A0
+     - output ``scan_*``, setup at slow
+     - +3.022 (``scan_out[3]``)
+     - +2.885 (``scan_out[3]``)
+     - +3.023 (``scan_out[3]``)
+   * - A0
+     - input, hold at fast
+     - +0.090 (``afe_data[23]``)
+     - +0.090 (``afe_data[23]``)
+     - +0.090 (``afe_data[23]``)
+   * - A0
+     - output ``dfe_*``, hold at fast
+     - +0.167 (``dfe_valid[3]``)
+     - +0.110 (``dfe_valid[3]``)
+     - +0.166 (``dfe_valid[3]``)
+   * - A0
+     - output ``reg_*``, hold at fast
+     - +0.425 (``reg_ack``)
+     - +0.424 (``reg_ack``)
+     - +0.425 (``reg_ack``)
+   * - A0
+     - output ``scan_*``, hold at fast
+     - +0.241 (``scan_out[5]``)
+     - +0.179 (``scan_out[5]``)
+     - +0.241 (``scan_out[5]``)
+   * - A1
+     - input, setup at slow
+     - +1.310 (``slc_dec[1]``)
+     - +1.339 (``slc_dec[1]``)
+     - +1.339 (``slc_dec[1]``)
+   * - A1
+     - output ``dfe_*``, setup at slow
+     - +1.157 (``dfe_data[21]``)
+     - +1.126 (``dfe_data[21]``)
+     - +1.163 (``dfe_data[21]``)
+   * - A1
+     - output ``reg_*``, setup at slow
+     - +20.530 (``reg_rdata[14]``)
+     - +20.498 (``reg_rdata[14]``)
+     - +20.534 (``reg_rdata[14]``)
+   * - A1
+     - output ``scan_*``, setup at slow
+     - +3.020 (``scan_out[3]``)
+     - +2.871 (``scan_out[3]``)
+     - +3.022 (``scan_out[3]``)
+   * - A1
+     - input, hold at fast
+     - +0.090 (``afe_data[23]``)
+     - +0.090 (``afe_data[23]``)
+     - +0.091 (``afe_data[23]``)
+   * - A1
+     - output ``dfe_*``, hold at fast
+     - +0.167 (``dfe_valid[3]``)
+     - +0.105 (``dfe_valid[3]``)
+     - +0.167 (``dfe_valid[3]``)
+   * - A1
+     - output ``reg_*``, hold at fast
+     - +0.425 (``reg_ack``)
+     - +0.423 (``reg_ack``)
+     - +0.425 (``reg_ack``)
+   * - A1
+     - output ``scan_*``, hold at fast
+     - +0.240 (``scan_out[5]``)
+     - +0.189 (``scan_out[5]``)
+     - +0.240 (``scan_out[5]``)
+   * - B0
+     - input, setup at slow
+     - +0.907 (``slc_dec[12]``)
+     - +0.905 (``slc_dec[12]``)
+     - +0.905 (``slc_dec[12]``)
+   * - B0
+     - output ``dfe_*``, setup at slow
+     - +0.983 (``dfe_data[5]``)
+     - +0.861 (``dfe_data[5]``)
+     - +0.989 (``dfe_data[5]``)
+   * - B0
+     - output ``reg_*``, setup at slow
+     - +20.908 (``reg_rdata[3]``)
+     - +20.900 (``reg_rdata[3]``)
+     - +20.911 (``reg_rdata[3]``)
+   * - B0
+     - output ``scan_*``, setup at slow
+     - +3.095 (``scan_out[0]``)
+     - +2.948 (``scan_out[0]``)
+     - +3.100 (``scan_out[0]``)
+   * - B0
+     - input, hold at fast
+     - +0.075 (``afe_valid[1]``)
+     - +0.077 (``afe_valid[1]``)
+     - +0.077 (``afe_valid[1]``)
+   * - B0
+     - output ``dfe_*``, hold at fast
+     - +0.220 (``dfe_data[39]``)
+     - +0.146 (``dfe_data[39]``)
+     - +0.217 (``dfe_data[39]``)
+   * - B0
+     - output ``reg_*``, hold at fast
+     - +0.400 (``reg_ack``)
+     - +0.383 (``reg_ack``)
+     - +0.400 (``reg_ack``)
+   * - B0
+     - output ``scan_*``, hold at fast
+     - +0.225 (``scan_out[7]``)
+     - +0.152 (``scan_out[7]``)
+     - +0.224 (``scan_out[7]``)
+   * - C0
+     - input, setup at slow
+     - +0.236 (``slc_dec[7]``)
+     - +0.235 (``slc_dec[7]``)
+     - +0.233 (``slc_dec[7]``)
+   * - C0
+     - output ``dfe_*``, setup at slow
+     - +0.741 (``dfe_valid[2]``)
+     - +0.584 (``dfe_valid[2]``)
+     - +0.746 (``dfe_valid[2]``)
+   * - C0
+     - output ``reg_*``, setup at slow
+     - +20.926 (``reg_rdata[6]``)
+     - +20.889 (``reg_rdata[6]``)
+     - +20.928 (``reg_rdata[6]``)
+   * - C0
+     - output ``scan_*``, setup at slow
+     - +2.707 (``scan_out[0]``)
+     - +2.546 (``scan_out[0]``)
+     - +2.709 (``scan_out[0]``)
+   * - C0
+     - input, hold at fast
+     - +0.102 (``afe_data[28]``)
+     - +0.102 (``afe_data[28]``)
+     - +0.104 (``afe_data[28]``)
+   * - C0
+     - output ``dfe_*``, hold at fast
+     - +0.213 (``dfe_valid[3]``)
+     - +0.157 (``dfe_valid[3]``)
+     - +0.211 (``dfe_valid[3]``)
+   * - C0
+     - output ``reg_*``, hold at fast
+     - +0.348 (``reg_rdata[9]``)
+     - +0.329 (``reg_rdata[9]``)
+     - +0.348 (``reg_rdata[9]``)
+   * - C0
+     - output ``scan_*``, hold at fast
+     - +0.216 (``scan_out[4]``)
+     - +0.148 (``scan_out[4]``)
+     - +0.215 (``scan_out[4]``)
+   * - D0
+     - input, setup at slow
+     - +0.300 (``slc_dec[1]``)
+     - +0.296 (``slc_dec[1]``)
+     - +0.295 (``slc_dec[1]``)
+   * - D0
+     - output ``dfe_*``, setup at slow
+     - +0.982 (``dfe_data[3]``)
+     - +0.848 (``dfe_data[3]``)
+     - +0.990 (``dfe_data[3]``)
+   * - D0
+     - output ``reg_*``, setup at slow
+     - +22.016 (``reg_rdata[7]``)
+     - +21.968 (``reg_rdata[7]``)
+     - +22.016 (``reg_rdata[7]``)
+   * - D0
+     - output ``scan_*``, setup at slow
+     - +2.013 (``scan_out[6]``)
+     - +1.917 (``scan_out[6]``)
+     - +2.021 (``scan_out[6]``)
+   * - D0
+     - input, hold at fast
+     - +0.079 (``slc_err[20]``)
+     - +0.085 (``slc_err[20]``)
+     - +0.086 (``slc_err[20]``)
+   * - D0
+     - output ``dfe_*``, hold at fast
+     - +0.219 (``dfe_valid[3]``)
+     - +0.143 (``dfe_valid[3]``)
+     - +0.213 (``dfe_valid[3]``)
+   * - D0
+     - output ``reg_*``, hold at fast
+     - +0.190 (``reg_rdata[2]``)
+     - +0.178 (``reg_rdata[14]``)
+     - +0.187 (``reg_rdata[2]``)
+   * - D0
+     - output ``scan_*``, hold at fast
+     - +0.220 (``scan_out[7]``)
+     - +0.143 (``scan_out[7]``)
+     - +0.213 (``scan_out[7]``)
+
+The models of A0 to C0 read within 6 ps below and 3 ps above sign-off at the worst port of each
+kind; A0's and A1's slow models read input setup 29 to 30 ps below sign-off (pessimistic), in the
+model's setup arc, not traced further. D0's fast model reads output hold 6 and 7 ps above
+sign-off and its slow model input setup 5.5 ps above: the model's ``clk`` arcs hold the 163 um of
+wire between D0's ``clk`` pin and its tree's root inverter (5.0 ps at the outputs), and the views
+take one reference register for both corners where sign-off takes one per corner (1.2 ps). The
+chip should keep 7 ps of margin on D0's output hold and input setup when it times D0's models.
 
 
 Outline, keep-out and pins

@@ -188,6 +188,18 @@ is standard cells without fill, macros excluded.
      - 0
      - 90,289 placed
      - 1,569,556
+   * - release_1_4
+     - afc6a30
+     - 26
+     - A0 rebuilt, A1 by the ECO, B0, C0 and D0 rebuilt, GDS and views; whole sign-off of each
+       with ``--release``, the lock beside the checkout
+     - +0.294 (A0, A1), +0.221 (B0), +0.122 (C0), +0.222 (D0)
+     - 0
+     - +0.086 (A0, A1), +0.071 (B0), +0.096 (C0), +0.086 (D0)
+     - as release_1_2, c0_r13 and d0
+     - 0
+     - 95,411 (A0, A1), 84,826 (B0), 89,491 (C0), 90,289 (D0) placed
+     - 1,547,807 (A0, A1), 1,481,859 (B0), 1,564,962 (C0), 1,569,556 (D0)
 
 Records:
 
@@ -207,6 +219,11 @@ Records:
 * ``signoff_c0.rst``, part "Release 1.3": C0 on the corner wires against release 1.2, with the
   excerpt ``signoff_c0_r13.txt``, the correlation tables ``c0_correlation_slow.txt`` and
   ``c0_correlation_fast.txt`` and the layout ``ffe_c0_r13_routed.png``.
+* ``signoff_release_1_4.rst``: release 1.4, ``make signoff`` with ``--release`` on a clean
+  checkout with the locked limits beside it, A0, A1, B0, C0 and D0 signed off, the views of A0 to
+  C0 against release 1.3's and the port slacks of all five revisions' models, with the excerpts
+  ``signoff_release_1_4_a0.txt``, ``signoff_release_1_4_a1.txt``, ``signoff_release_1_4_b0.txt``,
+  ``signoff_release_1_4_c0.txt`` and ``signoff_release_1_4_d0.txt``.
 * ``signoff_release_1_3.rst``: release 1.3, ``make signoff`` with ``--release`` on a clean
   checkout with the locked limits beside it, A0, A1, B0 and C0 signed off, every revision's
   views on the corner wires and their comparison with release 1.2's, with the excerpts
@@ -262,3 +279,6 @@ the release 1.3 run shared the machine, passed all 33 steps in 25 minutes.
 
 Clean-checkout CI of commit 1637958, the commit that records release 1.3: ``bash .ci/run`` with an
 empty HOME and eight threads passed all 33 steps in 24 minutes.
+
+Clean-checkout CI of commit 2bb2a24: ``bash .ci/run`` with an empty HOME and four threads, while
+the release 1.4 run shared the machine, passed all 38 steps in 37 minutes.

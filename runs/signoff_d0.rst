@@ -454,8 +454,9 @@ kind, in ns (model against sign-off):
      - +0.143
      - +0.213
 
-Every model is within 50 ps of sign-off. Three read more than sign-off: input setup by 5 ps,
-``dfe_`` and ``scan_`` output hold by 6 and 7 ps, a miss against the bound of 5 ps optimistic.
+Every model is within 50 ps of sign-off. Three read more than sign-off: input setup by 5.5 ps,
+``dfe_`` and ``scan_`` output hold by 6 and 7 ps (0.300085 against 0.294627 ns, 0.219389 against
+0.213236 ns and 0.219709 against 0.213461 ns), a miss against the bound of 5 ps optimistic.
 Traced term by term on ``dfe_valid[3]`` at fast (the model against the netlist on the views' SDC
 in the same timer): launch clock, derate (none in the model's arcs, 0.95 and 1.05 at the
 instance), common path (0 in both), uncertainty, load and output delay agree, and the data

@@ -13,6 +13,47 @@ square outline of its own with the same fuse bank at its south-west corner.
 
 ![Routed layout of revision A0](runs/ffe_routed.png)
 
+## Release 1.4: revision D0 for a second chip
+
+Release 1.4 is **signed off** by one `make signoff` (with its default `--release`) on a clean
+checkout of commit `afc6a30`, with `build/` linked to an empty folder, an empty HOME and the
+project's locked limits beside the checkout. It rebuilt A0 to GDS, A1 by the ECO, B0, C0 and D0
+from their own RTL, ran `signoff run --release` on all five configurations, built every
+revision's views, compared A0's to C0's with release 1.3's, timed all five revisions' models
+against sign-off, measured C0's and D0's correlation, and ran the project's own checks: 63 steps
+passed, none failed, and B0's and C0's utilisation checks missed as listed (see "Open"). All five
+sign-offs gave SIGNOFF PASS with nothing pending and the lock check passing (9 locked files
+unchanged), in 153 minutes in all (run record `runs/signoff_release_1_4.rst`, excerpts
+`runs/signoff_release_1_4_a0.txt`, `_a1.txt`, `_b0.txt`, `_c0.txt` and `_d0.txt`). A0's, A1's,
+B0's and C0's final DEFs are byte for byte those of release 1.3 and their 52 views unchanged;
+D0's final DEF is that of its recorded build (commit `d975317`). The later commits change
+documents and run records only. CI (`bash .ci/run`) on a clean checkout of commit `2bb2a24`
+passed 38 of 38 steps in 37 minutes, beside the release run.
+
+- **Revision D0** (`make d0`, `signoff/ffe_d0.toml`, `d0/`): C0's RTL and constraints in the
+  second chip's square outline, 1,900.5 x 1,900.5 um, fixed from D0's own first routed design at
+  62.0%, with the fuse bank's keep-out at its size, 534 x 400.5 um at the south-west corner
+  (the requirements' outline stays that of A0 to C0; specification, section "Revision D0"). The
+  store MX above the bank, the capture memories in two rows east of it, the histogram memories in
+  two R0 rows in the north-east, each pair's memory chosen from its `slc_err` distance; C0's
+  methods with the SRAM leads set again on D0's tree. Its whole sign-off with `--record` on the
+  build of `d975317` (`runs/signoff_d0.rst`): SIGNOFF PASS, setup +0.222 ns, hold +0.086 ns,
+  118.59 mW (bound 125.6 mW; C0 119.60 mW, 0.87 mW less in the clock tree), 90,289 placed cells,
+  62.1% by the project's check, spares 2.65% within 88.5 um, static drop 0.090%; correlation of
+  the flow with sign-off -0.6 ps (setup) and +1.9 ps (hold) at the worst endpoints, 8.5 and
+  3.9 ps at most. `clk` insertion 2.62 ns and skew 0.230 ns by sign-off, against C0's 2.28 and
+  0.22 ns (see "Open").
+- **Port slacks of the timing models**: the release 1.3 gap of 0.09 to 0.23 ns at the outputs was
+  the comparison's, which took the reference pin's arrival as the layout tool does; the views did
+  not change. The models of A0 to C0 now read within 6 ps below and 3 ps above sign-off; D0's
+  read up to 7 ps above (integration notes, section "Views of release 1.4").
+- **C0's static drop** of release 1.3 (0.084% against 0.046%) traced to two local spots, seven
+  SRAM clock buffers at the tree's level-1 inverter and four repeaters past the last VDD strap
+  (C0's run record, part "Release 1.4"); C0's placed cells are 89,491 by sign-off's count.
+- The integration notes get a section on D0 (outline, keep-out, pins, supply pins, feed points,
+  IR); the design review gives DR-30 to DR-33 with their states (`doc/design_review.rst`,
+  section "Review of revision D0").
+
 ## Release 1.3: corner wires in every view, C0's flow on them, C0's area and tree
 
 Release 1.3 is **signed off** by one `make signoff` (with its default `--release`) on a clean
@@ -147,8 +188,9 @@ passed, both sign-offs with SIGNOFF PASS and nothing pending (run record
 
 ## Targets and results
 
-"Release run" figures come from the sign-off reports of the release 1.3 run
-(`runs/signoff_release_1_3.rst`), which for A0, A1 and B0 equal those of releases 1.2 and 1.1
+"Release run" figures come from the sign-off reports of the release 1.4 run
+(`runs/signoff_release_1_4.rst`), which for A0 to C0 equal those of release 1.3, for D0 those of
+its recorded sign-off, and for A0, A1 and B0 those of releases 1.2 and 1.1
 (and for A0 and A1 those of release 1.0 except for the IR drop), and "checks" from the project's own
 steps of the release 1.1 run for A0, A1 and B0 (`make
 checks-final`, `make a1-checks`, `make b0-checks`, `make b0-gates`, the equivalence proofs,
@@ -161,7 +203,8 @@ and its "checks" come from the project's own checks of that build, whose final D
 1.3 run rebuilt byte for byte. D0's figures come from its whole sign-off with `--record` on its
 build of commit `d975317` (`runs/signoff_d0.rst`) and its "checks" from the project's own checks
 of that build (`make d0-checks`, `make d0-utilisation`, `make d0-check-cases`, `make d0-gates`,
-`make d0-macro-clocks`, `make d0-endpoints`; the equivalence proof in CI of commit `2bb2a24`).
+`make d0-macro-clocks`, `make d0-endpoints`), which the release 1.4 run repeated with D0's
+equivalence proof, scan shift and four-state tests on the same final DEF.
 The run table is `runs/README.rst`.
 
 | target | specification | A0 | A1 | B0 | C0 | D0 | source |
@@ -182,7 +225,7 @@ The run table is `runs/README.rst`.
 | IR drop | 3% per rail | 0.064% (0.77 mV) on VDD and 0.057% on VSS at 148.2 mW, fed at the chip's TopMetal2 crossings (release 1.0, with every TopMetal1 strap fed: 0.055%) | the same | 0.0515% (0.62 mV) on VSS and 0.0496% on VDD at 114.1 mW | 0.084% (1.01 mV) on VDD and 0.080% on VSS at 119.6 mW | 0.090% (1.08 mV) on VDD and 0.081% on VSS at 118.6 mW, fed at the second chip's TopMetal2 crossings | release run |
 | power | at most 125.9 mW for B0, at the workload, functional mode, typical corner | 148.16 mW | 148.17 mW | 114.11 mW | at most 148.1 mW at 180 MHz: 119.60 mW | at most 125.6 mW (second chip): 118.59 mW | release run, B0 run |
 | clock tree | fanout 8, SRAM clocks no later than their registers | `clk`: 12,263 sinks, insertion 1.97 to 2.27 ns, skew 0.306 ns at slow by the project's clock report (sign-off: latency 2.05 ns, skew 0.293 ns); `mclk`: 80 sinks, 1.04 to 1.08 ns; every SRAM clocked 0.27 to 0.40 ns ahead of its registers | the same tree (frozen check); sign-off latency 2.05 ns, skew 0.293 ns | sign-off latency 2.19 ns, skew 0.247 ns; 522 clock gates with 8,518 registers behind them, no gated net over 8 loads, gated-branch slew at most 0.152 ns at slow and 0.103 ns at typical, enable setup at least 2.414 ns at slow and 3.745 ns at typical | sign-off latency 2.28 ns, skew 0.219 ns (release 1.2: 2.50, 0.272 ns; latency 0.08 ns above B0's, see "Open"); every SRAM 0.99 to 1.88 ns ahead of its read registers at slow with maximum RC, leads set per SRAM | `clk`: 12,861 sinks, mean 2.756 ns, skew 0.219 ns at slow by the project's clock report (sign-off: latency 2.62 ns, skew 0.230 ns; C0 2.28 and 0.22 ns); 13 SRAM leads of 1.18 to 2.08 ns | clock report of the build, release run |
-| scan | full scan, 8 chains | 12,341 flops in 8 chains of 1,542 to 1,543, 2 lockup latches, each chain flushed in a gate-level shift test | the same chains; all 12,341 scan inputs keep their A0 register; shift test passes | 12,382 flops in 8 chains of 1,547 to 1,548, each chain flushed in a gate-level shift test; four-state reset test of the netlist passes | 12,930 flops in 8 chains of 1,616 to 1,617, shift test and four-state reset test of the netlist | 12,939 flops in 8 chains of 1,617 to 1,618, each chain ending on a flop with a reset | checks |
+| scan | full scan, 8 chains | 12,341 flops in 8 chains of 1,542 to 1,543, 2 lockup latches, each chain flushed in a gate-level shift test | the same chains; all 12,341 scan inputs keep their A0 register; shift test passes | 12,382 flops in 8 chains of 1,547 to 1,548, each chain flushed in a gate-level shift test; four-state reset test of the netlist passes | 12,930 flops in 8 chains of 1,616 to 1,617, shift test and four-state reset test of the netlist | 12,939 flops in 8 chains of 1,617 to 1,618, each ending on a flop with a reset, 2 lockup latches; shift test passed and no output unknown after reset (four-state), release run | checks |
 | spares | at least 2% of cell area, every cell within 100 um | 4.41% of cell area in 269 clusters, farthest cell 95.7 um | 41 spares used; those still unused 4.38% of cell area in 269 clusters, farthest cell 95.7 um | 4.61% of cell area in 269 clusters, farthest cell 97.4 um; all 538 spare flops on ungated clk leaves | 2.57% of cell area in 258 clusters, reduced to the kinds A1's change used but at the register file and cursor taps, farthest cell 85.3 um; all 258 spare flops on ungated clk leaves | at least 2.5%, reduced clusters: 2.65% of cell area in 267 clusters, farthest cell 88.5 um | checks |
 | equivalence | final netlist equal to the RTL | proved (scan held off), and sign-off's equiv and rtl | the A1 netlist proved equal to the patched RTL, and sign-off's equiv and rtl | the B0 netlist proved equal to the B0 RTL, and sign-off's equiv and rtl; the B0 RTL proved equal to A1's outside `u_in`, and `u_in` compared with A1's by the unit testbench | the C0 netlist proved equal to the C0 RTL, and sign-off's equiv and rtl (random runs for 1,345 registers, see "Open"); the C0 RTL proved equal to B0's outside `ffe_fir`, and `ffe_fir` compared with B0's by the unit testbench | the D0 netlist proved equal to C0's RTL, and sign-off's equiv and rtl | checks, release run |
 | coverage | lines and branches | 99.6% of lines, 98.9% of branches | 99.6% of lines, 98.9% of branches (A1 bench) | 99.6% of lines, 98.9% of branches | 99.6% of lines, 99.0% of branches | 99.6% of lines, 99.0% of branches | release run |
@@ -311,7 +354,8 @@ OpenROAD-flow-scripts platform for it, KLayout's Python module (`$PYTHON_EXE`) a
 - D0's SRAM leads did not settle over three settings: the worst SRAM slack is +0.299 ns
   (`u_mgn3`'s input, slow corner with maximum RC), against C0's +0.388 ns.
 - D0's fast timing model reads output hold 6 and 7 ps above sign-off (`dfe_valid[3]`,
-  `scan_out[7]`), a miss against the bound of 5 ps optimistic: 5.0 ps comes from the 163 um of
+  `scan_out[7]`) and its slow model input setup 5.5 ps above (`slc_dec[1]`), a miss against the
+  bound of 5 ps optimistic: 5.0 ps comes from the 163 um of
   wire between the `clk` pin and the tree's root, which the model's clock arcs hold, and 1.2 ps
   from the views' one reference register for both corners (D0's run record). A root at the pin
   changes D0's layout and was not made.
