@@ -812,7 +812,7 @@ Review of revision D0
 The plan of revision D0 (C0 in the square outline of a second chip, the architecture's section on
 D0) was worked through once before the work. Four faults were found and fixed in the plan; no
 requirement was eased. Figures below come from D0's build of commit d975317 (``make d0
-THREADS=8``, final DEF md5 6e4a70c5..., the same as the trial build with the third lead setting)
+THREADS=8``, final DEF md5 6e4a70c541ab5dc3c571a27ee3ad7848, the same as the trial build with the third lead setting)
 and its whole sign-off (D0's run record), unless another build is named.
 
 .. list-table::
