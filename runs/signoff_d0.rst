@@ -397,6 +397,12 @@ What failed
   project's reports and sign-off read +0.654 ns on the same path; not traced (the design review,
   "Found later: the hold stage's slack at a capture SRAM's enable").
 * The ``clk`` insertion stays 0.35 ns above C0's (see "Clock").
+* The flow goes on from global to detailed routing by itself: the first build entered detailed
+  routing with 22 gcell edges over capacity and the final one with 2; detailed routing cleared
+  both with 0 violations, and the global routes were read only afterwards.
+* The view check's damaged abstracts (``make views-check-cases``) run on A0's views only; the
+  view check with D0's fixed keep-out (``OUTLINE=square``) passed on D0's views but was not seen
+  to fail on a damaged copy of them.
 
 Correlation of the flow with sign-off
 -------------------------------------

@@ -359,6 +359,8 @@ OpenROAD-flow-scripts platform for it, KLayout's Python module (`$PYTHON_EXE`) a
   wire between the `clk` pin and the tree's root, which the model's clock arcs hold, and 1.2 ps
   from the views' one reference register for both corners (D0's run record). A root at the pin
   changes D0's layout and was not made.
+- The view check with D0's fixed keep-out passed on D0's views but has not been seen to fail on a
+  damaged copy of them; the damaged abstracts run on A0's views only.
 - On D0's build the hold stage's log reads -0.114 ns at one capture SRAM's `A_MEN` where the
   project's reports and sign-off read +0.654 ns on the same path; not traced (design review).
 - C0's product registers have no reset, so sign-off's rtl check proves 11,327 of C0's 12,672
