@@ -17,7 +17,7 @@ minutes; the CI run of commit 2bb2a24 shared the machine for 37 of them, from
 the run's third minute. The excerpts
 ``signoff_release_1_4_a0.txt``, ``_a1.txt``, ``_b0.txt``, ``_c0.txt`` and ``_d0.txt`` were written
 from the five report.json files by ``scripts/report_excerpt.py``. The commits after afc6a30
-change documents and run records only.
+change documents and run records only, and let ``scripts/gds_picture.py`` take a picture size.
 
 Steps and results
 -----------------

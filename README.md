@@ -27,7 +27,7 @@ unchanged), in 153 minutes in all (run record `runs/signoff_release_1_4.rst`, ex
 `runs/signoff_release_1_4_a0.txt`, `_a1.txt`, `_b0.txt`, `_c0.txt` and `_d0.txt`). A0's, A1's,
 B0's and C0's final DEFs are byte for byte those of release 1.3 and their 52 views unchanged;
 D0's final DEF is that of its recorded build (commit `d975317`). The later commits change
-documents and run records only. CI (`bash .ci/run`) on a clean checkout of commit `2bb2a24`
+documents and run records only, and let the layout-picture script take a size. CI (`bash .ci/run`) on a clean checkout of commit `2bb2a24`
 passed 38 of 38 steps in 37 minutes, beside the release run.
 
 - **Revision D0** (`make d0`, `signoff/ffe_d0.toml`, `d0/`): C0's RTL and constraints in the
