@@ -31,6 +31,8 @@ include c0/c0.mk
 include d0/d0.mk
 include tools/in_compare.mk
 include tools/event_bit.mk
+include tools/rdc_check.mk
+include tools/slicer_write.mk
 include tools/fir_compare.mk
 include tools/equivalence.mk
 include tools/cross_equivalence.mk

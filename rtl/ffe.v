@@ -46,9 +46,10 @@ module ffe #(
     .rst_n_out (mgmt_rst_n)
   );
 
-  // Core reset seen on mclk, asserted at once by either reset pin
-  // The register port's acknowledge and core-status synchronisers are cleared by it, so that
-  // no acknowledge rises on mclk once rst_n is low.
+  // Core reset seen on mclk, asserted at once by either reset pin and released after two mclk
+  // edges. It clears the register port's front end (handshake, payload, reg_ack and reg_rdata)
+  // together with its acknowledge and core-status synchronisers, so that no acknowledge rises on
+  // mclk once rst_n is low and no mclk flop that it leaves running takes their outputs as data.
   wire mgmt_core_rst_n;
 
   ffe_rst_sync u_mgmt_core_rst_sync (
@@ -87,6 +88,7 @@ module ffe #(
   wire [15:0]       warn_limit;
   wire [15:0]       accept_limit;
   wire [4:0]        slicer_delay;
+  wire              slicer_delay_wr;
   wire [3:0]        arm;
   wire              reg_load_req;
   wire [1:0]        reg_load_pair;
@@ -263,6 +265,7 @@ module ffe #(
     .pair_valid (pair_valid[0]),
     .pair_data  (pair_data[15:0]),
     .pair_drop  (pair_drop[0]),
+    .restart    (slicer_delay_wr),
     .full       (cap_full[0]),
     .rd_en      (cap_rd_en[0]),
     .rd_addr    (cap_rd_addr),
@@ -279,6 +282,7 @@ module ffe #(
     .pair_valid (pair_valid[1]),
     .pair_data  (pair_data[31:16]),
     .pair_drop  (pair_drop[1]),
+    .restart    (slicer_delay_wr),
     .full       (cap_full[1]),
     .rd_en      (cap_rd_en[1]),
     .rd_addr    (cap_rd_addr),
@@ -295,6 +299,7 @@ module ffe #(
     .pair_valid (pair_valid[2]),
     .pair_data  (pair_data[47:32]),
     .pair_drop  (pair_drop[2]),
+    .restart    (slicer_delay_wr),
     .full       (cap_full[2]),
     .rd_en      (cap_rd_en[2]),
     .rd_addr    (cap_rd_addr),
@@ -311,6 +316,7 @@ module ffe #(
     .pair_valid (pair_valid[3]),
     .pair_data  (pair_data[63:48]),
     .pair_drop  (pair_drop[3]),
+    .restart    (slicer_delay_wr),
     .full       (cap_full[3]),
     .rd_en      (cap_rd_en[3]),
     .rd_addr    (cap_rd_addr),
@@ -545,6 +551,7 @@ module ffe #(
     .warn_limit     (warn_limit),
     .accept_limit   (accept_limit),
     .slicer_delay   (slicer_delay),
+    .slicer_delay_wr(slicer_delay_wr),
     .arm            (arm),
     .load_req       (reg_load_req),
     .load_pair      (reg_load_pair),

@@ -1,7 +1,7 @@
 // Capture of 256-symbol bursts of {sample, decision} into two single-port SRAMs in turn. While
 // one buffer is offered to the LMS as full, the next burst is written into the other, and a burst
-// that completes there waits until the LMS frees the first. A dropped pair or a low enable
-// restarts the burst at word 0 of the same buffer.
+// that completes there waits until the LMS frees the first. A dropped pair, a low enable or a
+// SLICER_DELAY write (restart) restarts the burst at word 0 of the same buffer.
 module ffe_cap (
   input         clk,
   input         rst_n,
@@ -10,6 +10,7 @@ module ffe_cap (
   input         pair_valid,
   input  [15:0] pair_data,
   input         pair_drop,
+  input         restart,
   output        full,
   input         rd_en,
   input  [7:0]  rd_addr,
@@ -35,7 +36,7 @@ module ffe_cap (
       capture_buffer_q <= 1'b0;
       capture_addr_q <= 8'd0;
     end else begin
-      if (!enable || pair_drop) begin
+      if (!enable || pair_drop || restart) begin
         capture_addr_q <= 8'd0;
       end else if (capture_write) begin
         capture_addr_q <= capture_addr_q + 8'd1;

@@ -31,6 +31,7 @@ module ffe_regs #(
   output [15:0]       warn_limit,
   output [15:0]       accept_limit,
   output [4:0]        slicer_delay,
+  output              slicer_delay_wr,
   output [3:0]        arm,
   output              load_req,
   output [1:0]        load_pair,
@@ -77,6 +78,7 @@ module ffe_regs #(
   ffe_regs_front u_front (
     .mclk       (mclk),
     .mgmt_rst_n (mgmt_rst_n),
+    .mgmt_core_rst_n(mgmt_core_rst_n),
     .core_up_m  (core_up_m),
     .reg_req    (reg_req),
     .reg_wr     (reg_wr),
@@ -130,6 +132,7 @@ module ffe_regs #(
     .warn_limit     (warn_limit),
     .accept_limit   (accept_limit),
     .slicer_delay   (slicer_delay),
+    .slicer_delay_wr(slicer_delay_wr),
     .arm            (arm),
     .load_req       (load_req),
     .load_pair      (load_pair),

@@ -30,6 +30,7 @@ module ffe_regs_file #(
   output reg [15:0]       warn_limit,
   output reg [15:0]       accept_limit,
   output reg [4:0]        slicer_delay,
+  output reg              slicer_delay_wr,
   output reg [3:0]        arm,
   output reg              load_req,
   output reg [1:0]        load_pair,
@@ -233,14 +234,18 @@ module ffe_regs_file #(
     end
   end
 
-  // Arm and load pulses
+  // Arm, load and SLICER_DELAY write pulses
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       arm <= 4'd0;
       load_req <= 1'b0;
       load_pair <= 2'd0;
+      slicer_delay_wr <= 1'b0;
     end else begin
       arm <= (write_strobe && addr_c == ADDR_ARM) ? wdata_c[3:0] : 4'd0;
+      // High in the first cycle of the new SLICER_DELAY, as a drop of the pairs formed before it
+      // would be: the capture bursts restart there
+      slicer_delay_wr <= write_strobe && addr_c == ADDR_SLICER_DELAY;
       load_req <= write_strobe && addr_c == ADDR_LOAD && wdata_c[4];
       if (write_strobe && addr_c == ADDR_LOAD && wdata_c[4])
         load_pair <= wdata_c[1:0];

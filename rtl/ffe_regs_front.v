@@ -2,9 +2,14 @@
 // is up and its previous acknowledge has fallen; the payload is then copied once and held for
 // the core, and req_m stays high until the core has answered. reg_ack rises with reg_rdata only
 // while reg_req is still high, and falls once the core has dropped its acknowledge.
+// The pin registers are reset by the management reset alone. Every other flop here is cleared by
+// the core reset as seen on mclk (mgmt_core_rst_n), which also clears the synchronisers of
+// core_up_m and ack_m, so that all of them leave and re-enter IDLE together. A request that the
+// host still holds after a core reset is taken again from the pin registers.
 module ffe_regs_front (
   input             mclk,
   input             mgmt_rst_n,
+  input             mgmt_core_rst_n,
   input             core_up_m,
   input             reg_req,
   input             reg_wr,
@@ -50,8 +55,8 @@ module ffe_regs_front (
   wire answered = (state == REQUEST) & ack_m & core_up_m;
   wire acknowledge = answered & req_pin;
 
-  always @(posedge mclk or negedge mgmt_rst_n) begin
-    if (!mgmt_rst_n) begin
+  always @(posedge mclk or negedge mgmt_core_rst_n) begin
+    if (!mgmt_core_rst_n) begin
       state <= IDLE;
       req_m <= 1'b0;
       reg_ack <= 1'b0;
@@ -94,8 +99,12 @@ module ffe_regs_front (
   end
 
   // Payload, held for the core
-  always @(posedge mclk) begin
-    if (accept) begin
+  always @(posedge mclk or negedge mgmt_core_rst_n) begin
+    if (!mgmt_core_rst_n) begin
+      wr_m <= 1'b0;
+      addr_m <= 8'd0;
+      wdata_m <= 16'd0;
+    end else if (accept) begin
       wr_m <= wr_pin;
       addr_m <= addr_pin;
       wdata_m <= wdata_pin;
@@ -103,8 +112,8 @@ module ffe_regs_front (
   end
 
   // Read data, taken as reg_ack rises
-  always @(posedge mclk or negedge mgmt_rst_n) begin
-    if (!mgmt_rst_n)
+  always @(posedge mclk or negedge mgmt_core_rst_n) begin
+    if (!mgmt_core_rst_n)
       reg_rdata <= 16'd0;
     else if (acknowledge)
       reg_rdata <= rdata_c;

@@ -49,6 +49,15 @@ step bench-a1-case bash -c 'make bench-a1 BUILD=build/ffe_a0_as_a1 BENCH_A1_FILE
 step event-bit make event-bit
 step event-bit-case make event-bit-case
 
+# Reset-domain check of the mclk flops on the RTL of A0, A1, B0 and C0, and the case it must reject
+step rdc-check make rdc-check
+step rdc-check-case make rdc-check-case
+
+# A SLICER_DELAY write in quiet traffic restarts the capture bursts (RTL of A0, A1, B0 and C0),
+# and the bench rejects a capture unit without the restart
+step slicer-write make slicer-write
+step slicer-write-case make slicer-write-case
+
 # Revision A1 by the metal-only ECO on the final A0 database, and its proof against the patched RTL
 step a1-eco make a1-gds THREADS="$THREADS"
 step a1-equivalence make a1-equivalence THREADS="$THREADS"

@@ -123,6 +123,10 @@ step a1-four-state make $keep a1-fourstate
 step a1-scan-shift make $keep a1-scan-shift
 step a1-event-bit make $keep event-bit
 step a1-event-bit-case make $keep event-bit-case
+step rdc-check make $keep rdc-check
+step rdc-check-case make $keep rdc-check-case
+step slicer-write make $keep slicer-write
+step slicer-write-case make $keep slicer-write-case
 step b0-own-checks make $keep b0-checks THREADS="$CHECK_THREADS"
 listed_miss b0-utilisation make $keep b0-utilisation
 step b0-equivalence make $keep b0-equivalence THREADS="$CHECK_THREADS"
