@@ -89,11 +89,12 @@ example). Each state names the commit whose run it rests on.
        the port stays one transfer out of step. ``mrst_n`` alone makes the core act on
        cleared address and data.
      - Core status synchronised into ``mclk``. One acknowledge per request, only while the
-       core is up and the request high. Read data taken as the acknowledge rises. A pending
-       request is carried out once after a core reset.
+       core is up and the request high. Read data taken as the acknowledge rises. The core
+       reset clears the whole ``mclk`` handshake at once, and a request still held is taken
+       again from the pins and carried out once after it.
      - Bench run ``resets``, each reset and both at minimum length in every ``clk`` cycle
-       of a read and of a write. Bench run ``regs``.
-     - passed, bench runs ``resets`` (commit fecc448), after the fix of the later finding below
+       of a read and of a write. Bench run ``regs``. ``make rdc-check``.
+     - passed, bench run ``resets`` and ``make rdc-check`` (commit ef63365)
    * - DR-09
      - A
      - Pairing decisions with samples by count lets one lost or extra decision misalign
@@ -186,22 +187,31 @@ or writes to address 0, instead of the host's data. A write to ``CTRL`` that tur
 for example, stops the LMS, pruning and capture. On the other side the plan passed
 ``rst_n`` through a reset synchroniser into ``mclk`` and used its output as data. That
 output falls asynchronously, at any point of an ``mclk`` cycle, into the front end's state
-logic. The payload registers now have no reset and are loaded once per transfer, and the
-core's status crosses as ``core_up``, a ``clk`` flop through a two-flop synchroniser, so no
-reset is used as data. It is covered by bench run ``resets``.
+logic. The payload registers are loaded once per transfer and cleared only by the core reset
+as seen on ``mclk``, the same reset that clears the front end's state, ``reg_ack``,
+``reg_rdata`` and the synchronisers of the acknowledge and of ``core_up``, so all of them
+leave and re-enter their reset state together (next entry). It is covered by bench run
+``resets`` and by the reset-domain check ``make rdc-check``.
 
 Found later: acknowledge after the core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With the fix above, the synchronisers of ``core_up`` and of the acknowledge were cleared
-only by ``mrst_n``. When ``rst_n`` fell just after the core had answered a request, the
-``mclk`` side still saw both levels high for up to two edges and raised ``reg_ack`` while
-the core was in reset, with the data read before it. Bench run ``resets`` found it (35
-errors over the sweep of reset times). Both synchronisers are now cleared by a reset
-synchroniser on ``mclk`` whose input is ``rst_n`` and ``mrst_n`` together, so the
-management side loses its view of the core at once and the pending request is carried out
-again after the reset. The reset output is used only as a reset, never as data. Severity A,
-fixed in commit fecc448, covered by bench run ``resets``.
+When ``rst_n`` falls just after the core has answered a request, an ``mclk`` side that
+learns of the reset only through synchronisers still sees the core up and the acknowledge
+high for up to two edges, and raises ``reg_ack`` while the core is in reset, with the data
+read before it. The core reset therefore reaches ``mclk`` through its own reset synchroniser
+(``u_mgmt_core_rst_sync``, input ``rst_n`` and ``mrst_n`` together, asserted at once and
+released after two ``mclk`` edges). Its output clears every ``mclk`` flop of the register
+port except the pin registers: the front end's state, ``req_m``, the payload, ``reg_ack``,
+``reg_rdata`` and the synchronisers of ``core_up`` and of the acknowledge. All of them are
+cleared at the same instant, so none takes as data a signal that the reset changes
+asynchronously, and the ``mclk`` flops that the core reset leaves running (the pin registers
+and the management reset's synchroniser) take only the pins. A request that the host still
+holds is taken again from the pin registers after the reset, carried out and acknowledged
+once. Severity A, covered by bench run ``resets`` and by ``make rdc-check``, which fails on
+any ``mclk`` flop that the core reset leaves running and whose data, enable or synchronous
+reset cone holds a signal that the core reset changes asynchronously (its case, the front end
+reset by ``mrst_n`` alone, fails with seven such flops).
 
 A drop leaving a gap in the burst
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -211,7 +221,9 @@ the next word. One drop in the middle of a burst then shifts every later word by
 symbol against its neighbours, so ``x(n-k)`` in the LMS line is the wrong sample for all of
 them and the pass trains on a shifted response. A drop now discards the burst in
 progress, which restarts at word 0 of the same buffer. It is covered by bench run
-``pairing``.
+``pairing``. A ``SLICER_DELAY`` write restarts the bursts in progress in the same way, in the
+first cycle of the new delay, also when the pins are quiet and nothing is dropped; the unit
+bench ``make slicer-write`` covers it on the RTL of A0, A1, B0 and C0.
 
 Timeout stopping restoration after settling
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -576,7 +588,7 @@ requirement was eased.
      - Core reset recovery from ``u_core_rst_sync.second_q`` to the far taps' ``RESET_B`` keeps
        0.744 ns at 6.25 ns in B0, about +0.07 ns at 5.555 ns, and C0 adds reset load at the
        far end of the band. A third synchroniser stage is not possible: the locked bench
-       accepts samples from the second edge after ``rst_n`` rises.
+       accepts samples from the third edge after ``rst_n`` rises.
      - The synchroniser is fixed at the centre of the FIR band and the repairs buffer its net
        into a tree; the product registers, always loaded before they are read, leave the reset.
      - Recovery at slow and removal at fast in C0's sign-off and run record; the four-state

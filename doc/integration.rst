@@ -729,7 +729,8 @@ The minimum lengths are those of the specification, section Resets.
      - resets
    * - ``rst_n``
      - 20 ``clk`` cycles and 3 ``mclk`` cycles, 125 ns at the func clocks
-     - the equalizer, its controllers and its registers
+     - the equalizer, its controllers and its registers, and the register port's ``mclk``
+       handshake (``reg_ack`` and ``reg_rdata`` go to 0 at once, asynchronously to ``mclk``)
    * - ``mrst_n``
      - 3 ``mclk`` cycles, 120 ns
      - the register port's ``mclk`` side only

@@ -301,21 +301,22 @@ Timing rules:
      - statement
    * - P1
      - The ``reg_`` inputs are sampled on the rising edge of ``mclk``, and ``reg_ack`` and
-       ``reg_rdata`` change only on that edge.
+       ``reg_rdata`` change only on that edge or as a reset falls (section Resets).
    * - P2
      - The host raises ``reg_req`` only while ``reg_ack`` is low, and holds ``reg_wr``,
        ``reg_addr`` and ``reg_wdata`` stable until it sees ``reg_ack`` high.
    * - P3
-     - The block raises ``reg_ack`` exactly once per request, only while ``reg_req`` is
-       high, ``mrst_n`` is released and the core is out of reset. ``rst_n`` clears the
-       management side's view of the core at once, so no acknowledge rises at an ``mclk``
-       edge after ``rst_n`` has fallen.
+     - The block raises ``reg_ack`` exactly once per request (a request still held after a
+       core reset is taken again, section Resets), only at an ``mclk`` edge after one that
+       sampled ``reg_req`` high, while ``mrst_n`` is released and the core is out of reset.
+       ``rst_n`` clears the register port's ``mclk`` handshake at once, so no acknowledge
+       rises at an ``mclk`` edge after ``rst_n`` has fallen.
    * - P4
      - A write has taken effect when ``reg_ack`` rises. A read returns the register's value
        at some cycle between the rise of ``reg_req`` and the rise of ``reg_ack``.
    * - P5
      - ``reg_rdata`` is loaded at the edge that raises ``reg_ack`` and holds until the next
-       acknowledge. After a write its value is not specified.
+       acknowledge or reset. After a write its value is not specified.
    * - P6
      - ``reg_ack`` falls after the block has seen ``reg_req`` low. The block takes no new
        request until then.
@@ -325,9 +326,12 @@ Timing rules:
        cycles.
    * - P8
      - If the host drops ``reg_req`` before ``reg_ack``, the access is carried out at most
-       once and is not acknowledged.
+       once. ``reg_ack`` may still rise at the next ``mclk`` edge and then falls as in P6;
+       otherwise the access is not acknowledged. The host raises its next request only after
+       that edge.
 
-Unlisted addresses read 0 and ignore writes. Writes to read-only registers are ignored.
+Unlisted addresses read 0 and ignore writes. Write-only registers read 0. Writes to
+read-only registers are ignored.
 Bits not listed read 0.
 
 Register map
@@ -353,7 +357,7 @@ are.
    * - 0x01
      - ``CONFIG``
      - RO
-     - 0x0078
+     - 0x007A
      - [4:0] ``TAPS``, [9:5] ``MAIN_CURSOR``
    * - 0x02
      - ``CTRL``
@@ -494,13 +498,14 @@ full until the LMS has read it.
 
 ``ARM``. For each bit set, the pair's restored taps become eligible again, and its
 accepted-pass count, search, settled state, timeout and timeout count are cleared. The mask
-is kept. Pruning resumes once ``ARM_PASSES`` more passes have been accepted. With
+is kept. Pruning resumes once ``ARM_PASSES`` more passes have been accepted, unless a
+restore before then has started a search that has since settled. With
 ``ARM_PASSES`` at 0 after a reset, a pair may prune on the reset energies, which are all 0,
 and so prune every eligible tap at its first swap.
 
 ``LOAD``. A write with bit 4 set queues a load of the pair's accepted set from the store
-into its FIR. The set is applied at one edge between two symbols, and ``STATUS`` bit 14 is
-set while loads are in progress.
+into its FIR. The set is applied at one edge between two symbols, at most 180 ``clk``
+cycles after ``reg_ack``, and ``STATUS`` bit 14 is set while loads are in progress.
 
 ``STORE_CMD``. With 1 the word at ``STORE_ADDR`` is read into ``STORE_DATA0`` to
 ``STORE_DATA3``, with 2 those registers are written to the word. Other values do nothing.
@@ -540,21 +545,27 @@ after its pin rises. Both clocks must run while a reset is low and when it is re
      - 0 while low, then outputs of the new samples only
      - no effect
    * - ``reg_ack``
-     - A transfer already acknowledged completes normally. No new request is
-       acknowledged until the core is out of reset.
+     - 0 while low: a high ``reg_ack`` falls as ``rst_n`` falls, asynchronously to
+       ``mclk``. No request is acknowledged until the core is out of reset.
      - 0 while low
    * - ``reg_rdata``
-     - unchanged
+     - 0 while low
      - 0 while low
    * - registers
      - all to their reset values
      - unchanged
    * - a request not yet acknowledged
-     - Carried out after the core reset ends and acknowledged once. A write that the core
-       had already done before the reset is applied again after it. A read returns the
-       value after the reset.
+     - Taken again from the pins once the core's status has reached the management side
+       after the reset, carried out and acknowledged once. A write that the core had already
+       done before the reset is applied again after it. A read returns the value after the
+       reset.
      - Not acknowledged. If the core had already taken it, it is carried out once,
        otherwise not at all. The host repeats it after the reset.
+   * - a request already acknowledged, ``reg_req`` still high
+     - Complete. If the host still holds ``reg_req`` when the core's status reaches the
+       management side, at least four ``mclk`` edges after ``rst_n`` rises, it is taken
+       again as above.
+     - Complete. If the host still holds ``reg_req`` after the reset, it is taken again.
 
 With both resets low, both columns apply, and the first request is taken once both are
 released and the core's status has reached the management side.
@@ -597,9 +608,12 @@ Requests that meet
      - One access a cycle, in fixed priority: initialisation, LMS, loader, prune
        controller, register port. A ``STORE_CMD`` waits for its turn.
    * - host write to a tap word while the LMS trains that pair
-     - Lost. The pass writes all tap words of the pair back, from the values it read at
-       its start. The host writes tap words with ``CTRL.lms_enable`` at 0 and ``STATUS``
-       bit 13 at 0. The reserved words are never overwritten.
+     - The pass writes back only the fields that it changes (Phalarope-FFE specification,
+       section Shadow LMS), into each word as the store holds it then. Those fields of the
+       host's write are lost and its other fields stay, unless the write falls between the
+       pass's read and write of that word, which loses it whole. The host writes tap words
+       with ``CTRL.lms_enable`` at 0 and ``STATUS`` bit 13 at 0. The reserved words are never
+       overwritten.
    * - host read of a tap word during a write-back
      - The old or the new word, the order is free.
    * - host write of an energy and a prune decision

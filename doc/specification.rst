@@ -30,7 +30,7 @@ figures in this document are for 24 taps where the text says so.
      - allowed
    * - ``TAPS``
      - taps per pair
-     - 24
+     - 26
      - 12, 16, 20, 24 or 26
    * - ``MAIN_CURSOR``
      - index of the main cursor tap (taps 0 to 2 are pre-cursor taps)
@@ -227,7 +227,7 @@ Pruned taps and coefficient sets
 Each tap has a prune register beside its clock gate, loaded from the pair's mask in
 each cycle. When the bit sets, the product register is cleared in the first cycle and its clock
 is then stopped. When it clears, the clock runs again and the tap multiplies from the next
-valid sample with the coefficient it held before it was pruned.
+valid sample with its coefficient of the last set applied.
 
 Coefficients change set by set. The loader writes two coefficients a cycle into the per-tap
 shadow registers, then one commit, pipelined equally to all taps, applies the whole set at
@@ -263,17 +263,18 @@ are served round robin, starting after the pair served last. A pass starts only 
 
 A pass has five steps:
 
-#. Load. Read the pair's ``TAPS/2`` store words into the working coefficients ``w_k``, the
-   accepted coefficients and the energies. The pass also takes the pair's prune mask and
-   keeps it to the end. Pruned taps take no part in the sum and are not updated.
+#. Load. Read the pair's ``TAPS/2`` store words into the working coefficients ``w_k``. The
+   pass also takes the pair's prune mask and keeps it to the end. Pruned taps take no part
+   in the sum and are not updated.
 #. Fill. Read capture words 0 to ``TAPS-2`` back to back, one a cycle, into the sample
    line, with no output and no update. The cycle count of the pass starts at the first of
    these reads.
 #. Symbols. For ``n`` = ``TAPS-1`` to 255, read word ``n`` and spend ``G`` lane cycles on
-   it, ``G = TAPS/4`` (7 at 26 taps). Lane ``j`` of cycle ``g`` handles tap ``4g+j``.
+   it, ``G = ceil(TAPS/4)`` (7 at 26 taps). Lane ``j`` of cycle ``g`` handles tap ``4g+j``.
 #. Drain. Two more symbol slots of updates only, for the errors of symbols 254 and 255.
    The count ends at the last tap update.
-#. Accept and write back, described below.
+#. Accept and write back, described below. Each word is read again, and the pass's fields
+   are merged into it.
 
 The arithmetic, with ``mu_shift`` from the register ``MU``:
 
@@ -320,10 +321,11 @@ tap words of the pair:
      - unchanged
 
 The capture buffer is released once its last word has been read. After an accepted pass
-the LMS asks the loader to copy the pair's set into its FIR. ``PASSES`` counts passes and
-accepted passes, ``METRIC`` holds the last ``metric >>> 2`` and ``PASS_CYCLES`` the length
-of the last pass. As an example, the default ``ACCEPT_LIMIT`` of 1,024 accepts a pass at 24
-taps whose mean error magnitude over the 233 symbols is about 17.6 output LSBs or less.
+the LMS asks the loader to copy the pair's set into its FIR, where it is applied at most
+134 cycles after ``STATUS`` bit 13 falls. ``PASSES`` counts passes and accepted passes,
+``METRIC`` holds the last ``metric >>> 2`` and ``PASS_CYCLES`` the length of the last pass.
+As an example, the default ``ACCEPT_LIMIT`` of 1,024 accepts a pass at 24 taps whose mean
+error magnitude over the 233 symbols is about 17.6 output LSBs or less.
 
 Pass length
 ~~~~~~~~~~~
@@ -371,8 +373,8 @@ At 24 taps a pass takes about 1,440 cycles, 96 cycles (6%) inside the bound. At 
 the seventh lane cycle leaves only 8 cycles for ``P``, so that size is allowed only while
 ``P`` stays at 8 cycles or less. The RTL takes ``P`` = 6, so a pass at 26 taps is 1,662
 cycles, 2 inside the bound, as the bench reads from ``PASS_CYCLES``. The store reads before the fill and the write-back after
-the drain are outside the count. With the LMS serving four pairs in turn, each pair gets a
-pass once in about 37 us.
+the drain are outside the count. With them, passes back to back start every 1,744 cycles, so
+with the LMS serving four pairs in turn each pair gets a pass once in about 44 us.
 
 Without the back-to-back fill, the line would first have to be filled at one word per
 symbol slot, which costs about 100 cycles more and overruns the bound.
@@ -466,18 +468,18 @@ has finished, which is normally long done. At the swap:
 * the tail count goes to ``TAIL`` and ``WINDOWS`` counts up,
 * the prune controller is told, and decides.
 
-The next window starts only after the prune controller has applied its decision and a
-guard of 64 more symbols has passed, so each window is measured under one mask. The guard
-has to cover the mask reaching the taps, the ``TAPS`` samples of the line (26 at most), the
-FIR latency (5 cycles) and the slicer delay (16 cycles at most). That is 47 at most, even
-counting each cycle as a symbol, inside 64.
+The next window starts with the first symbol after the prune controller has applied its
+decision and a guard of 64 more symbols has passed, so each window is measured under one
+mask. The guard has to cover the mask reaching the taps, the ``TAPS`` samples of the line
+(26 at most), the FIR latency (5 cycles) and the slicer delay (16 cycles at most). That is 47
+at most, even counting each cycle as a symbol, inside 64.
 
 With the defaults (``TAIL_LEVEL`` 32, ``WARN_LIMIT`` 64, ``HOLD_LIMIT`` 8) an error of at
 least 8 sample LSBs is in the tail, a window warns when more than 64 of its 2,048 symbols
 (3.1%) are in the tail, and the margin holds with 8 or fewer (0.4%).
 
 After reset both halves are cleared, all 256 words in 256 cycles, and the first window
-starts in half 0 without a guard.
+starts in half 0 without a guard, with the first symbol after the clear.
 
 Readout
 ~~~~~~~
@@ -538,8 +540,9 @@ Each pair is in one of four states, shown in ``PAIR_STATE``: waiting (fewer acce
 passes than ``ARM_PASSES``), ready, searching and settled. A decision that changes the mask
 starts or continues a search. A decision without change during a search settles the pair.
 A settled pair prunes nothing more, but a restore starts a new search, after which pruning
-may resume. A write to ``ARM`` clears the pair's restored taps, its pass count, its search
-and settled state and its timeout, and keeps the mask.
+may resume. A restore while the pair is waiting starts a search too, and the pair prunes only
+once it has ``ARM_PASSES`` accepted passes. A write to ``ARM`` clears the pair's restored
+taps, its pass count, its search and settled state and its timeout, and keeps the mask.
 
 Timeout
 ~~~~~~~
@@ -555,9 +558,11 @@ the count. It blocks new pruning only, so restores continue, and it stays until 
 Timing in windows
 ~~~~~~~~~~~~~~~~~
 
-A window step is the 2,048 symbols of the window, the decision (at most a few hundred
-cycles, since the ranking scans the pruned taps once for each tap it restores) and the
-64-symbol guard. At 125 MS/s this is about 17 to 19 us.
+A window step is the 2,048 symbols of the window, the decision and the 64-symbol guard. One
+pair's decision takes at most 341 cycles, since the ranking scans the pruned taps once for
+each tap it restores. With all four pairs queued, a decision is applied at most 1,481 cycles
+after its swap, and 13 cycles later for each ``LOAD`` that the host writes meanwhile. At
+125 MS/s a window step is about 17 to 19 us, and up to about 26 us with four pairs queued.
 
 A pair settles within one batch window, at most ``ceil(log2(TAPS-1))`` halving windows and
 one window without change, so 7 windows at 24 or 26 taps. Each restore takes ``ceil(n/2)``
@@ -715,9 +720,15 @@ Only the register port crosses between the clocks:
      - ``ffe_sync``
 
 Each crossing is constrained with ``set_max_delay -ignore_clock_latency`` of one period of
-the destination clock and ``set_false_path -hold``. No reset is used as data across the
-boundary. The management side learns that the core is out of reset from ``core_up``, a
-``clk`` flop that is cleared by the core reset and sets in the first cycle after it.
+the destination clock and ``set_false_path -hold``. The core reset reaches ``mclk`` through
+its own reset synchroniser (``u_mgmt_core_rst_sync``, input ``rst_n`` and ``mrst_n``
+together), which clears every ``mclk`` flop of the register port except the pin registers:
+the handshake state, ``req_m``, the payload, ``reg_ack``, ``reg_rdata`` and the acknowledge
+and core-status synchronisers, all at the same instant. The ``mclk`` flops that it leaves
+running take only the pins, so no ``mclk`` flop takes as data a signal that a reset of
+another domain changes asynchronously (``make rdc-check``). The management side learns that
+the core is out of reset from ``core_up``, a ``clk`` flop that is cleared by the core reset
+and sets in the first cycle after it.
 
 
 Resets
@@ -741,8 +752,11 @@ the pin rises. Both clocks must run while a reset is low and when it is released
        sums, products and prune bits to 0), capture, LMS, store arbiter, prune controller,
        margin monitors, the register file with all registers at their reset values, and
        ``core_up``. After release the store and both histogram halves are initialised
-       again. The ``mclk`` front end is not reset. It holds new requests while the core is
-       in reset and carries a pending one out once afterwards.
+       again. On ``mclk``, through its own synchroniser, the register port's handshake
+       state, payload, ``reg_ack``, ``reg_rdata`` and the acknowledge and core-status
+       synchronisers; the pin registers keep running. A request that the host still holds
+       is taken again from them once ``core_up`` has reached ``mclk``, and carried out
+       once.
    * - ``mrst_n`` alone
      - 3 ``mclk`` cycles
      - All ``mclk`` flops: the ``reg_`` pin registers, the handshake state, ``reg_ack``,
@@ -1390,7 +1404,7 @@ gives each setting and the report it came from.
 Core reset
 ~~~~~~~~~~
 
-No synchroniser stage can be added, since the bench accepts samples from the second edge after
+No synchroniser stage can be added, since the bench accepts samples from the third edge after
 ``rst_n`` rises. The placement hook fixes the core reset synchroniser's two flops at the centre
 of the FIR band, half way across the core between the capture and histogram SRAMs, and the
 repairs buffer the reset net into a tree from there. Sign-off reports recovery at the slow
