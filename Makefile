@@ -6,7 +6,9 @@ THREADS ?= 8
 export DIE_WIDTH ?=
 export PIN_PLACEMENT ?=
 export SCAN_IN_BUFFERS ?=
-export KEEP_PORT_BUFFERS ?=
+# The port buffers are kept from the repairs in every revision: sign-off wants a buffer between
+# each switching port and its logic, and a repair on a short path can take one out (flow/place.tcl).
+export KEEP_PORT_BUFFERS ?= 1
 export PLACE_HOOK ?=
 export MACRO_CLOCK_LEADS ?=
 export MACRO_CLOCK_ABOVE_GATES ?=

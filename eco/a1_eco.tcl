@@ -444,6 +444,30 @@ set event_flop [take_spare $scan_cell $file_point "EVENT bit 0: sticky prune-tim
 set event_bit [[$event_flop findITerm Q] getNet]
 set read_flop [register "u_regs.u_file.global_word_q\[0\]"]
 set core_reset [[$read_flop findITerm RESET_B] getNet]
+# The flop takes the read register's reset net if that net has room for one more load under the
+# fanout limit; otherwise the reset net, with room, of the register file's register nearest to
+# the flop. Every reset pin of the register file is on the core reset.
+if {[net_loads $core_reset] >= $fanout_limit} {
+  set flop_point [centre $event_flop]
+  set best ""
+  dict for {name inst} $registers {
+    if {![string match u_regs.u_file.* $name]} continue
+    set iterm [$inst findITerm RESET_B]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[net_loads $net] >= $fanout_limit} continue
+    set d [distance [centre $inst] $flop_point]
+    if {$best eq "" || $d < $best_distance} {
+      set best $net
+      set best_distance $d
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no reset net of the register file has room for the EVENT flop"
+  }
+  puts "EVENT flop: [$core_reset getName] has [net_loads $core_reset] loads, reset taken from [$best getName]"
+  set core_reset $best
+}
 connect_pin $event_flop RESET_B $core_reset
 
 for {set i 0} {$i < 8} {incr i} {

@@ -149,12 +149,13 @@ view_folders = $(foreach build,$(VIEW_BUILDS),$(call view_revision,$(build))=$(b
 
 # Views against those of a release
 # The manifest holds each view's content hash with its dates left out, and its key figures.
-# A0, A1, B0 and C0 keep their layouts after release 1.3, so the comparison fails if their GDS,
-# abstract or netlists change. Revision D0 is new in release 1.4 and has no views to compare.
-# 'make views-manifest' writes the manifest from the release's own build folders.
-VIEW_RELEASE = 1.3
+# Release 1.5 lays out all five revisions again (the capture restart at a SLICER_DELAY write and
+# the register port's reset); its manifest is written from the build of the commit that made
+# those layouts, and a rebuild must give the same GDS, abstract and netlists of every revision.
+# 'make views-manifest' writes the manifest from the build folders.
+VIEW_RELEASE = 1.5
 VIEW_MANIFEST = runs/views_release_$(subst .,_,$(VIEW_RELEASE)).tsv
-VIEW_KEPT_LAYOUTS = A0,A1,B0,C0
+VIEW_KEPT_LAYOUTS = A0,A1,B0,C0,D0
 view_compare = python3 scripts/compare_views.py compare --release $(VIEW_RELEASE) --kept $(VIEW_KEPT_LAYOUTS) $(VIEW_MANIFEST)
 
 views-manifest:
