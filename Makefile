@@ -66,7 +66,7 @@ endef
 SYNTH_INPUTS = $(VERILOG_FILES) $(SDC_FILE) $(SDC_SHARED) flow/config.mk tools/tools.mk tools/synth.tcl tools/synth_report.tcl
 FLOORPLAN_INPUTS = $(BUILD)/synth.v $(SDC_FILE) $(SDC_SHARED) flow/settings.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
   flow/cell_overhang.py flow/pdn.tcl flow/scan.tcl $(PIN_PLACEMENT) $(FLOORPLAN_OUTLINE_FILES)
-PLACE_INPUTS = $(BUILD)/floorplan.hash $(SDC_FILE) $(SDC_SHARED) flow/settings.tcl flow/corner_rc.tcl flow/giveback.tcl flow/place.tcl flow/scan.tcl flow/spares.tcl $(PLACE_HOOK)
+PLACE_INPUTS = $(BUILD)/floorplan.hash $(SDC_FILE) $(SDC_SHARED) flow/settings.tcl flow/corner_rc.tcl flow/giveback.tcl flow/place.tcl flow/scan.tcl flow/spares.tcl flow/scan_channel_spares.tcl $(PLACE_HOOK)
 
 $(BUILD)/synth.hash: FORCE
 	$(call hash_inputs,$(SYNTH_INPUTS),TAPS=$(TAPS) DONT_USE=$(SYNTH_DONT_USE))

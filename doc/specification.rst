@@ -1012,7 +1012,11 @@ the spare flops are in the chains and the chains stay balanced. They stand on a 
 row. More clusters go at the cursor taps of each FIR strip and beside the register port,
 where the metal-only changes below need them. Port buffers are inserted before the clusters, and then
 clusters are added wherever a cell, or a point of a row (every 20 um), lies more than 85 um
-from one, so that buffers that repair and the clock tree add later stay within reach.
+from one, so that buffers that repair and the clock tree add later stay within reach. A
+place that no cluster can reach within 85 um (the tops of the channels between the north
+histogram SRAMs in the requirements' outline) gets a placement blockage 20 um around it, so
+that no later buffer lands there. B0 and C0 also fix one cluster in the channel of the scan
+pins before global placement, where legal placement would move a grid cluster out.
 
 The grid sets the coverage. No point of a 120 um square is farther than
 120 / sqrt(2) = 85 um from its nearest corner, which leaves 15 um for points moved off the

@@ -38,12 +38,14 @@ write_db $results/2_1_global_place.odb
 buffer_ports -inputs -outputs
 
 # With KEEP_PORT_BUFFERS set, the port buffers are kept from the repairs, which can otherwise
-# take a port buffer out on a short path and leave the port on its logic.
-if {[info exists ::env(KEEP_PORT_BUFFERS)] && $::env(KEEP_PORT_BUFFERS) eq "1"} {
+# take a port buffer out on a short path and leave the port on its logic: those of every port
+# with 1, or of the ports that it names.
+if {[info exists ::env(KEEP_PORT_BUFFERS)] && $::env(KEEP_PORT_BUFFERS) ne ""} {
   set kept 0
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {$::env(KEEP_PORT_BUFFERS) ne "1" && [$bterm getName] ni $::env(KEEP_PORT_BUFFERS)} continue
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
@@ -85,6 +87,21 @@ while {1} {
   }
 }
 puts "spares: [llength $centres] clusters"
+
+# A place that no cluster reaches holds no cell: repair and legal placement put buffers where
+# no cell stood at global placement, and A0's rebuild after the register port's reset change
+# left a repair buffer of a north pin's net 126 um from the nearest cluster, at the top of the
+# channel between two histogram SRAMs. Each skipped place gets a placement blockage over the
+# search's 20 um exclusion around it, inside the core.
+foreach place $skipped {
+  lassign $place x y
+  set x1 [expr {max([$core xMin], int(round(($x - 20.0) * $dbu)))}]
+  set y1 [expr {max([$core yMin], int(round(($y - 20.0) * $dbu)))}]
+  set x2 [expr {min([$core xMax], int(round(($x + 20.0) * $dbu)))}]
+  set y2 [expr {min([$core yMax], int(round(($y + 20.0) * $dbu)))}]
+  odb::dbBlockage_create $block $x1 $y1 $x2 $y2
+  puts [format "spares: no cell within 20 um of (%.0f, %.0f), which no cluster reaches" $x $y]
+}
 
 # Scan chains
 stitch_scan_chains $scan_chains $lockup_cell $scan_band_height
