@@ -4,7 +4,10 @@ SHELL := /bin/bash
 BUILD ?= build/ffe
 THREADS ?= 8
 export DIE_WIDTH ?=
-export PIN_PLACEMENT ?=
+# The pins of the chip's place for A0, A1, B0 and C0, as release 1.4's A0 and A1 layouts had
+# them (flow/pins_a1.tcl): a layout made again keeps them, so every revision of that place has
+# the same pins. D0's outline sets its own (d0/d0.mk).
+export PIN_PLACEMENT ?= flow/pins_a1.tcl
 export SCAN_IN_BUFFERS ?=
 # The port buffers are kept from the repairs in every revision: sign-off wants a buffer between
 # each switching port and its logic, and a repair on a short path can take one out (flow/place.tcl).

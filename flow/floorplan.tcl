@@ -140,7 +140,7 @@ if {$outline eq "square"} {
   source flow/pins.tcl
 }
 
-# A later revision for the same place in the chip takes its pins from a placement file instead
+# A revision for a place whose pins the chip has fixed takes them from a placement file
 if {[info exists ::env(PIN_PLACEMENT)] && $::env(PIN_PLACEMENT) ne ""} {
   source $::env(PIN_PLACEMENT)
 } else {
