@@ -8,16 +8,22 @@ export DIE_WIDTH ?=
 # them (flow/pins_a1.tcl): a layout made again keeps them, so every revision of that place has
 # the same pins. D0's outline sets its own (d0/d0.mk).
 export PIN_PLACEMENT ?= flow/pins_a1.tcl
-export SCAN_IN_BUFFERS ?=
+# Each scan input drives a buffer of its own in every revision: the chains are stitched after the
+# port buffers go in, and sign-off wants a buffer between each switching port and its logic.
+export SCAN_IN_BUFFERS ?= 1
 # The port buffers are kept from the repairs in every revision: sign-off wants a buffer between
 # each switching port and its logic, and a repair on a short path can take one out (flow/place.tcl).
 export KEEP_PORT_BUFFERS ?= 1
-export PLACE_HOOK ?=
+# A0's placement hook: the spare cluster in the scan pins' channel (B0, C0 and D0 set their own)
+export PLACE_HOOK ?= flow/scan_channel_spares.tcl
 export MACRO_CLOCK_LEADS ?=
 export MACRO_CLOCK_ABOVE_GATES ?=
 export CORNER_RC ?=
 export SPARE_CLUSTERS ?=
-export SETUP_GIVEBACK ?=
+# Setup repair given back on paths with slack to spare (flow/giveback.tcl), in A0 as in C0 and
+# D0: A0's layout with the chip's pins and buffered scan inputs finished at 62.5%, above the
+# outline's 62% within half a point, and 62.2% with it. B0, below 62%, keeps its repair (b0/b0.mk).
+export SETUP_GIVEBACK ?= 1
 export ROUTED_EXTRACTION ?=
 export MACRO_CLOCK_LEAD_FILE ?=
 export SETUP_GIVEBACK_FLOOR ?=

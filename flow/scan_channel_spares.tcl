@@ -1,5 +1,5 @@
-# Spares in the channel of the scan pins, in the requirements' outline (revisions B0 and C0),
-# sourced by their placement hooks (PLACE_HOOK) ahead of global placement
+# Spares in the channel of the scan pins, in the requirements' outline (revisions A0, B0 and C0):
+# A0's placement hook (PLACE_HOOK), and sourced by B0's and C0's, ahead of global placement
 #
 # The eight scan inputs and other pins of the south edge lie in the channel between the second
 # and third capture SRAMs, which a soft placement blockage keeps free of logic in global
@@ -7,7 +7,8 @@
 # of spare clusters that flow/place.tcl lays after global placement has a point in this channel,
 # but legal placement moved that cluster out of the blockage: in C0's first build a scan-input
 # buffer there lay 107 um from the nearest cluster, and in B0's build after the register port's
-# reset change a repair inverter lay 108.5 um from it, beyond the reach of 100 um. One cluster is
+# reset change a repair inverter lay 108.5 um from it, as did A0's scan-input buffer at 104.1 um
+# once its scan inputs were buffered, beyond the reach of 100 um. One cluster is
 # therefore placed in the channel before global placement, in the rows from 40 um above the
 # core's south edge, and fixed there.
 
