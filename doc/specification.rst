@@ -251,7 +251,9 @@ captured and are not counted as drops.
 
 A burst must hold 256 consecutive symbols, since the LMS takes ``x(n-k)`` from neighbouring
 words. A drop during a burst therefore discards it, and the burst restarts at word 0 of the
-same buffer. Clearing ``CTRL.capture_enable`` does the same to a partial burst.
+same buffer. Clearing ``CTRL.capture_enable`` does the same to a partial burst, and so does a
+write to ``SLICER_DELAY``, in the first cycle of the new delay, so that no burst holds symbols
+paired under two delays.
 
 
 Shadow LMS
