@@ -660,10 +660,28 @@ default feed, in which every TopMetal1 strap is fed over its whole length.
      - 0.0515% (0.62 mV)
      - the release sign-off of commit 1e8da02; B0's sign-off of commit 072a86b read the same
        0.0515% on the worse rail
+   * - A0, release 1.5
+     - the 641 crossings above
+     - 148.23 mW
+     - 0.076% (0.91 mV)
+     - 0.064% (0.77 mV)
+     - the recorded sign-off of the build of commit d2e89df
+   * - A1, release 1.5
+     - the 641 crossings above
+     - 148.23 mW
+     - 0.076% (0.91 mV)
+     - 0.064% (0.77 mV)
+     - the recorded sign-off of the build of commit d2e89df
+   * - B0, release 1.5
+     - the 641 crossings above
+     - 113.65 mW
+     - 0.059% (0.71 mV)
+     - 0.040% (0.48 mV)
+     - the recorded sign-off of the build of commit d2e89df
 
-In A0 and A1 the worst points lie along the keep-out: on ``VDD`` at (8.6, 411.9) um, just above its
-north-west corner at the west edge, and on ``VSS`` at (552.9, 370.2) um, just east of its
-north-east corner. The chip's drop from its pads to these crossings, its TopMetal2 straps included, adds to
+In release 1.5's A0 the worst points lie just east of the keep-out: on ``VDD`` at (585.6, 313.3) um
+and on ``VSS`` at (543.3, 280.0) um, beside its east edge (release 1.4's A0 and A1: on ``VDD`` at
+(8.6, 411.9) um, above its north-west corner, and on ``VSS`` at (552.9, 370.2) um). The chip's drop from its pads to these crossings, its TopMetal2 straps included, adds to
 the block's own. Since every revision is held to the same 3%, the chip should reserve that
 share of its total budget for the block and keep its own grid within the rest.
 
@@ -690,13 +708,15 @@ delivers each clock to one pin. The constraints use a setup uncertainty of 3% of
 period (0.1875 ns on ``clk`` and 1.2 ns on ``mclk``) and a hold uncertainty of 50 ps, as
 the sign-off limits give them.
 
-The trees add the insertion delay below, from the pin to the registers (A0 build, extracted
-wires). The timing models include it, so at the chip the clock should reach ``clk`` about
-2.05 ns (slow corner) earlier than the registers that exchange data with the block. A1 has
-the same tree cells and tree wires, and no clock net is routed again. The wires that A1 adds
-or moves pass beside 255 of the 2,405 clock nets and change their capacitance by at most
-1.4 fF (A0 and A1 SPEF compared). The table was not measured again on A1, whose timing
-models carry its own insertion delay.
+The trees add the insertion delay below, from the pin to the registers (A0 build of release
+1.5, extracted wires, ``reports/final_clocks.txt``). The timing models include it, so at the
+chip the clock should reach ``clk`` about 2.10 ns (slow corner) earlier than the registers that
+exchange data with the block. A1 has
+the same tree cells and tree wires, and no clock net is routed again. On release 1.0's
+layouts the wires that A1 adds or moves passed beside 255 of the 2,405 clock nets and changed
+their capacitance by at most 1.4 fF (A0 and A1 SPEF compared); that comparison was not made
+again on release 1.5's. The table was not measured on A1, whose timing models carry its own
+insertion delay.
 
 .. list-table::
    :header-rows: 1
@@ -707,13 +727,13 @@ models carry its own insertion delay.
      - slow corner, mean (first to last)
      - fast corner, mean (first to last)
    * - ``clk``
-     - 12,263
-     - 2.054 ns (1.965 to 2.271)
-     - 0.887 ns (0.851 to 0.973)
+     - 12,266
+     - 2.100 ns (1.985 to 2.206)
+     - 0.901 ns (0.851 to 0.939)
    * - ``mclk``
      - 80
-     - 1.048 ns (1.043 to 1.077)
-     - 0.457 ns (0.453 to 0.459)
+     - 1.220 ns (1.175 to 1.228)
+     - 0.532 ns (0.506 to 0.535)
 
 Both resets are active low and may be asserted asynchronously, alone or together, in any
 order. Each is released through a synchroniser inside the block, so the chip needs no
@@ -957,15 +977,14 @@ and antenna figures (``make b0-abstract`` on the B0 build of commit 072a86b). Si
 frozen check also holds B0's ports, pin shapes, pin order and outline to A1's. The chip takes
 B0 by swapping the views, as for A1.
 
-At the sustained workload B0 takes 114.11 mW against A1's 148.17 mW, of which the clock
-network is 25.52 mW. The static drop fed at the TopMetal2 crossings above is 0.051% (0.62 mV) on the worse rail. The
-worst slacks on the project's constraints are +0.221 ns setup at the slow corner and
-+0.071 ns hold at the fast one. The ``clk`` insertion delay grows to 2.19 ns in sign-off's
-reading (A1 2.05 ns), because the clock gates add a cell to each gated branch, so the port
-budgets, which count from the mean clock arrival at the port registers, are met against that
-arrival. The chip's clock tree should be balanced to B0's timing views, not to A1's. The
-scan chains keep 8 chains, now of 1,547 or 1,548 flops, and each scan input drives a buffer
-of its own.
+At the sustained workload B0 takes 113.65 mW against A1's 148.23 mW, of which the clock
+network is 25.58 mW (release 1.5's recorded sign-offs). The static drop fed at the TopMetal2
+crossings above is 0.059% (0.71 mV) on the worse rail. The worst slacks on the project's
+constraints are +0.307 ns setup at the slow corner and +0.061 ns hold at the fast one. The
+``clk`` insertion delay is 2.14 ns in sign-off's reading (A1 2.11 ns), and the port budgets,
+which count from the mean clock arrival at the port registers, are met against that arrival.
+The chip's clock tree should be balanced to B0's timing views, not to A1's. The scan chains
+keep 8 chains, now of 1,548 or 1,549 flops, and each scan input drives a buffer of its own.
 
 Revision C0
 ===========
@@ -984,23 +1003,20 @@ settings.
   from the slicer 3.1 ns, outputs to the DFE needed 2.8 ns before it, register port 16 ns.
   Constraints: ``constraints/ffe_c0_func.sdc`` for the functional mode, with the shift and
   capture modes of A0.
-* Power: 119.60 mW at the sustained workload at 180 MHz (typical corner, functional mode), of
-  which the clock network takes 29.06 mW, against the budget of 148.1 mW (B0 114.11 mW at
-  160 MHz); release 1.2's C0 took 120.69 mW. The static drop fed at the TopMetal2 crossings
-  above is 0.084% (1.01 mV) on ``VDD``, the worse rail, and 0.080% on ``VSS`` (release 1.2's C0:
-  0.045% and 0.046%; both stay far below the limit of 3%). The rise is local: on ``VSS`` seven
-  capture SRAMs' clock buffers stand beside the tree's level-1 inverter at (191, 756) um, where the
-  per-SRAM leads put them, and on ``VDD`` setup repair moved four slicer-input repeaters onto the
-  east rail ends past the last ``VDD`` strap (C0's run record, part "Release 1.4").
-* Timing: worst setup +0.122 ns at the slow corner and hold +0.096 ns at the fast corner on
-  the project's constraints (whole sign-off of C0 on its build of commit d091238). The ``clk``
-  insertion delay is 2.28 ns in sign-off's reading (B0 2.19 ns; release 1.2's C0 2.50 ns), so
-  the port budgets are met against that arrival, and the chip's clock tree should be balanced to
-  C0's timing views, not to A1's or B0's.
+* Power: 119.15 mW at the sustained workload at 180 MHz (typical corner, functional mode), of
+  which the clock network takes 28.61 mW, against the budget of 148.1 mW (B0 113.65 mW at
+  160 MHz; release 1.5's recorded sign-offs). The static drop fed at the TopMetal2 crossings
+  above is 0.066% (0.79 mV) on ``VDD``, the worse rail, and 0.063% on ``VSS``, far below the
+  limit of 3% (release 1.4's C0: 0.084% and 0.080%).
+* Timing: worst setup +0.094 ns at the slow corner and hold +0.098 ns at the fast corner on
+  the project's constraints (recorded sign-off of release 1.5). The ``clk`` insertion delay is
+  3.03 ns in sign-off's reading (B0 2.14 ns; release 1.4's C0 2.28 ns), so the port budgets are
+  met against that arrival, and the chip's clock tree should be balanced to C0's timing views,
+  not to A1's or B0's.
 * Latency: five ``clk`` edges from the ``afe_`` pins to the ``dfe_`` pins, 27.8 ns at 180 MHz;
   one output for each valid sample.
-* Scan: 8 chains of 1,616 or 1,617 flops (release 1.2: 1,652 or 1,653; the reduced spare clusters
-  hold one flop), each scan input with a buffer of its own.
+* Scan: 8 chains of 1,616 or 1,617 flops (the reduced spare clusters hold one flop), each scan
+  input with a buffer of its own.
 * Views: ``make views VIEW_BUILDS=build/ffe_c0`` writes C0's GDS, abstract LEF, netlists,
   Liberty and SPEF at the three corners, each Liberty in a session of its own, and the SDC of
   each mode, as for the other revisions (section "Views"). The chip's clock tree should be
@@ -1065,12 +1081,13 @@ commit d975317 and its whole sign-off (D0's run record).
   as the first chip's (section "Power"): ``VSS`` and ``VDD`` alternate 100 um apart, each net every
   200 um, ``VSS`` from y = 67.5 um and ``VDD`` from y = 167.5 um, joined with TopVia2 where they
   cross a strap of their own net: 315 ``VDD`` and 352 ``VSS`` points
-  (``signoff/ffe_d0_power_sources.toml``). The static drop is 0.090% of the supply (1.08 mV) on
-  ``VDD`` and 0.081% on ``VSS``, against 3%.
-* Power: 118.59 mW at the sustained workload at 180 MHz (typical corner, functional mode), of
-  which the clock network takes 28.19 mW, against the second chip's budget of 125.6 mW.
-* Timing: worst setup +0.222 ns at the slow corner and hold +0.086 ns at the fast corner; the
-  ``clk`` insertion delay is 2.62 ns in sign-off's reading (C0 2.28 ns), so the chip's tree should
+  (``signoff/ffe_d0_power_sources.toml``). The static drop is 0.074% of the supply (0.89 mV) on
+  ``VSS`` and 0.045% on ``VDD``, against 3% (release 1.5's recorded sign-off).
+* Power: 119.67 mW at the sustained workload at 180 MHz (typical corner, functional mode), of
+  which the clock network takes 29.31 mW, against the second chip's budget of 125.6 mW (release
+  1.5's recorded sign-off).
+* Timing: worst setup +0.199 ns at the slow corner and hold +0.100 ns at the fast corner; the
+  ``clk`` insertion delay is 2.71 ns in sign-off's reading (C0 3.03 ns), so the chip's tree should
   be balanced to D0's timing views.
 * Scan: 8 chains of 1,617 or 1,618 flops, each scan input with a buffer of its own.
 * Views: ``make views VIEW_BUILDS=build/ffe_d0`` writes D0's GDS, abstract LEF, netlists, Liberty

@@ -200,8 +200,27 @@ is standard cells without fill, macros excluded.
      - 0
      - 95,411 (A0, A1), 84,826 (B0), 89,491 (C0), 90,289 (D0) placed
      - 1,547,807 (A0, A1), 1,481,859 (B0), 1,564,962 (C0), 1,569,556 (D0)
+   * - release_1_5
+     - d2e89df
+     - 26
+     - the capture restart and the register port's reset: A0 laid out again with the chip's pins,
+       A1 by the ECO, B0, C0 and D0 laid out again, GDS and views; whole sign-off of each with
+       ``--record``
+     - +0.082 (A0), +0.081 (A1), +0.307 (B0), +0.094 (C0 at 5.555 ns), +0.199 (D0)
+     - 0
+     - +0.062 (A0, A1), +0.061 (B0), +0.098 (C0), +0.100 (D0)
+     - 0 (13, 15, 17 and 3 gcell edges over capacity in the last global route of A0, B0, C0 and D0, none short of tracks)
+     - 0
+     - 95,674 (A0, A1), 84,487 (B0), 89,776 (C0), 91,973 (D0) placed
+     - 1,542,675 (A0, A1), 1,475,078 (B0), 1,566,136 (C0), 1,578,109 (D0)
 
 Records:
+
+* ``signoff_release_1_5.rst``: release 1.5, the five revisions laid out again on the mended
+  RTL, what failed on the way, the recorded sign-offs of all five and the own checks, with the
+  excerpts ``signoff_release_1_5_a0.txt``, ``signoff_release_1_5_a1.txt``,
+  ``signoff_release_1_5_b0.txt``, ``signoff_release_1_5_c0.txt`` and
+  ``signoff_release_1_5_d0.txt``, and the manifest of its views ``views_release_1_5.tsv``.
 
 * ``place_taps26.rst``: the choice of TAPS and of the die width.
 * ``signoff_a0_first.rst``: the first whole sign-off of A0, on the layout of route_taps26.
