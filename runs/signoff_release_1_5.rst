@@ -198,7 +198,12 @@ README::
 Not run beside the recorded sign-offs: B0's and C0's cross-revision proofs (B0's proof and C0's
 proof and case ran in CI of commit d2e89df), the failing case of B0's cross-revision proof, C0's
 and D0's correlation of flow and sign-off slacks with their cases, and the port slacks of the
-timing models (``make views-port-slacks``). The views of all five revisions were built with
+timing models (``make views-port-slacks``), which ran after the record on the same views and
+sign-off results: C0's and D0's models read within 7 ps of sign-off at every port group; A0's,
+A1's and B0's differ by up to 0.32 ns at the ``afe_``, ``slc_``, ``dfe_`` and ``scan_`` ports
+and 0.90 ns at ``reg_rdata``, and read input hold -0.059 ns (A0, A1) and -0.066 ns (B0) where
+sign-off reads +0.062 and +0.083 ns, with the views' netlists agreeing with the models. Not
+traced. The views of all five revisions were built with
 ``make views`` on these builds and compared with the manifest ``views_release_1_5.tsv`` written
 from them (``views-compare`` above), and that comparison's damaged cases were rejected
 (``views-compare-case``).

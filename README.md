@@ -217,9 +217,15 @@ OpenROAD-flow-scripts platform for it, KLayout's Python module (`$PYTHON_EXE`) a
   2.62 ns; A0's 2.11 ns and B0's 2.14 ns are within 0.06 ns of release 1.4's. The tree builder
   runs on C0's new placement with C0's SRAM leads of release 1.4; no remedy was tried. Sign-off's
   clock and timing checks pass, and the timing models carry the new insertion.
-- The timing models' port slacks against sign-off (release 1.4: A0 to C0 within 6 ps below and
-  3 ps above, D0 up to 7 ps optimistic, 5.0 ps of it from the wire between the `clk` pin and the
-  tree's root) were not measured again on release 1.5's views (`make views-port-slacks`).
+- The timing models' port slacks against sign-off (`make views-port-slacks` on release 1.5's
+  views and recorded sign-offs, after the record): C0's and D0's models read within 7 ps of
+  sign-off, but A0's, A1's and B0's differ by up to 0.32 ns at the `afe_`, `slc_`, `dfe_` and
+  `scan_` ports and 0.90 ns at `reg_rdata`; their input hold reads -0.059 ns (A0, A1) and
+  -0.066 ns (B0) in the models and netlists of the views, where sign-off reads +0.062 and
+  +0.083 ns. The models and the views' netlists agree with each other, so the gap lies between
+  the views' constraints or wires and sign-off's; not traced (release 1.4: within 6 ps below and
+  3 ps above). Until traced, A0's, A1's and B0's timing models should not be used for the chip's
+  port timing.
 - C0's and D0's SRAM leads were set on release 1.4's builds (`c0/sram_leads.tcl`,
   `d0/sram_leads.tcl`) and were not balanced everywhere there (design review, DR-26; D0's worst
   SRAM slack +0.299 ns); their balance on release 1.5's builds was not measured.
