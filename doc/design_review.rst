@@ -91,7 +91,8 @@ example). Each state names the commit whose run it rests on.
      - Core status synchronised into ``mclk``. One acknowledge per request, only while the
        core is up and the request high. Read data taken as the acknowledge rises. The core
        reset clears the whole ``mclk`` handshake at once, and a request still held is taken
-       again from the pins and carried out once after it.
+       again from the pins and carried out once after it. The management reset clears the
+       handshake at ``mclk`` edges through a synchroniser and leaves the payload as it is.
      - Bench run ``resets``, each reset and both at minimum length in every ``clk`` cycle
        of a read and of a write. Bench run ``regs``. ``make rdc-check``.
      - passed, bench run ``resets`` and ``make rdc-check`` (commit ef63365)
@@ -184,14 +185,24 @@ A reset corrupting a crossing transfer
 With the management-side payload registers on ``mrst_n``, a reset in the middle of a write
 clears address and data while the core may still be taking them. The core then writes 0,
 or writes to address 0, instead of the host's data. A write to ``CTRL`` that turns into 0,
-for example, stops the LMS, pruning and capture. On the other side the plan passed
-``rst_n`` through a reset synchroniser into ``mclk`` and used its output as data. That
-output falls asynchronously, at any point of an ``mclk`` cycle, into the front end's state
-logic. The payload registers are loaded once per transfer and cleared only by the core reset
-as seen on ``mclk``, the same reset that clears the front end's state, ``reg_ack``,
-``reg_rdata`` and the synchronisers of the acknowledge and of ``core_up``, so all of them
-leave and re-enter their reset state together (next entry). It is covered by bench run
-``resets`` and by the reset-domain check ``make rdc-check``.
+for example, stops the LMS, pruning and capture. A clear that lands in the setup and hold
+window of the core's copy can also split the copied bits, so that some of the host's data
+goes to another register (``ARM``, the limits). On the other side the plan passed ``rst_n``
+through a reset synchroniser into ``mclk`` and used its output as data. That output falls
+asynchronously, at any point of an ``mclk`` cycle, into the front end's state logic. The
+payload registers are loaded once per transfer and cleared only by the core reset as seen
+on ``mclk`` (next entry), never by ``mrst_n``; the core's copy of them is cleared by the core
+reset. ``mrst_n`` clears ``reg_ack`` and ``reg_rdata`` at once, and reaches the front end's
+state and ``req_m`` only as a level through a two-flop synchroniser with no reset
+(``u_mgmt_run_sync``), which clears them at ``mclk`` edges and holds off new requests until
+two edges after the pin rises. The front end's pin registers have no reset. So neither reset
+changes asynchronously a signal that a flop takes as data without that reset clearing the
+flop, the first flops of synchronisers aside. It is covered by bench run ``resets`` and by
+the reset-domain check ``make rdc-check``, which judges the ``mclk`` flops against ``rst_n``,
+the ``clk`` flops against ``mrst_n``, the ``mclk`` flops against ``mrst_n``, and the ``clk``
+flops against ``rst_n`` for the signals that they take from ``mclk`` flops. Its second case,
+the payload cleared by ``mrst_n`` too, fails on the core's copy (``wr_c``, ``addr_c``,
+``wdata_c``).
 
 Found later: acknowledge after the core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -200,18 +211,16 @@ When ``rst_n`` falls just after the core has answered a request, an ``mclk`` sid
 learns of the reset only through synchronisers still sees the core up and the acknowledge
 high for up to two edges, and raises ``reg_ack`` while the core is in reset, with the data
 read before it. The core reset therefore reaches ``mclk`` through its own reset synchroniser
-(``u_mgmt_core_rst_sync``, input ``rst_n`` and ``mrst_n`` together, asserted at once and
-released after two ``mclk`` edges). Its output clears every ``mclk`` flop of the register
-port except the pin registers: the front end's state, ``req_m``, the payload, ``reg_ack``,
-``reg_rdata`` and the synchronisers of ``core_up`` and of the acknowledge. All of them are
-cleared at the same instant, so none takes as data a signal that the reset changes
-asynchronously, and the ``mclk`` flops that the core reset leaves running (the pin registers
-and the management reset's synchroniser) take only the pins. A request that the host still
-holds is taken again from the pin registers after the reset, carried out and acknowledged
-once. Severity A, covered by bench run ``resets`` and by ``make rdc-check``, which fails on
-any ``mclk`` flop that the core reset leaves running and whose data, enable or synchronous
-reset cone holds a signal that the core reset changes asynchronously (its case, the front end
-reset by ``mrst_n`` alone, fails with seven such flops).
+(``u_mgmt_core_rst_sync``, input ``rst_n``, asserted at once and released after two ``mclk``
+edges). Its output clears every ``mclk`` flop of the register port except the pin registers:
+the front end's state, ``req_m``, the payload, ``reg_ack``, ``reg_rdata`` and the
+synchronisers of ``core_up`` and of the acknowledge. All of them are cleared at the same
+instant, so none takes as data a signal that the reset changes asynchronously, and the
+``mclk`` flops that the core reset leaves running (the pin registers and the management
+reset's synchronisers) take no signal that it changes. A request that the host still holds is
+taken again from the pin registers after the reset, carried out and acknowledged once.
+Severity A, covered by bench run ``resets`` and by ``make rdc-check``; its first case, the
+front end reset by ``mrst_n`` alone, fails on the front end's state, ``req_m`` and payload.
 
 A drop leaving a gap in the burst
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -753,7 +753,9 @@ The minimum lengths are those of the specification, section Resets.
        handshake (``reg_ack`` and ``reg_rdata`` go to 0 at once, asynchronously to ``mclk``)
    * - ``mrst_n``
      - 3 ``mclk`` cycles, 120 ns
-     - the register port's ``mclk`` side only
+     - the register port's ``mclk`` handshake only (``reg_ack`` and ``reg_rdata`` go to 0
+       at once, the handshake's state at ``mclk`` edges through a synchroniser); the request
+       payload that the core may be copying is left as it is
 
 After ``rst_n`` the block equalizes at once with the main cursor alone and trains and
 prunes by itself, with no register access needed.

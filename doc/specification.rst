@@ -723,12 +723,19 @@ Only the register port crosses between the clocks:
 
 Each crossing is constrained with ``set_max_delay -ignore_clock_latency`` of one period of
 the destination clock and ``set_false_path -hold``. The core reset reaches ``mclk`` through
-its own reset synchroniser (``u_mgmt_core_rst_sync``, input ``rst_n`` and ``mrst_n``
-together), which clears every ``mclk`` flop of the register port except the pin registers:
-the handshake state, ``req_m``, the payload, ``reg_ack``, ``reg_rdata`` and the acknowledge
-and core-status synchronisers, all at the same instant. The ``mclk`` flops that it leaves
-running take only the pins, so no ``mclk`` flop takes as data a signal that a reset of
-another domain changes asynchronously (``make rdc-check``). The management side learns that
+its own reset synchroniser (``u_mgmt_core_rst_sync``, input ``rst_n``), which clears every
+``mclk`` flop of the register port except the pin registers: the handshake state, ``req_m``,
+the payload, ``reg_ack``, ``reg_rdata`` and the acknowledge and core-status synchronisers, all
+at the same instant. The management reset clears only ``reg_ack`` and ``reg_rdata`` at once
+(through ``u_mgmt_rst_sync``); it reaches the handshake state and ``req_m`` as a level through
+a two-flop synchroniser with no reset of its own (``u_mgmt_run_sync``), which clears them at
+``mclk`` edges, and it leaves the payload as it is. The core's copy of the payload is cleared by
+the core reset. So no flop takes as data a signal that a reset which does not clear that flop
+changes asynchronously, the first flops of synchronisers aside: the ``mclk`` flops against
+``rst_n``, the ``clk`` flops against ``mrst_n`` and the ``mclk`` flops against ``mrst_n`` in
+full, and the ``clk`` flops against ``rst_n`` for the signals that they take from ``mclk`` flops
+(``make rdc-check``). In particular the payload never changes while the core may be copying it.
+The management side learns that
 the core is out of reset from ``core_up``, a ``clk`` flop that is cleared by the core reset
 and sets in the first cycle after it.
 
@@ -739,7 +746,8 @@ Resets
 Both resets are active low and asserted asynchronously. Each is released through an
 ``ffe_rst_sync``, two flops in the reset's clock, so the logic leaves reset two edges after
 the pin rises. Both clocks must run while a reset is low and when it is released. In
-``test_mode`` the synchronisers are bypassed and the pins drive the flops directly.
+``test_mode`` the reset synchronisers are bypassed and the pins drive the flops' reset inputs
+directly; ``u_mgmt_run_sync`` is two scan flops like any other.
 
 .. list-table::
    :header-rows: 1
@@ -761,10 +769,13 @@ the pin rises. Both clocks must run while a reset is low and when it is released
        once.
    * - ``mrst_n`` alone
      - 3 ``mclk`` cycles
-     - All ``mclk`` flops: the ``reg_`` pin registers, the handshake state, ``reg_ack``,
-       ``reg_rdata`` and the acknowledge and core-status synchronisers. The data path and
-       the registers keep running and keep their values. A transfer in progress gets no
-       acknowledge.
+     - ``reg_ack`` and ``reg_rdata`` at once, through ``u_mgmt_rst_sync``. The handshake
+       state and ``req_m`` at the third ``mclk`` edge after the pin falls, and at every edge
+       until two edges after it rises, through ``u_mgmt_run_sync``; no request is accepted
+       in that time. The pin registers, the payload, the acknowledge and core-status
+       synchronisers, the data path and the registers keep running and keep their values. A
+       transfer in progress gets no acknowledge; one that the core has taken is carried out
+       once.
    * - both
      - as ``rst_n``
      - Everything. The front end accepts its first request once ``core_up`` has reached
@@ -777,8 +788,10 @@ must therefore stay low across at least one full ``mclk`` period and the synchro
 edges. We take 3 ``mclk`` cycles (120 ns). The figure
 of 20 ``clk`` cycles (125 ns) is the same time counted in the other clock, so the rule holds
 whichever clock the reset source counts. For ``mrst_n`` the core side must see the request
-level fall, which it does within two ``clk`` cycles. The 3 ``mclk`` cycles (19.2 ``clk``
-cycles) are set by the front end's pin registers and synchronisers.
+level fall, which it does within three ``clk`` cycles of ``req_m``; the front end accepts no
+new request, and so does not change the payload, for at least two ``mclk`` cycles after it
+clears ``req_m``. The 3 ``mclk`` cycles (19.2 ``clk`` cycles) are set by the front end's
+synchronisers: a low level that long is seen by at least two edges of ``u_mgmt_run_sync``.
 
 Memory contents survive a reset. The store and the histograms are rewritten after each
 core reset before first use, and the capture buffers are only read after a new burst has

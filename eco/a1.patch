@@ -6,7 +6,7 @@
  module ffe #(
    parameter TAPS = 26,
    parameter MAIN_CURSOR = 3
-@@ -198,6 +198,7 @@
+@@ -211,6 +211,7 @@
      .coef_data   (coef_data),
      .coef_commit (coef_commit[0]),
      .prune       (mask[TAPS-1:0]),
@@ -14,7 +14,7 @@
      .out_valid   (dfe_valid[0]),
      .out_data    (dfe_data[9:0])
    );
-@@ -216,6 +217,7 @@
+@@ -229,6 +230,7 @@
      .coef_data   (coef_data),
      .coef_commit (coef_commit[1]),
      .prune       (mask[2*TAPS-1:TAPS]),
@@ -22,7 +22,7 @@
      .out_valid   (dfe_valid[1]),
      .out_data    (dfe_data[19:10])
    );
-@@ -234,6 +236,7 @@
+@@ -247,6 +249,7 @@
      .coef_data   (coef_data),
      .coef_commit (coef_commit[2]),
      .prune       (mask[3*TAPS-1:2*TAPS]),
@@ -30,7 +30,7 @@
      .out_valid   (dfe_valid[2]),
      .out_data    (dfe_data[29:20])
    );
-@@ -252,6 +255,7 @@
+@@ -265,6 +268,7 @@
      .coef_data   (coef_data),
      .coef_commit (coef_commit[3]),
      .prune       (mask[4*TAPS-1:3*TAPS]),
@@ -70,7 +70,7 @@
  
 --- a/rtl/ffe_regs_file.v
 +++ b/rtl/ffe_regs_file.v
-@@ -296,9 +296,20 @@
+@@ -301,9 +301,20 @@
    wire [15:0] config_word = {6'd0, CONFIG_MAIN_CURSOR, CONFIG_TAPS};
    wire [15:0] status_word = {1'b0, load_busy, lms_busy, store_ready, settled, warn, timeout};
  

@@ -46,17 +46,30 @@ module ffe #(
     .rst_n_out (mgmt_rst_n)
   );
 
-  // Core reset seen on mclk, asserted at once by either reset pin and released after two mclk
-  // edges. It clears the register port's front end (handshake, payload, reg_ack and reg_rdata)
-  // together with its acknowledge and core-status synchronisers, so that no acknowledge rises on
-  // mclk once rst_n is low and no mclk flop that it leaves running takes their outputs as data.
+  // Core reset seen on mclk, asserted at once by rst_n and released after two mclk edges. It
+  // clears the register port's front end (handshake, payload, reg_ack and reg_rdata) together
+  // with its acknowledge and core-status synchronisers, so that no acknowledge rises on mclk once
+  // rst_n is low and no mclk flop that it leaves running takes their outputs as data.
   wire mgmt_core_rst_n;
 
   ffe_rst_sync u_mgmt_core_rst_sync (
     .clk       (mclk),
-    .rst_n_in  (rst_n & mrst_n),
+    .rst_n_in  (rst_n),
     .test_mode (test_mode),
     .rst_n_out (mgmt_core_rst_n)
+  );
+
+  // Management reset as a level on mclk, through a two-flop synchroniser with no reset of its
+  // own. The front end's handshake state, req_m and reg_ack are cleared by it at mclk edges, so
+  // that mrst_n changes asynchronously no flop whose output the core or the handshake takes as
+  // data: the payload that the core copies is held through a management reset.
+  wire mgmt_run_m;
+
+  ffe_sync u_mgmt_run_sync (
+    .clk   (mclk),
+    .rst_n (1'b1),
+    .d     (mrst_n),
+    .q     (mgmt_run_m)
   );
 
   always @(posedge clk or negedge core_rst_n) begin
@@ -531,6 +544,7 @@ module ffe #(
     .mgmt_core_rst_n (mgmt_core_rst_n),
     .mclk           (mclk),
     .mgmt_rst_n     (mgmt_rst_n),
+    .mgmt_run_m     (mgmt_run_m),
     .core_up_m      (core_up_m),
     .reg_req        (reg_req),
     .reg_wr         (reg_wr),

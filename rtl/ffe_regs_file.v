@@ -118,9 +118,14 @@ module ffe_regs_file #(
   reg [15:0] pair_word_q;
   reg        pair_hit_q;
 
-  // Payload copy, qualified by the synchronised request
-  always @(posedge clk) begin
-    if (state == IDLE && req_c) begin
+  // Payload copy, qualified by the synchronised request. The core reset clears it, as it clears
+  // the payload on mclk that it takes.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_c <= 1'b0;
+      addr_c <= 8'd0;
+      wdata_c <= 16'd0;
+    end else if (state == IDLE && req_c) begin
       wr_c <= wr_m;
       addr_c <= addr_m;
       wdata_c <= wdata_m;
@@ -375,7 +380,7 @@ module ffe_regs_file #(
     end
   end
 
-  // No reset on rdata_c: the mclk side may be taking it while the core reset is asserted.
+  // No reset on rdata_c: it is taken only by reg_rdata on mclk, which the core reset clears.
   always @(posedge clk) begin
     if (state == LOAD)
       rdata_c <= pair_hit_q ? pair_word_q : global_word_q;

@@ -1,9 +1,16 @@
 #!/usr/bin/env python3
-"""Reset-domain check of the mclk flops of the ffe RTL.
+"""Reset-domain check of the ffe RTL across its two clocks and two resets.
 
 Rule (specification, section "Clocks and modes"; integration notes, section "Clocks and
-resets"): no mclk flop that the core reset leaves running takes as data a signal that the core
-reset changes asynchronously, except the first flop of a two-flop synchroniser (module ffe_sync).
+resets"): no flop takes as data a signal that is changed asynchronously by a reset that does not
+clear that flop, except the first flop of a two-flop synchroniser (module ffe_sync). It is judged
+for each pair of a reset port and a clock given by --pair. By default these are the mclk flops
+against the core reset rst_n, the clk and the mclk flops against the management reset mrst_n,
+and the clk flops against rst_n for the signals that they take from mclk flops (a pair ending
+in ":cross" counts only sources that are flops of the other clock). The clk flops against rst_n
+for signals of clk flops, the core's own reset within its own clock, are only counted
+(--not-judged): the flops without that reset that take its signals are printed, and nothing
+more.
 
 The RTL is elaborated and flattened by Yosys (procedural blocks turned into flops, no
 optimisation that could merge or remove flops); the kit cells that the wrappers instantiate are
@@ -11,12 +18,13 @@ read as black boxes, with the port directions taken from the kit's own models. T
 
 - a flop's clock is traced back through wires, logic and the clock gate cell's CLK pin to a
   port: clk or mclk;
-- the signals that the core reset changes asynchronously are the rst_n port and everything
-  reached from it forward through logic and through the asynchronous reset or set pins of flops
-  (a flop cleared by such a signal has an output that the core reset changes asynchronously);
-- for every mclk flop not cleared by the core reset, the logic cone of its data, enable and
-  synchronous reset pins is walked back to flop outputs and ports. A source that the core reset
-  changes asynchronously is a violation, unless the flop is the first flop of a synchroniser.
+- the signals that a reset changes asynchronously are its port and everything reached from it
+  forward through logic and through the asynchronous reset or set pins of flops (a flop cleared
+  by such a signal has an output that the reset changes asynchronously);
+- for every flop of the pair's clock not cleared by the pair's reset, the logic cone of its
+  data, enable and synchronous reset pins is walked back to flop outputs and ports. A source that
+  the reset changes asynchronously is a violation, unless the flop is the first flop of a
+  synchroniser.
 
 The check fails on any violation, on a flop whose clock reaches no port or both, on a cell
 type it does not know, and on any Yosys error.
@@ -104,7 +112,8 @@ def sync_instances(hier, top):
             kind = cell["type"]
             if kind == "ffe_sync":
                 paths.append(prefix + cell_name)
-            elif kind in hier["modules"] and not kind.startswith("$"):
+            elif kind in hier["modules"]:
+                # Modules with parameters are named $paramod\NAME\...: walked into as well
                 walk(kind, prefix + cell_name + ".")
 
     walk(top, "")
@@ -116,9 +125,20 @@ def main():
     parser.add_argument("--top", default="ffe")
     parser.add_argument("--kit", action="append", default=[], help="kit model file of a black box")
     parser.add_argument("--label", default="design")
+    parser.add_argument("--pair", action="append", default=None,
+                        help="RESET:CLOCK[:cross] to judge (default rst_n:mclk, rst_n:clk:cross, mrst_n:clk, mrst_n:mclk)")
+    parser.add_argument("--not-judged", action="append", default=None,
+                        help="RESET:CLOCK to count only (default rst_n:clk)")
     parser.add_argument("--work", default=None)
     parser.add_argument("files", nargs="+")
     args = parser.parse_args()
+    if args.pair is None:
+        args.pair = ["rst_n:mclk", "rst_n:clk:cross", "mrst_n:clk", "mrst_n:mclk"]
+    if args.not_judged is None:
+        args.not_judged = ["rst_n:clk"]
+    for pair in args.pair + args.not_judged:
+        if not re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*:(clk|mclk)(:cross)?", pair):
+            raise SystemExit("RDC CHECK FAIL: bad pair %s" % pair)
 
     workdir = args.work or tempfile.mkdtemp(prefix="rdc_")
     os.makedirs(workdir, exist_ok=True)
@@ -210,38 +230,41 @@ def main():
         else:
             flop_clock[name] = next(iter(ports))
 
-    # Signals that the core reset changes asynchronously: forward from the rst_n port
     readers = defaultdict(list)
     for cell_name, cell in module["cells"].items():
         for port, bit in inputs_of(cell):
             readers[bit].append((cell_name, port))
-    core_reset = set(bit for bit, name in port_bits.items() if name == "rst_n")
-    if not core_reset:
-        raise SystemExit("RDC CHECK FAIL: no input port rst_n")
-    cleared = set()
-    queue = deque(core_reset)
-    while queue:
-        bit = queue.popleft()
-        for cell_name, port in readers[bit]:
-            cell = module["cells"][cell_name]
-            kind = cell["type"]
-            if kind in FLOP_TYPES:
-                if port not in FLOP_TYPES[kind][1]:
-                    continue
-                cleared.add(cell_name)
-                outputs = cell["connections"]["Q"]
-            elif kind.startswith("$"):
-                outputs = [b for p, bits in cell["connections"].items()
-                           if cell["port_directions"].get(p) == "output" for b in bits]
-            else:
-                # Black boxes: the clock gate's output is a clock, the SRAMs change only at edges
-                continue
-            for out in outputs:
-                if isinstance(out, int) and out not in core_reset:
-                    core_reset.add(out)
-                    queue.append(out)
 
-    # Data cones of the mclk flops that the core reset leaves running
+    # Signals that a reset changes asynchronously: forward from its port, and the flops it clears
+    def reset_reach(port_name):
+        changed = set(bit for bit, name in port_bits.items() if name == port_name)
+        if not changed:
+            raise SystemExit("RDC CHECK FAIL: no input port %s" % port_name)
+        cleared = set()
+        queue = deque(changed)
+        while queue:
+            bit = queue.popleft()
+            for cell_name, port in readers[bit]:
+                cell = module["cells"][cell_name]
+                kind = cell["type"]
+                if kind in FLOP_TYPES:
+                    if port not in FLOP_TYPES[kind][1]:
+                        continue
+                    cleared.add(cell_name)
+                    outputs = cell["connections"]["Q"]
+                elif kind.startswith("$"):
+                    outputs = [b for p, bits in cell["connections"].items()
+                               if cell["port_directions"].get(p) == "output" for b in bits]
+                else:
+                    # Black boxes: the clock gate's output is a clock, the SRAMs change only at edges
+                    continue
+                for out in outputs:
+                    if isinstance(out, int) and out not in changed:
+                        changed.add(out)
+                        queue.append(out)
+        return changed, cleared
+
+    # Logic cone of a flop's data pins, back to flop outputs, black boxes and ports
     def cone_sources(bits):
         sources = set()
         seen = set()
@@ -262,43 +285,83 @@ def main():
             queue.extend(b for _, b in inputs_of(cell))
         return sources
 
-    mclk_flops = sorted(n for n, c in flop_clock.items() if c == "mclk")
-    synchroniser_firsts = []
-    violations = []
-    cleared_mclk = []
-    for name in mclk_flops:
-        cell = flops[name]
-        q_name = flop_q_name(cell, bit_names)
-        if name in cleared:
-            cleared_mclk.append(q_name)
-            continue
-        data_bits = []
-        for pin in FLOP_TYPES[cell["type"]][2]:
-            data_bits.extend(cell["connections"][pin])
-        bad = sorted(set(describe(b, bit_names, port_bits) for b in cone_sources(data_bits) if b in core_reset))
-        if not bad:
-            continue
-        instance = q_name.rsplit(".", 1)[0] if "." in q_name else ""
-        if instance in sync_paths and q_name.split("[")[0].endswith(".first_q"):
-            synchroniser_firsts.append(q_name)
-            continue
-        violations.append((q_name, bad))
+    cones = {}
 
-    print("%s: %d registers, %d on mclk, of which %d are cleared by the core reset"
-          % (args.label, len(flops), len(mclk_flops), len(cleared_mclk)))
-    print("  mclk flops cleared by the core reset: %s" % (", ".join(sorted(set(strip_index(n) for n in cleared_mclk))) or "none"))
-    print("  synchroniser first flops taking signals of the core reset: %s"
-          % (", ".join(sorted(synchroniser_firsts)) or "none"))
+    def flop_cone(name):
+        if name not in cones:
+            cell = flops[name]
+            data_bits = []
+            for pin in FLOP_TYPES[cell["type"]][2]:
+                data_bits.extend(cell["connections"][pin])
+            cones[name] = cone_sources(data_bits)
+        return cones[name]
+
+    # One pair: the flops of a clock against a reset
+    def judge(reset, clock, cross=False):
+        changed, cleared = reset_reach(reset)
+        if cross:
+            # Only outputs of flops of the other clock count
+            other = set()
+            for name, cell in flops.items():
+                if flop_clock.get(name) not in (None, clock):
+                    other.update(b for b in cell["connections"]["Q"] if isinstance(b, int))
+            changed = changed & other
+        clock_flops = sorted(n for n, c in flop_clock.items() if c == clock)
+        firsts = []
+        found = []
+        cleared_here = []
+        for name in clock_flops:
+            cell = flops[name]
+            q_name = flop_q_name(cell, bit_names)
+            if name in cleared:
+                cleared_here.append(q_name)
+                continue
+            bad = sorted(set(describe(b, bit_names, port_bits) for b in flop_cone(name) if b in changed))
+            if not bad:
+                continue
+            instance = q_name.rsplit(".", 1)[0] if "." in q_name else ""
+            if instance in sync_paths and q_name.split("[")[0].endswith(".first_q"):
+                firsts.append(q_name)
+                continue
+            found.append((q_name, bad))
+        return clock_flops, cleared_here, firsts, found
+
+    failed = bool(errors)
+    total = 0
+    print("%s: %d registers, %d on clk, %d on mclk"
+          % (args.label, len(flops), sum(1 for c in flop_clock.values() if c == "clk"),
+             sum(1 for c in flop_clock.values() if c == "mclk")))
     for message in errors:
         print("RDC CHECK FAIL: %s: %s" % (args.label, message))
-    for q_name, bad in violations:
-        shown = ", ".join(bad[:4]) + (" and %d more" % (len(bad) - 4) if len(bad) > 4 else "")
-        print("RDC CHECK FAIL: %s: mclk flop %s, not cleared by the core reset, takes %s" % (args.label, q_name, shown))
-    if errors or violations:
-        print("RDC CHECK FAIL: %s: %d violations, %d errors" % (args.label, len(violations), len(errors)))
+    for pair in args.pair:
+        reset, clock = pair.split(":")[:2]
+        cross = pair.endswith(":cross")
+        clock_flops, cleared_here, firsts, found = judge(reset, clock, cross)
+        print("%s: %s flops against %s%s: %d flops, %d cleared by it"
+              % (args.label, clock, reset, " (signals from flops of the other clock)" if cross else "",
+                 len(clock_flops), len(cleared_here)))
+        if clock == "mclk":
+            print("  cleared: %s" % (", ".join(sorted(set(strip_index(n) for n in cleared_here))) or "none"))
+        print("  synchroniser first flops taking its signals: %s" % (", ".join(sorted(firsts)) or "none"))
+        for q_name, bad in found:
+            shown = ", ".join(bad[:4]) + (" and %d more" % (len(bad) - 4) if len(bad) > 4 else "")
+            print("RDC CHECK FAIL: %s: %s flop %s, not cleared by %s, takes %s" % (args.label, clock, q_name, reset, shown))
+        total += len(found)
+        if found:
+            failed = True
+        else:
+            print("  pass: no %s flop outside %s takes a signal that it changes asynchronously, except %d synchroniser first flops"
+                  % (clock, reset, len(firsts)))
+    for pair in args.not_judged:
+        reset, clock = pair.split(":")
+        _, _, firsts, found = judge(reset, clock)
+        names = sorted(q for q, _ in found)
+        print("%s: %s flops against %s not judged: %d flops without it take its signals%s"
+              % (args.label, clock, reset, len(found), (": " + ", ".join(names)) if len(names) <= 8 else ""))
+    if failed:
+        print("RDC CHECK FAIL: %s: %d violations, %d errors" % (args.label, total, len(errors)))
         return 1
-    print("RDC CHECK PASS: %s: no mclk flop outside the core reset takes a signal that it changes "
-          "asynchronously, except %d synchroniser first flops" % (args.label, len(synchroniser_firsts)))
+    print("RDC CHECK PASS: %s: %s" % (args.label, ", ".join(args.pair)))
     return 0
 
 
