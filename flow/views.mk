@@ -68,7 +68,7 @@ VIEW_OUTLINE_$(notdir $(D0_BUILD)) = square
 # The view rule of one mode's constraints: build folder, mode, constraints
 # The rule ends in an empty line, so that the rules of several modes stay apart.
 define view_sdc_rule
-$(1)/views/ffe_$(2).sdc: $(3) $(SDC_SHARED) $(1)/final.odb $(1)/views/ffe_slow.spef $(1)/views/ffe_fast.spef flow/views.tcl
+$(1)/views/ffe_$(2).sdc: $(3) $(SDC_SHARED) $(1)/final.odb $(1)/views_work/final_odb.md5 $(1)/views/ffe_slow.spef $(1)/views/ffe_fast.spef flow/views.tcl
 	$$(call run_view,$(1),sdc,sdc_$(2),VIEW_MODE=$(2) VIEW_MODE_SDC=$(3))
 	$$(call check_outputs,$$@)
 	! grep -q '^set_driving_cell -library' $$@
@@ -76,19 +76,28 @@ $(1)/views/ffe_$(2).sdc: $(3) $(SDC_SHARED) $(1)/final.odb $(1)/views/ffe_slow.s
 endef
 
 # Rules of one build folder
+# Every view also depends on a stamp of the final database's content, which is rewritten only
+# when that content changes: a run that keeps the database with 'make -o FOLDER/final.odb' (the
+# release sign-off does) still writes the views again after a new layout, never keeps those of an
+# earlier one.
 define view_rules
+$(1)/views_work/final_odb.md5: $(1)/final.odb FORCE
+	@mkdir -p $$(@D)
+	@md5sum < $(1)/final.odb | cut -d' ' -f1 > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "final database of $(1) changed: its views are written again"; fi
+
 $(1)/views/ffe.gds: $(1)/final.gds
 	mkdir -p $$(@D)
 	cp $$< $$@
 	$$(call check_outputs,$$@)
 
-$(1)/views/ffe.lef $(1)/views/ffe.v $(1)/views/ffe_pg.v &: $(1)/final.odb flow/views.tcl flow/settings.tcl scripts/check_views.tcl
+$(1)/views/ffe.lef $(1)/views/ffe.v $(1)/views/ffe_pg.v &: $(1)/final.odb $(1)/views_work/final_odb.md5 flow/views.tcl flow/settings.tcl scripts/check_views.tcl
 	$$(call run_view,$(1),abstract,abstract)
 	$$(call check_outputs,$(1)/views/ffe.lef $(1)/views/ffe.v $(1)/views/ffe_pg.v)
 	env OUTLINE=$(VIEW_OUTLINE_$(notdir $(1))) tclsh scripts/check_views.tcl $(1)/views/ffe.v $(1)/views/ffe.lef
 
 # One nominal extraction, then each corner's copy
-$(1)/views_work/ffe_nominal.spef: $(1)/final.odb flow/views.tcl
+$(1)/views_work/ffe_nominal.spef: $(1)/final.odb $(1)/views_work/final_odb.md5 flow/views.tcl
 	$$(call run_view,$(1),spef,spef,,$(OPENROAD_EXE) -no_splash -no_init)
 	$$(call check_outputs,$$@)
 
@@ -112,7 +121,7 @@ $(1)/views_work/liberty_func.sdc: $(1)/views/ffe_func.sdc
 	! grep -q set_driving_cell $$@
 	$$(call check_outputs,$$@)
 
-$(VIEW_CORNERS:%=$(1)/views/ffe_%.lib): $(1)/views/ffe_%.lib: $(1)/final.odb $(1)/views/ffe_%.spef \
+$(VIEW_CORNERS:%=$(1)/views/ffe_%.lib): $(1)/views/ffe_%.lib: $(1)/final.odb $(1)/views_work/final_odb.md5 $(1)/views/ffe_%.spef \
   $(1)/views_work/liberty_func.sdc $(1)/views/ffe.v flow/views.tcl scripts/check_views.tcl
 	$$(call run_view,$(1),liberty,liberty_$$*,VIEW_CORNER=$$* VIEW_LIB_FILES="$$(VIEW_LIB_FILES_$$*)" VIEW_SDC=$(1)/views_work/liberty_func.sdc)
 	$$(call check_outputs,$$@)
@@ -149,11 +158,11 @@ view_folders = $(foreach build,$(VIEW_BUILDS),$(call view_revision,$(build))=$(b
 
 # Views against those of a release
 # The manifest holds each view's content hash with its dates left out, and its key figures.
-# Release 1.5 lays out all five revisions again (the capture restart at a SLICER_DELAY write and
-# the register port's reset); its manifest is written from the build of the commit that made
-# those layouts, and a rebuild must give the same GDS, abstract and netlists of every revision.
+# Release 1.6 lays out all five revisions again (the register port's payload held through a
+# management reset); its manifest is written from the build of the commit that made those
+# layouts, and a rebuild must give the same GDS, abstract and netlists of every revision.
 # 'make views-manifest' writes the manifest from the build folders.
-VIEW_RELEASE = 1.5
+VIEW_RELEASE = 1.6
 VIEW_MANIFEST = runs/views_release_$(subst .,_,$(VIEW_RELEASE)).tsv
 VIEW_KEPT_LAYOUTS = A0,A1,B0,C0,D0
 view_compare = python3 scripts/compare_views.py compare --release $(VIEW_RELEASE) --kept $(VIEW_KEPT_LAYOUTS) $(VIEW_MANIFEST)
@@ -196,6 +205,9 @@ views-compare-case: $(addprefix $(BUILD)/views/,$(VIEW_FILES))
 # a release's build folders under the same names: their views are then timed too, on the same
 # final databases.
 STA_EXE ?= sta
+# The views' timing models fail the comparison where a worst port slack lies further than this
+# from sign-off's (ns)
+PORT_SLACK_TOLERANCE ?= 0.010
 VIEW_SIGNOFF_DIR ?= build/signoff
 VIEW_BASELINE_DIR ?=
 PORT_SLACK_TABLE ?= $(firstword $(VIEW_BUILDS))/views_work/port_slacks.rst
@@ -224,6 +236,5 @@ $(if $(VIEW_BASELINE_DIR),$(foreach build,$(sort $(VIEW_BUILDS)),$(eval $(call p
 views-port-slacks: $(foreach build,$(VIEW_BUILDS),$(foreach label,$(PORT_SLACK_LABELS),$(build)/views_work/port_slacks/$(label)_slow_model.tsv $(build)/views_work/port_slacks/$(label)_fast_model.tsv))
 	env PORT_SLACK_STEP=table PORT_SLACK_COLUMNS="$(PORT_SLACK_COLUMNS)" \
 	  PORT_SLACK_BUILDS="$(foreach build,$(VIEW_BUILDS),$(call view_revision,$(build))=$(VIEW_SIGNOFF_DIR)/$(notdir $(build))=$(build)/views_work/port_slacks)" \
-	  tclsh scripts/port_slack_models.tcl > $(PORT_SLACK_TABLE).tmp
-	mv $(PORT_SLACK_TABLE).tmp $(PORT_SLACK_TABLE)
-	cat $(PORT_SLACK_TABLE)
+	  PORT_SLACK_TOLERANCE=$(PORT_SLACK_TOLERANCE) tclsh scripts/port_slack_models.tcl > $(PORT_SLACK_TABLE).tmp; \
+	  status=$$?; mv $(PORT_SLACK_TABLE).tmp $(PORT_SLACK_TABLE); cat $(PORT_SLACK_TABLE); exit $$status

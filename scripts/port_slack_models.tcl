@@ -169,6 +169,10 @@ if {$step eq "model"} {
 if {$step eq "table"} {
   set corner_folders {slow slow_1p08V_125C fast fast_1p32V_m40C}
   set signoff_types {input,max setup input,min hold output,max {output setup} output,min {output hold}}
+  # Largest difference between a timing model's worst port slack and sign-off's, in ns
+  set tolerance [expr {[info exists ::env(PORT_SLACK_TOLERANCE)] ? $::env(PORT_SLACK_TOLERANCE) : 0.010}]
+  set disagreements {}
+  set compared 0
 
   proc read_lines {file} {
     if {![file exists $file]} {
@@ -259,12 +263,36 @@ if {$step eq "table"} {
       } else {
         puts "     - $direction ``$pattern``, $check at $corner"
       }
+      set tsv $signoff/timing/func/[dict get $corner_folders $corner]/sta.tsv
+      set signoff_worst [worst_signoff $tsv $ports $direction $pattern [dict get $signoff_types $direction,$side] $side]
       foreach {label session title} $::env(PORT_SLACK_COLUMNS) {
         set file $work/${label}_${corner}_$session.tsv
-        puts "     - [cell [worst_ours $file $direction $pattern $side] $file]"
+        set ours [worst_ours $file $direction $pattern $side]
+        puts "     - [cell $ours $file]"
+        # The views' own timing model must agree with sign-off
+        if {$label eq "views" && $session eq "model" && [llength $signoff_worst]} {
+          set gap [expr {abs([lindex $ours 0] - [lindex $signoff_worst 0])}]
+          if {$gap > $tolerance} {
+            lappend disagreements [format "%s %s %s %s at %s: model %+.3f, sign-off %+.3f, %.3f ns apart" \
+              $revision $direction $pattern $check $corner [lindex $ours 0] [lindex $signoff_worst 0] $gap]
+          }
+          incr compared
+        }
       }
-      set tsv $signoff/timing/func/[dict get $corner_folders $corner]/sta.tsv
-      puts "     - [cell [worst_signoff $tsv $ports $direction $pattern [dict get $signoff_types $direction,$side] $side] $tsv]"
+      puts "     - [cell $signoff_worst $tsv]"
     }
   }
+  # A comparison that found nothing to compare fails too
+  if {$compared == 0} {
+    puts stderr "PORT SLACKS FAIL: no model slack was compared with sign-off's"
+    exit 1
+  }
+  foreach line $disagreements {
+    puts stderr "PORT SLACKS FAIL: $line"
+  }
+  if {[llength $disagreements]} {
+    puts stderr "PORT SLACKS FAIL: [llength $disagreements] of $compared model slacks lie more than $tolerance ns from sign-off's"
+    exit 1
+  }
+  puts stderr "PORT SLACKS PASS: $compared model slacks within $tolerance ns of sign-off's"
 }

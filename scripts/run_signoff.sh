@@ -4,7 +4,7 @@
 # own RTL, and D0 from C0's RTL in its square outline. The sign-off command then runs with
 # --release on each configuration in turn, each followed by the hand-off views of its revision,
 # while the project's own checks run beside it; the views of all five revisions are compared
-# with release 1.5's manifest. SIGNOFF_MODE is --release by default. The sign-off command compares a release with
+# with release 1.6's manifest. SIGNOFF_MODE is --release by default. The sign-off command compares a release with
 # the figures of runs/signoff.csv and refuses to write them in the same run, so
 # SIGNOFF_MODE=--record renews that file in a run of its own.
 set -uo pipefail
@@ -79,7 +79,7 @@ step d0-flow make d0 d0-gates d0-macro-clocks d0-endpoints d0-groups d0-regions 
 # both rewrite the stages' input hashes.
 keep="-o build/ffe/final.odb -o build/ffe/2_place.odb -o build/ffe_a1/final.odb -o build/ffe_b0/final.odb -o build/ffe_c0/final.odb -o build/ffe_d0/final.odb -o build/ffe_d0/2_place.odb"
 
-# Sign-off and views, one revision at a time, then the views of all five against release 1.5's,
+# Sign-off and views, one revision at a time, then the views of all five against release 1.6's,
 # the port slacks of all five revisions' timing models, and C0's and D0's correlation of flow and
 # sign-off slacks
 all_builds="build/ffe build/ffe_a1 build/ffe_b0 build/ffe_c0"
