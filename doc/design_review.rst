@@ -95,7 +95,7 @@ example). Each state names the commit whose run it rests on.
        handshake at ``mclk`` edges through a synchroniser and leaves the payload as it is.
      - Bench run ``resets``, each reset and both at minimum length in every ``clk`` cycle
        of a read and of a write. Bench run ``regs``. ``make rdc-check``.
-     - passed, bench run ``resets`` and ``make rdc-check`` (commit ef63365)
+     - passed, bench run ``resets`` and ``make rdc-check`` (commit 905bf99)
    * - DR-09
      - A
      - Pairing decisions with samples by count lets one lost or extra decision misalign
@@ -379,7 +379,10 @@ again in the run of commit 5455e28, with the same four survivors. A1's draw is n
 from run to run: it caught 20 of 20 control mutants in release 1.0 and in the release 1.1 run
 of commit 1e8da02, where mutant 110 was the prune controller's ``applying`` inverted in pair 3,
 and 19 of 20 in the run of commit 9f0a4c9, where mutant 110 was ``core_up`` stuck at 1, which
-survives as it does in A0. A1's other survivors are A0's three in every run.
+survives as it does in A0. A1's other survivors are A0's three in every run. The draw
+follows the RTL's lines: on release 1.6's RTL (commit 905bf99) it caught 26 of 30 and 19 of 20
+in A0 and A1, where ``core_up`` never reset joins the survivors below, 27 of 30 and 19 of 20
+in B0, and 28 of 30 and 18 of 20 in C0.
 One survivor of the first run, a coefficient bit of pair 1 that every trained set happened
 to hold at 1, is now caught by the coefficient bit patterns of bench run ``regs``. These
 four survive, and no bench run reaches them; each is listed here with the reason.
@@ -409,11 +412,20 @@ four survive, and no bench run reaches them; each is listed here with the reason
        register therefore loads 0 at every reset edge, with or without its own reset. B0's draw
        (commit 072a86b) caught 28 of 30 and 19 of 20, with this one, the ``valid_s1_q`` flop and
        ``core_up`` surviving.
+   * - ``u_cap2.read_valid_1_q`` is never reset (C0's control draw of release 1.6)
+     - As for ``valid_s1_q``: the flop takes ``cap_rd_en``, a register that the core reset
+       holds at 0, at every clock edge, and the core reset spans at least two edges, so the
+       flop is 0 before the reset ends, in any start state.
    * - ``core_up`` stuck at 1
      - The ``mclk`` synchroniser of ``core_up`` is itself cleared by the core reset, and
        ``core_up`` rises three ``clk`` edges after ``rst_n``, long before the two ``mclk``
        edges that release the synchroniser. Only a core clock much slower than ``mclk``,
        outside the specification, would let the register port answer early.
+   * - ``core_up`` is never reset (release 1.6's draw)
+     - The same reason: with no reset ``core_up`` is 1 from the first ``clk`` edge on, but
+       while the core reset is asserted its ``mclk`` synchroniser is held clear, and the
+       synchroniser's first flop samples ``core_up`` only after its release, two ``mclk``
+       edges after ``rst_n`` rises, when the unmutated ``core_up`` is 1 too.
 
 
 Review of revision B0

@@ -1102,8 +1102,8 @@ Revision A1: spares used
 
 The list of spare cells that A1 uses is written by the ECO script when it builds A1's
 database, and is kept in ``doc/a1_spares.rst`` with each cell's instance, kind, place,
-output net and function. On the A1 build it holds 41 cells, 16 for the cursor override and
-25 for the sticky timeout bit, summed up below.
+output net and function. On the A1 build of release 1.6 it holds 41 cells, 15 for the cursor
+override and 26 for the sticky timeout bit, summed up below.
 
 .. list-table::
    :header-rows: 1
@@ -1121,31 +1121,23 @@ output net and function. On the A1 build it holds 41 cells, 16 for the cursor ov
        tap's clock gate and clear in place of the prune bit. Each is taken near the cell
        that drove those loads in A0, the prune register or a buffer or inverter of its bit.
    * - cursor override
-     - 1 ``nand2_1``
-     - Pair 2, tap 4, the inverted override. In A0 that prune register drives one
-       inverter, and the buffer and inverters behind it carry the bit's loads and the scan
-       input of ``u_regs.u_file.wdata_c[8]``. They stay on the register for the scan input.
-       The NAND gate takes the 7 loads of the inverted bit, and the tap's AND gate the 5
-       loads of the true one.
-   * - cursor override
      - 3 ``buf_4``
-     - At the warning copy of pairs 0, 2 and 3, whose prune registers lie 773, 658 and
-       303 um from it (pair 1's lie 189 um away and need none).
+     - At the warning copy of pairs 0, 1 and 3, buffered at its register; pair 2's warning
+       copy needs none.
    * - sticky timeout bit
      - 1 ``sdfrbpq_1``
      - The bit itself, a spare scan flop beside the register file.
    * - sticky timeout bit
-     - 1 ``buf_4``
-     - On ``u_regs.u_file.addr_c[4]``, which drives 8 loads in A0. It takes over the
-       inverter ``_075274_`` and drives it and the decode gate of ``addr_c[5:4]``, so that
-       the net stays within the fanout limit of 8.
+     - 2 ``buf_4``
+     - On ``u_regs.u_file.state[2]``, each taking over one of its loads in A0 and driving it
+       and a gate of the change, so that the net stays within the fanout limit of 8.
    * - sticky timeout bit
      - 10 ``and2_1``, 5 ``mux2_1``, 5 ``or2_1``, 2 ``nor2_1``, 1 ``inv_1``
      - Address decode, write strobe, set and clear, and the read through the first read
        stage. The ``mux2_1`` cells serve as AND gates with one input inverted.
 
 By kind, the 41 cells are 18 ``and2_1``, 5 ``inv_1``, 5 ``mux2_1``, 5 ``or2_1``,
-4 ``buf_4``, 2 ``nor2_1``, 1 ``nand2_1`` and 1 ``sdfrbpq_1``. Of the 3,228 spares free in
-the A0 build, 3,187 remain free in A1. The spares still unused cover 4.38% of A1's cell area
-in 269 clusters, and every cell lies within 95.7 um of one (``make a1-checks``), which still
-meets the specification's spare limits.
+5 ``buf_4``, 2 ``nor2_1`` and 1 ``sdfrbpq_1``. Of the 3,240 spares free in the A0 build,
+3,199 remain free in A1. The spares still unused cover 4.43% of A1's cell area in 270
+clusters, and every cell lies within 86.1 um of one (``make a1-checks``), which still meets
+the specification's spare limits.
