@@ -265,26 +265,29 @@ setup slack at ``slc_dec[7]`` than sign-off, the only figure on the optimistic s
 outputs the models read 0.086 to 0.232 ns less slack than sign-off, and the netlist on the
 views' constraints 0.037 to 0.162 ns less, so most of that margin comes with the views'
 constraints, which count each port delay from the reference pin. The chip's timing on the
-views is therefore a little pessimistic at the outputs. (Release 1.4 found the cause in the
-comparison, not the views: section "Views of release 1.4".)
+views is therefore a little pessimistic at the outputs. (The cause lay in the comparison's
+wrapper, not the views, and the wrapper now reads the reference pin as sign-off does: section
+"Views of release 1.6".)
 
 
-Views of release 1.4
+Views of release 1.6
 ====================
 
-Release 1.4 adds D0's views (section "Revision D0"); the views of A0, A1, B0 and C0 are those of
-release 1.3, file for file (``make views-compare`` against ``runs/views_release_1_3.tsv``: 52
-views, none changed).
+Release 1.6 lays out all five revisions again, and their views are written from the new final
+databases; ``runs/views_release_1_6.tsv`` is their manifest (65 views), against which ``make
+views-compare`` checks a rebuild. Each view depends on a stamp of its final database's content,
+so a run that keeps the databases (``make -o``) still writes the views of a new layout.
 
-The port-slack comparison of release 1.3 read the models' outputs 0.086 to 0.232 ns below
-sign-off's. The models were not the cause: the comparison's wrapper moved each output delay by
-the reference pin's early arrival for setup and its late one for hold, as the layout tool takes
-them (crediting the common clock path, which a model arc does not have), where sign-off's timer
-takes the late arrival for setup and the early one for hold. The wrapper now does as sign-off
-does. The "netlist" column still times the netlist on the views' SDC in the layout tool, which
-keeps its own reading, so it stays below sign-off's at the outputs; a chip that times the views in
-a timer that reads the reference pin as sign-off does sees the models' figures. Worst slack of
-each kind in the release 1.4 run, in ns (``make views-port-slacks``):
+The port-slack comparison (``make views-port-slacks``) times each revision's ``func`` timing
+model as one instance in a wrapper, with the port delays of its SDC view, and the views' netlist
+with the same constraints and SPEF beside it, and compares the worst slack of each kind of port
+with sign-off's. The wrapper moves each output delay by the reference pin's late arrival for
+setup and its early one for hold, as sign-off's timer does. The "netlist" column times the
+netlist on the views' SDC in the layout tool, which credits the common clock path, so it stays
+below sign-off's at the outputs; a chip that times the views in a timer that reads the
+reference pin as sign-off does sees the models' figures. The comparison fails where a model's
+worst slack of a kind lies more than 10 ps from sign-off's. Worst slack of each kind on release
+1.6's views and recorded sign-offs, in ns:
 
 .. list-table::
    :header-rows: 1
@@ -296,212 +299,208 @@ each kind in the release 1.4 run, in ns (``make views-port-slacks``):
      - sign-off
    * - A0
      - input, setup at slow
-     - +1.310 (``slc_dec[1]``)
-     - +1.340 (``slc_dec[1]``)
-     - +1.340 (``slc_dec[1]``)
+     - +1.046 (``slc_dec[25]``)
+     - +1.046 (``slc_dec[25]``)
+     - +1.046 (``slc_dec[25]``)
    * - A0
      - output ``dfe_*``, setup at slow
-     - +1.221 (``dfe_data[21]``)
-     - +1.077 (``dfe_data[21]``)
-     - +1.226 (``dfe_data[21]``)
+     - +0.897 (``dfe_data[5]``)
+     - +0.758 (``dfe_data[5]``)
+     - +0.901 (``dfe_data[5]``)
    * - A0
      - output ``reg_*``, setup at slow
-     - +20.530 (``reg_rdata[14]``)
-     - +20.498 (``reg_rdata[14]``)
-     - +20.534 (``reg_rdata[14]``)
+     - +20.486 (``reg_rdata[14]``)
+     - +20.483 (``reg_rdata[5]``)
+     - +20.487 (``reg_rdata[14]``)
    * - A0
      - output ``scan_*``, setup at slow
-     - +3.022 (``scan_out[3]``)
-     - +2.885 (``scan_out[3]``)
-     - +3.023 (``scan_out[3]``)
+     - +3.297 (``scan_out[3]``)
+     - +3.168 (``scan_out[3]``)
+     - +3.297 (``scan_out[3]``)
    * - A0
      - input, hold at fast
-     - +0.090 (``afe_data[23]``)
-     - +0.090 (``afe_data[23]``)
-     - +0.090 (``afe_data[23]``)
+     - +0.087 (``afe_valid[1]``)
+     - +0.088 (``afe_valid[1]``)
+     - +0.089 (``afe_valid[1]``)
    * - A0
      - output ``dfe_*``, hold at fast
-     - +0.167 (``dfe_valid[3]``)
-     - +0.110 (``dfe_valid[3]``)
-     - +0.166 (``dfe_valid[3]``)
+     - +0.174 (``dfe_valid[2]``)
+     - +0.122 (``dfe_valid[2]``)
+     - +0.173 (``dfe_valid[2]``)
    * - A0
      - output ``reg_*``, hold at fast
-     - +0.425 (``reg_ack``)
-     - +0.424 (``reg_ack``)
-     - +0.425 (``reg_ack``)
+     - +0.461 (``reg_ack``)
+     - +0.435 (``reg_ack``)
+     - +0.461 (``reg_ack``)
    * - A0
      - output ``scan_*``, hold at fast
-     - +0.241 (``scan_out[5]``)
-     - +0.179 (``scan_out[5]``)
-     - +0.241 (``scan_out[5]``)
+     - +0.188 (``scan_out[7]``)
+     - +0.136 (``scan_out[7]``)
+     - +0.187 (``scan_out[7]``)
    * - A1
      - input, setup at slow
-     - +1.310 (``slc_dec[1]``)
-     - +1.339 (``slc_dec[1]``)
-     - +1.339 (``slc_dec[1]``)
+     - +1.047 (``slc_dec[25]``)
+     - +1.047 (``slc_dec[25]``)
+     - +1.047 (``slc_dec[25]``)
    * - A1
      - output ``dfe_*``, setup at slow
-     - +1.157 (``dfe_data[21]``)
-     - +1.126 (``dfe_data[21]``)
-     - +1.163 (``dfe_data[21]``)
+     - +0.896 (``dfe_data[5]``)
+     - +0.757 (``dfe_data[5]``)
+     - +0.901 (``dfe_data[5]``)
    * - A1
      - output ``reg_*``, setup at slow
-     - +20.530 (``reg_rdata[14]``)
-     - +20.498 (``reg_rdata[14]``)
-     - +20.534 (``reg_rdata[14]``)
+     - +20.486 (``reg_rdata[14]``)
+     - +20.483 (``reg_rdata[5]``)
+     - +20.487 (``reg_rdata[14]``)
    * - A1
      - output ``scan_*``, setup at slow
-     - +3.020 (``scan_out[3]``)
-     - +2.871 (``scan_out[3]``)
-     - +3.022 (``scan_out[3]``)
+     - +3.297 (``scan_out[3]``)
+     - +3.169 (``scan_out[3]``)
+     - +3.298 (``scan_out[3]``)
    * - A1
      - input, hold at fast
-     - +0.090 (``afe_data[23]``)
-     - +0.090 (``afe_data[23]``)
-     - +0.091 (``afe_data[23]``)
+     - +0.089 (``afe_valid[1]``)
+     - +0.090 (``afe_valid[1]``)
+     - +0.089 (``afe_valid[1]``)
    * - A1
      - output ``dfe_*``, hold at fast
-     - +0.167 (``dfe_valid[3]``)
-     - +0.105 (``dfe_valid[3]``)
-     - +0.167 (``dfe_valid[3]``)
+     - +0.172 (``dfe_valid[2]``)
+     - +0.119 (``dfe_valid[2]``)
+     - +0.173 (``dfe_valid[2]``)
    * - A1
      - output ``reg_*``, hold at fast
-     - +0.425 (``reg_ack``)
-     - +0.423 (``reg_ack``)
-     - +0.425 (``reg_ack``)
+     - +0.461 (``reg_ack``)
+     - +0.435 (``reg_ack``)
+     - +0.461 (``reg_ack``)
    * - A1
      - output ``scan_*``, hold at fast
-     - +0.240 (``scan_out[5]``)
-     - +0.189 (``scan_out[5]``)
-     - +0.240 (``scan_out[5]``)
+     - +0.185 (``scan_out[7]``)
+     - +0.133 (``scan_out[7]``)
+     - +0.187 (``scan_out[7]``)
    * - B0
      - input, setup at slow
-     - +0.907 (``slc_dec[12]``)
-     - +0.905 (``slc_dec[12]``)
-     - +0.905 (``slc_dec[12]``)
+     - +1.035 (``slc_dec[18]``)
+     - +1.034 (``slc_dec[18]``)
+     - +1.034 (``slc_dec[18]``)
    * - B0
      - output ``dfe_*``, setup at slow
-     - +0.983 (``dfe_data[5]``)
-     - +0.861 (``dfe_data[5]``)
-     - +0.989 (``dfe_data[5]``)
+     - +1.007 (``dfe_data[1]``)
+     - +0.840 (``dfe_data[1]``)
+     - +1.012 (``dfe_data[1]``)
    * - B0
      - output ``reg_*``, setup at slow
-     - +20.908 (``reg_rdata[3]``)
-     - +20.900 (``reg_rdata[3]``)
-     - +20.911 (``reg_rdata[3]``)
+     - +21.083 (``reg_rdata[4]``)
+     - +21.052 (``reg_rdata[4]``)
+     - +21.086 (``reg_rdata[4]``)
    * - B0
      - output ``scan_*``, setup at slow
-     - +3.095 (``scan_out[0]``)
-     - +2.948 (``scan_out[0]``)
-     - +3.100 (``scan_out[0]``)
+     - +3.095 (``scan_out[4]``)
+     - +2.926 (``scan_out[4]``)
+     - +3.099 (``scan_out[4]``)
    * - B0
      - input, hold at fast
-     - +0.075 (``afe_valid[1]``)
-     - +0.077 (``afe_valid[1]``)
-     - +0.077 (``afe_valid[1]``)
+     - +0.079 (``afe_valid[3]``)
+     - +0.081 (``afe_valid[3]``)
+     - +0.081 (``afe_valid[3]``)
    * - B0
      - output ``dfe_*``, hold at fast
-     - +0.220 (``dfe_data[39]``)
-     - +0.146 (``dfe_data[39]``)
-     - +0.217 (``dfe_data[39]``)
+     - +0.204 (``dfe_valid[2]``)
+     - +0.136 (``dfe_valid[2]``)
+     - +0.202 (``dfe_valid[2]``)
    * - B0
      - output ``reg_*``, hold at fast
-     - +0.400 (``reg_ack``)
-     - +0.383 (``reg_ack``)
-     - +0.400 (``reg_ack``)
+     - +0.396 (``reg_rdata[11]``)
+     - +0.380 (``reg_rdata[11]``)
+     - +0.395 (``reg_rdata[11]``)
    * - B0
      - output ``scan_*``, hold at fast
-     - +0.225 (``scan_out[7]``)
-     - +0.152 (``scan_out[7]``)
-     - +0.224 (``scan_out[7]``)
+     - +0.258 (``scan_out[7]``)
+     - +0.207 (``scan_out[7]``)
+     - +0.257 (``scan_out[7]``)
    * - C0
      - input, setup at slow
-     - +0.236 (``slc_dec[7]``)
-     - +0.235 (``slc_dec[7]``)
-     - +0.233 (``slc_dec[7]``)
+     - +0.276 (``slc_dec[17]``)
+     - +0.276 (``slc_dec[17]``)
+     - +0.274 (``slc_dec[17]``)
    * - C0
      - output ``dfe_*``, setup at slow
-     - +0.741 (``dfe_valid[2]``)
-     - +0.584 (``dfe_valid[2]``)
-     - +0.746 (``dfe_valid[2]``)
+     - +0.738 (``dfe_valid[0]``)
+     - +0.611 (``dfe_valid[0]``)
+     - +0.742 (``dfe_valid[0]``)
    * - C0
      - output ``reg_*``, setup at slow
-     - +20.926 (``reg_rdata[6]``)
-     - +20.889 (``reg_rdata[6]``)
-     - +20.928 (``reg_rdata[6]``)
+     - +21.230 (``reg_rdata[11]``)
+     - +21.213 (``reg_rdata[11]``)
+     - +21.231 (``reg_rdata[11]``)
    * - C0
      - output ``scan_*``, setup at slow
-     - +2.707 (``scan_out[0]``)
-     - +2.546 (``scan_out[0]``)
-     - +2.709 (``scan_out[0]``)
+     - +2.486 (``scan_out[7]``)
+     - +2.317 (``scan_out[7]``)
+     - +2.490 (``scan_out[7]``)
    * - C0
      - input, hold at fast
-     - +0.102 (``afe_data[28]``)
-     - +0.102 (``afe_data[28]``)
-     - +0.104 (``afe_data[28]``)
+     - +0.067 (``slc_err[25]``)
+     - +0.068 (``slc_err[25]``)
+     - +0.069 (``slc_err[25]``)
    * - C0
      - output ``dfe_*``, hold at fast
-     - +0.213 (``dfe_valid[3]``)
-     - +0.157 (``dfe_valid[3]``)
-     - +0.211 (``dfe_valid[3]``)
+     - +0.170 (``dfe_data[38]``)
+     - +0.095 (``dfe_data[38]``)
+     - +0.169 (``dfe_data[38]``)
    * - C0
      - output ``reg_*``, hold at fast
-     - +0.348 (``reg_rdata[9]``)
-     - +0.329 (``reg_rdata[9]``)
-     - +0.348 (``reg_rdata[9]``)
+     - +0.339 (``reg_rdata[15]``)
+     - +0.330 (``reg_rdata[15]``)
+     - +0.339 (``reg_rdata[15]``)
    * - C0
      - output ``scan_*``, hold at fast
-     - +0.216 (``scan_out[4]``)
-     - +0.148 (``scan_out[4]``)
-     - +0.215 (``scan_out[4]``)
+     - +0.216 (``scan_out[5]``)
+     - +0.145 (``scan_out[5]``)
+     - +0.214 (``scan_out[5]``)
    * - D0
      - input, setup at slow
-     - +0.300 (``slc_dec[1]``)
-     - +0.296 (``slc_dec[1]``)
-     - +0.295 (``slc_dec[1]``)
+     - +0.465 (``slc_dec[11]``)
+     - +0.463 (``slc_dec[11]``)
+     - +0.460 (``slc_dec[11]``)
    * - D0
      - output ``dfe_*``, setup at slow
-     - +0.982 (``dfe_data[3]``)
-     - +0.848 (``dfe_data[3]``)
-     - +0.990 (``dfe_data[3]``)
+     - +0.935 (``dfe_data[9]``)
+     - +0.775 (``dfe_data[9]``)
+     - +0.942 (``dfe_data[9]``)
    * - D0
      - output ``reg_*``, setup at slow
-     - +22.016 (``reg_rdata[7]``)
-     - +21.968 (``reg_rdata[7]``)
-     - +22.016 (``reg_rdata[7]``)
+     - +21.671 (``reg_rdata[2]``)
+     - +21.638 (``reg_rdata[2]``)
+     - +21.672 (``reg_rdata[2]``)
    * - D0
      - output ``scan_*``, setup at slow
-     - +2.013 (``scan_out[6]``)
-     - +1.917 (``scan_out[6]``)
-     - +2.021 (``scan_out[6]``)
+     - +2.253 (``scan_out[0]``)
+     - +2.053 (``scan_out[0]``)
+     - +2.260 (``scan_out[0]``)
    * - D0
      - input, hold at fast
-     - +0.079 (``slc_err[20]``)
-     - +0.085 (``slc_err[20]``)
-     - +0.086 (``slc_err[20]``)
+     - +0.097 (``afe_valid[2]``)
+     - +0.099 (``afe_valid[2]``)
+     - +0.100 (``afe_valid[2]``)
    * - D0
      - output ``dfe_*``, hold at fast
-     - +0.219 (``dfe_valid[3]``)
-     - +0.143 (``dfe_valid[3]``)
-     - +0.213 (``dfe_valid[3]``)
+     - +0.235 (``dfe_valid[1]``)
+     - +0.163 (``dfe_valid[1]``)
+     - +0.233 (``dfe_valid[1]``)
    * - D0
      - output ``reg_*``, hold at fast
-     - +0.190 (``reg_rdata[2]``)
-     - +0.178 (``reg_rdata[14]``)
-     - +0.187 (``reg_rdata[2]``)
+     - +0.236 (``reg_rdata[10]``)
+     - +0.221 (``reg_rdata[10]``)
+     - +0.236 (``reg_rdata[10]``)
    * - D0
      - output ``scan_*``, hold at fast
-     - +0.220 (``scan_out[7]``)
-     - +0.143 (``scan_out[7]``)
-     - +0.213 (``scan_out[7]``)
+     - +0.248 (``scan_out[4]``)
+     - +0.186 (``scan_out[4]``)
+     - +0.245 (``scan_out[4]``)
 
-The models of A0 to C0 read within 6 ps below and 3 ps above sign-off at the worst port of each
-kind; A0's and A1's slow models read input setup 29 to 30 ps below sign-off (pessimistic), in the
-model's setup arc, not traced further. D0's fast model reads output hold 6 and 7 ps above
-sign-off and its slow model input setup 5.5 ps above: the model's ``clk`` arcs hold the 163 um of
-wire between D0's ``clk`` pin and its tree's root inverter (5.0 ps at the outputs), and the views
-take one reference register for both corners where sign-off takes one per corner (1.2 ps). The
-chip should keep 7 ps of margin on D0's output hold and input setup when it times D0's models.
+The models read within 7 ps below and 5 ps above sign-off at the worst port of each kind. They
+read above it by at most 3 ps at the output holds, and by 5 ps at D0's input setup (not traced
+on these views); the chip should keep that margin when it times the models.
 
 
 Outline, keep-out and pins
@@ -660,28 +659,27 @@ default feed, in which every TopMetal1 strap is fed over its whole length.
      - 0.0515% (0.62 mV)
      - the release sign-off of commit 1e8da02; B0's sign-off of commit 072a86b read the same
        0.0515% on the worse rail
-   * - A0, release 1.5
+   * - A0, release 1.6
      - the 641 crossings above
-     - 148.23 mW
-     - 0.076% (0.91 mV)
+     - 147.81 mW
+     - 0.062% (0.74 mV)
+     - 0.048% (0.58 mV)
+     - the recorded sign-off of the build of commit 8fd1cd6
+   * - A1, release 1.6
+     - the 641 crossings above
+     - 147.82 mW
+     - 0.062% (0.74 mV)
+     - 0.048% (0.58 mV)
+     - the recorded sign-off of the build of commit 8fd1cd6
+   * - B0, release 1.6
+     - the 641 crossings above
+     - 113.44 mW
      - 0.064% (0.77 mV)
-     - the recorded sign-off of the build of commit d2e89df
-   * - A1, release 1.5
-     - the 641 crossings above
-     - 148.23 mW
-     - 0.076% (0.91 mV)
-     - 0.064% (0.77 mV)
-     - the recorded sign-off of the build of commit d2e89df
-   * - B0, release 1.5
-     - the 641 crossings above
-     - 113.65 mW
-     - 0.059% (0.71 mV)
-     - 0.040% (0.48 mV)
-     - the recorded sign-off of the build of commit d2e89df
+     - 0.044% (0.53 mV)
+     - the recorded sign-off of the build of commit 8fd1cd6
 
-In release 1.5's A0 the worst points lie just east of the keep-out: on ``VDD`` at (585.6, 313.3) um
-and on ``VSS`` at (543.3, 280.0) um, beside its east edge (release 1.4's A0 and A1: on ``VDD`` at
-(8.6, 411.9) um, above its north-west corner, and on ``VSS`` at (552.9, 370.2) um). The chip's drop from its pads to these crossings, its TopMetal2 straps included, adds to
+In release 1.6's A0 the worst points lie on ``VDD`` at (991.2, 654.4) um, in the middle of the
+logic, and on ``VSS`` at (536.7, 333.0) um, just east of the keep-out. The chip's drop from its pads to these crossings, its TopMetal2 straps included, adds to
 the block's own. Since every revision is held to the same 3%, the chip should reserve that
 share of its total budget for the block and keep its own grid within the rest.
 
@@ -709,13 +707,13 @@ period (0.1875 ns on ``clk`` and 1.2 ns on ``mclk``) and a hold uncertainty of 5
 the sign-off limits give them.
 
 The trees add the insertion delay below, from the pin to the registers (A0 build of release
-1.5, extracted wires, ``reports/final_clocks.txt``). The timing models include it, so at the
-chip the clock should reach ``clk`` about 2.10 ns (slow corner) earlier than the registers that
+1.6, extracted wires, ``reports/final_clocks.txt``). The timing models include it, so at the
+chip the clock should reach ``clk`` about 2.14 ns (slow corner) earlier than the registers that
 exchange data with the block. A1 has
 the same tree cells and tree wires, and no clock net is routed again. On release 1.0's
 layouts the wires that A1 adds or moves passed beside 255 of the 2,405 clock nets and changed
 their capacitance by at most 1.4 fF (A0 and A1 SPEF compared); that comparison was not made
-again on release 1.5's. The table was not measured on A1, whose timing models carry its own
+again on release 1.6's. The table was not measured on A1, whose timing models carry its own
 insertion delay.
 
 .. list-table::
@@ -728,12 +726,12 @@ insertion delay.
      - fast corner, mean (first to last)
    * - ``clk``
      - 12,266
-     - 2.100 ns (1.985 to 2.206)
-     - 0.901 ns (0.851 to 0.939)
+     - 2.141 ns (2.025 to 2.234)
+     - 0.921 ns (0.875 to 0.965)
    * - ``mclk``
-     - 80
-     - 1.220 ns (1.175 to 1.228)
-     - 0.532 ns (0.506 to 0.535)
+     - 82
+     - 1.202 ns (1.183 to 1.224)
+     - 0.536 ns (0.522 to 0.539)
 
 Both resets are active low and may be asserted asynchronously, alone or together, in any
 order. Each is released through a synchroniser inside the block, so the chip needs no
@@ -979,11 +977,11 @@ and antenna figures (``make b0-abstract`` on the B0 build of commit 072a86b). Si
 frozen check also holds B0's ports, pin shapes, pin order and outline to A1's. The chip takes
 B0 by swapping the views, as for A1.
 
-At the sustained workload B0 takes 113.65 mW against A1's 148.23 mW, of which the clock
-network is 25.58 mW (release 1.5's recorded sign-offs). The static drop fed at the TopMetal2
-crossings above is 0.059% (0.71 mV) on the worse rail. The worst slacks on the project's
-constraints are +0.307 ns setup at the slow corner and +0.061 ns hold at the fast one. The
-``clk`` insertion delay is 2.14 ns in sign-off's reading (A1 2.11 ns), and the port budgets,
+At the sustained workload B0 takes 113.44 mW against A1's 147.82 mW, of which the clock
+network is 25.35 mW (release 1.6's recorded sign-offs). The static drop fed at the TopMetal2
+crossings above is 0.064% (0.77 mV) on the worse rail. The worst slacks on the project's
+constraints are +0.275 ns setup at the slow corner and +0.076 ns hold at the fast one. The
+``clk`` insertion delay is 2.36 ns in sign-off's reading (A1 2.15 ns), and the port budgets,
 which count from the mean clock arrival at the port registers, are met against that arrival.
 The chip's clock tree should be balanced to B0's timing views, not to A1's. The scan chains
 keep 8 chains, now of 1,548 or 1,549 flops, and each scan input drives a buffer of its own.
@@ -1005,19 +1003,18 @@ settings.
   from the slicer 3.1 ns, outputs to the DFE needed 2.8 ns before it, register port 16 ns.
   Constraints: ``constraints/ffe_c0_func.sdc`` for the functional mode, with the shift and
   capture modes of A0.
-* Power: 119.15 mW at the sustained workload at 180 MHz (typical corner, functional mode), of
-  which the clock network takes 28.61 mW, against the budget of 148.1 mW (B0 113.65 mW at
-  160 MHz; release 1.5's recorded sign-offs). The static drop fed at the TopMetal2 crossings
-  above is 0.066% (0.79 mV) on ``VDD``, the worse rail, and 0.063% on ``VSS``, far below the
-  limit of 3% (release 1.4's C0: 0.084% and 0.080%).
-* Timing: worst setup +0.094 ns at the slow corner and hold +0.098 ns at the fast corner on
-  the project's constraints (recorded sign-off of release 1.5). The ``clk`` insertion delay is
-  3.03 ns in sign-off's reading (B0 2.14 ns; release 1.4's C0 2.28 ns), so the port budgets are
-  met against that arrival, and the chip's clock tree should be balanced to C0's timing views,
-  not to A1's or B0's.
+* Power: 121.26 mW at the sustained workload at 180 MHz (typical corner, functional mode), of
+  which the clock network takes 30.77 mW, against the budget of 148.1 mW (B0 113.44 mW at
+  160 MHz; release 1.6's recorded sign-offs). The static drop fed at the TopMetal2 crossings
+  above is 0.067% (0.80 mV) on ``VDD``, the worse rail, and 0.050% on ``VSS``, far below the
+  limit of 3%.
+* Timing: worst setup +0.138 ns at the slow corner and hold +0.069 ns at the fast corner on
+  the project's constraints (recorded sign-off of release 1.6). The ``clk`` insertion delay is
+  2.45 ns in sign-off's reading (B0 2.36 ns), so the port budgets are met against that arrival,
+  and the chip's clock tree should be balanced to C0's timing views, not to A1's or B0's.
 * Latency: five ``clk`` edges from the ``afe_`` pins to the ``dfe_`` pins, 27.8 ns at 180 MHz;
   one output for each valid sample.
-* Scan: 8 chains of 1,616 or 1,617 flops (the reduced spare clusters hold one flop), each scan
+* Scan: 8 chains of 1,617 or 1,618 flops (the reduced spare clusters hold one flop), each scan
   input with a buffer of its own.
 * Views: ``make views VIEW_BUILDS=build/ffe_c0`` writes C0's GDS, abstract LEF, netlists,
   Liberty and SPEF at the three corners, each Liberty in a session of its own, and the SDC of
@@ -1083,19 +1080,19 @@ commit d975317 and its whole sign-off (D0's run record).
   as the first chip's (section "Power"): ``VSS`` and ``VDD`` alternate 100 um apart, each net every
   200 um, ``VSS`` from y = 67.5 um and ``VDD`` from y = 167.5 um, joined with TopVia2 where they
   cross a strap of their own net: 315 ``VDD`` and 352 ``VSS`` points
-  (``signoff/ffe_d0_power_sources.toml``). The static drop is 0.074% of the supply (0.89 mV) on
-  ``VSS`` and 0.045% on ``VDD``, against 3% (release 1.5's recorded sign-off).
-* Power: 119.67 mW at the sustained workload at 180 MHz (typical corner, functional mode), of
-  which the clock network takes 29.31 mW, against the second chip's budget of 125.6 mW (release
-  1.5's recorded sign-off).
-* Timing: worst setup +0.199 ns at the slow corner and hold +0.100 ns at the fast corner; the
-  ``clk`` insertion delay is 2.71 ns in sign-off's reading (C0 3.03 ns), so the chip's tree should
+  (``signoff/ffe_d0_power_sources.toml``). The static drop is 0.073% of the supply (0.87 mV) on
+  ``VSS`` and 0.050% on ``VDD``, against 3% (release 1.6's recorded sign-off).
+* Power: 120.60 mW at the sustained workload at 180 MHz (typical corner, functional mode), of
+  which the clock network takes 30.16 mW, against the second chip's budget of 125.6 mW (release
+  1.6's recorded sign-off).
+* Timing: worst setup +0.182 ns at the slow corner and hold +0.097 ns at the fast corner; the
+  ``clk`` insertion delay is 2.68 ns in sign-off's reading (C0 2.45 ns), so the chip's tree should
   be balanced to D0's timing views.
 * Scan: 8 chains of 1,617 or 1,618 flops, each scan input with a buffer of its own.
 * Views: ``make views VIEW_BUILDS=build/ffe_d0`` writes D0's GDS, abstract LEF, netlists, Liberty
   and SPEF at the three corners and the SDC of each mode; the functional SDC view is written from
   C0's constraints. The port slacks of D0's timing models against sign-off's are in section
-  "Views of release 1.4".
+  "Views of release 1.6".
 
 Revision A1: spares used
 ========================

@@ -214,7 +214,26 @@ is standard cells without fill, macros excluded.
      - 95,674 (A0, A1), 84,487 (B0), 89,776 (C0), 91,973 (D0) placed
      - 1,542,675 (A0, A1), 1,475,078 (B0), 1,566,136 (C0), 1,578,109 (D0)
 
+   * - release_1_6
+     - 8fd1cd6
+     - 26
+     - the register payload held through a management reset: A0 laid out again, A1 by the ECO, B0,
+       C0 and D0 laid out again, GDS and views; whole sign-off of each with ``--record``
+     - +0.211 (A0, A1), +0.275 (B0), +0.138 (C0 at 5.555 ns), +0.182 (D0)
+     - 0
+     - +0.075 (A0, A1), +0.076 (B0), +0.069 (C0), +0.097 (D0)
+     - 0 (12, 17, 5 and 22 gcell edges over capacity in the last global route of A0, B0, C0 and D0, none short of tracks)
+     - 0
+     - 93,894 (A0, A1), 84,776 (B0), 88,753 (C0), 91,566 (D0) placed
+     - 1,535,764 (A0, A1), 1,476,960 (B0), 1,563,592 (C0), 1,578,327 (D0)
+
 Records:
+
+* ``signoff_release_1_6.rst``: release 1.6, the register payload held through a management
+  reset, the views written again and compared with sign-off, the recorded sign-offs of all five
+  revisions and the own checks, with the excerpts ``signoff_release_1_6_a0.txt``,
+  ``signoff_release_1_6_a1.txt``, ``signoff_release_1_6_b0.txt``, ``signoff_release_1_6_c0.txt``
+  and ``signoff_release_1_6_d0.txt``, and the manifest of its views ``views_release_1_6.tsv``.
 
 * ``signoff_release_1_5.rst``: release 1.5, the five revisions laid out again on the mended
   RTL, what failed on the way, the recorded sign-offs of all five and the own checks, with the
