@@ -760,8 +760,10 @@ directly; ``u_mgmt_run_sync`` is two scan flops like any other.
      - 20 ``clk`` cycles and 3 ``mclk`` cycles
      - All ``clk`` flops: pin registers, FIR (coefficients to +1.0 at ``MAIN_CURSOR``,
        sums, products and prune bits to 0), capture, LMS, store arbiter, prune controller,
-       margin monitors, the register file with all registers at their reset values, and
-       ``core_up``. After release the store and both histogram halves are initialised
+       margin monitors, the register file with all registers at their reset values and its
+       copy of the payload, and ``core_up``; not the read data ``rdata_c``, which only
+       ``reg_rdata`` takes and the core reset clears, nor C0's FIR product registers (section
+       "Revision C0"). After release the store and both histogram halves are initialised
        again. On ``mclk``, through its own synchroniser, the register port's handshake
        state, payload, ``reg_ack``, ``reg_rdata`` and the acknowledge and core-status
        synchronisers; the pin registers keep running. A request that the host still holds
