@@ -43,6 +43,10 @@ their patches, D0 on C0's RTL); all five layouts were made again and signed off.
   extracted from the layouts before the last re-run, which is why they lay up to 0.90 ns from
   sign-off. `make views-port-slacks` now fails where a model's worst port slack lies more than
   10 ps from sign-off's; on release 1.6's views all five revisions pass it.
+- **Layout**: no flow setting changed. Each revision's first layout on the mended RTL is the one
+  signed off, and no ECO or metal-change script became unneeded: A1's ECO (`eco/a1_eco.tcl`),
+  the hold ECO stage (`flow/eco_hold.tcl`) and C0's and D0's SRAM leads run in every build, as in
+  release 1.5.
 
 Release 1.6 is **signed off** revision by revision: `signoff run signoff/NAME.toml --record` gave
 SIGNOFF PASS on A0, A1, B0, C0 and D0, one run at a time, on the builds of commit `8fd1cd6`
@@ -230,8 +234,8 @@ OpenROAD-flow-scripts platform for it, KLayout's Python module (`$PYTHON_EXE`) a
 - The reset-domain check (`make rdc-check`) judges the RTL, not the netlists. It reads a
   register of several bits as one (a source of any bit counts for all). The `clk` flops are
   judged against `rst_n` only for the signals that they take from `mclk` flops: within `clk` the
-  core's own reset leaves 105 flops in C0 (the FIR product registers and `rdata_c`) and one in
-  A0, A1 and B0 (`rdata_c`) without a reset while they take its signals, which the check counts
+  core's own reset leaves 105 registers in C0 (the 104 FIR product registers and `rdata_c`) and
+  one in A0, A1 and B0 (`rdata_c`) without a reset while they take its signals, which the check counts
   and prints but does not judge. It is structural: whether a held value is stable when it is
   taken (the payload after a management reset: the front end accepts no new request for at least
   two `mclk` cycles after it clears `req_m`, the core's request level falls within three `clk`
