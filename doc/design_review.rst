@@ -381,8 +381,9 @@ of commit 1e8da02, where mutant 110 was the prune controller's ``applying`` inve
 and 19 of 20 in the run of commit 9f0a4c9, where mutant 110 was ``core_up`` stuck at 1, which
 survives as it does in A0. A1's other survivors are A0's three in every run. The draw
 follows the RTL's lines: on release 1.6's RTL (commit 905bf99) it caught 26 of 30 and 19 of 20
-in A0 and A1, where ``core_up`` never reset joins the survivors below, 27 of 30 and 19 of 20
-in B0, and 28 of 30 and 18 of 20 in C0.
+in A0 and A1, where ``core_up`` never reset joins the survivors below, 27 of 30 in B0 and 28 of
+30 in C0 and D0; of the control mutants B0 and C0 caught 19 or 18 of 20 in different runs, as
+the draw of ``u_cap2.read_valid_1_q`` never reset came and went, and D0 19 of 20.
 One survivor of the first run, a coefficient bit of pair 1 that every trained set happened
 to hold at 1, is now caught by the coefficient bit patterns of bench run ``regs``. These
 four survive, and no bench run reaches them; each is listed here with the reason.
@@ -412,7 +413,7 @@ four survive, and no bench run reaches them; each is listed here with the reason
        register therefore loads 0 at every reset edge, with or without its own reset. B0's draw
        (commit 072a86b) caught 28 of 30 and 19 of 20, with this one, the ``valid_s1_q`` flop and
        ``core_up`` surviving.
-   * - ``u_cap2.read_valid_1_q`` is never reset (C0's control draw of release 1.6)
+   * - ``u_cap2.read_valid_1_q`` is never reset (release 1.6: C0's recorded and B0's release control draws)
      - As for ``valid_s1_q``: the flop takes ``cap_rd_en``, a register that the core reset
        holds at 0, at every clock edge, and the core reset spans at least two edges, so the
        flop is 0 before the reset ends, in any start state.

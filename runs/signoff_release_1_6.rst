@@ -170,6 +170,98 @@ hold endpoint 10.9 ps from sign-off) and its case; ``make rdc-check``, ``rdc-che
 Clean-checkout release run
 --------------------------
 
-``make signoff THREADS=8`` (``--release``) was started on a fresh clone of commit aaa05bc, which
-holds these records, with ``build/`` linked to an empty folder and an empty HOME; its result is
-not written here yet.
+``make signoff THREADS=8`` ran on a fresh clone of commit aaa05bc, which holds the records above,
+on 2026-12-25, with ``build/`` linked to an empty folder, an empty HOME and only PATH, PDK_ROOT,
+FLOW_HOME, PYTHON_EXE and TMPDIR set, and with the project's locked limits beside the checkout,
+where the sign-off command's lock check finds them. ``SIGNOFF_MODE`` was left at its default,
+``--release``. The run rebuilt A0 from RTL to GDS, A1 from A0's finished database by the ECO, B0
+and C0 from their patched RTL and D0 from C0's RTL in the square outline, then ran ``signoff run
+--release`` on the five configurations one after another, each followed by its views and checks,
+with the project's own checks beside them. It took 8,124 s (135 minutes); CI of the same commit
+shared the machine for its first 26 minutes (``bash .ci/run`` with an empty HOME: 42 of 42 steps
+passed in 1,535 s).
+
+67 steps passed, none failed, and the two listed misses (B0's and C0's utilisation) ran and
+missed as listed (the run's log, in order of completion)::
+
+    PASS  a0-flow  (96 s)
+    PASS  a1-eco  (20 s)
+    PASS  a1-spares-list  (0 s)
+    PASS  b0-flow  (259 s)
+    PASS  c0-flow  (558 s)
+    PASS  d0-flow  (598 s)
+    PASS  a0-own-checks  (62 s)
+    PASS  a0-check-cases  (58 s)
+    PASS  a0-equivalence  (17 s)
+    PASS  a0-four-state  (0 s)
+    PASS  a0-scan-shift  (3 s)
+    PASS  a1-own-checks  (61 s)
+    PASS  a1-equivalence  (23 s)
+    PASS  a1-xor  (38 s)
+    PASS  a1-xor-case  (70 s)
+    PASS  a1-four-state  (0 s)
+    PASS  a1-scan-shift  (4 s)
+    PASS  a1-event-bit  (0 s)
+    PASS  a1-event-bit-case  (0 s)
+    PASS  rdc-check  (8 s)
+    PASS  rdc-check-case  (3 s)
+    PASS  slicer-write  (6 s)
+    PASS  slicer-write-case  (1 s)
+    PASS  b0-own-checks  (57 s)
+    MISS  b0-utilisation  (listed in the README): utilisation FAIL 60.2% finished, target 62.0% within 0.5
+    PASS  b0-equivalence  (19 s)
+    PASS  b0-cross-equivalence  (107 s)
+    PASS  b0-cross-equivalence-case  (109 s)
+    PASS  b0-in-compare  (20 s)
+    PASS  b0-in-compare-case  (0 s)
+    PASS  b0-scan-shift  (3 s)
+    PASS  b0-four-state  (4 s)
+    PASS  c0-own-checks  (53 s)
+    MISS  c0-utilisation  (listed in the README): utilisation FAIL 62.8% finished, target 62.0% within 0.5
+    PASS  c0-equivalence  (9 s)
+    PASS  c0-cross-equivalence  (15 s)
+    PASS  c0-cross-equivalence-case  (36 s)
+    PASS  c0-fir-compare  (114 s)
+    PASS  c0-fir-compare-cases  (2 s)
+    PASS  c0-scan-shift  (3 s)
+    PASS  c0-four-state  (3 s)
+    PASS  power-sources  (1 s)
+    PASS  d0-own-checks  (54 s)
+    PASS  d0-utilisation  (7 s)
+    PASS  d0-check-cases  (64 s)
+    PASS  d0-equivalence  (10 s)
+    PASS  d0-scan-shift  (5 s)
+    PASS  d0-four-state  (4 s)
+    PASS  d0-power-sources  (0 s)
+    PASS  a0-signoff  (1253 s)
+    PASS  a0-views  (52 s)
+    PASS  a1-signoff  (1220 s)
+    PASS  a1-views  (50 s)
+    PASS  b0-signoff  (1249 s)
+    PASS  b0-views  (52 s)
+    PASS  b0-abstract  (2 s)
+    PASS  b0-abstract-case  (0 s)
+    PASS  c0-signoff  (1235 s)
+    PASS  c0-views  (52 s)
+    PASS  c0-abstract  (2 s)
+    PASS  c0-correlation  (8 s)
+    PASS  c0-correlation-case  (8 s)
+    PASS  d0-signoff  (1232 s)
+    PASS  d0-views  (54 s)
+    PASS  d0-correlation  (7 s)
+    PASS  d0-correlation-case  (17 s)
+    PASS  views-compare  (44 s)
+    PASS  views-compare-case  (19 s)
+    PASS  views-port-slacks  (37 s)
+    signoff: 67 passed, 0 failed, 2 listed misses
+
+All five sign-offs gave SIGNOFF PASS with ``release`` set, nothing pending, nothing left out
+(``not_run`` empty), the record check passing against ``runs/signoff.csv`` and the lock check
+passing (0 of 9 locked files missing or changed). The five final DEFs have the MD5 sums of the
+recorded builds above, and every figure of the five reports equals the recorded one but the
+simulation time and, in B0 and C0, the control mutants' share: the draw of control mutants is
+not the same from run to run. In this run B0 caught 18 of 20 (``u_cap2.read_valid_1_q`` never
+reset and ``core_up`` stuck at 1 surviving) and C0 19 of 20 (``core_up`` stuck at 1); the draws
+of all mutants gave the recorded runs' counts. ``views-compare`` passed against
+``views_release_1_6.tsv`` (65 views, none changed), and ``views-port-slacks`` passed with 40
+model slacks within 10 ps of the release sign-offs.

@@ -48,15 +48,19 @@ their patches, D0 on C0's RTL); all five layouts were made again and signed off.
   the hold ECO stage (`flow/eco_hold.tcl`) and C0's and D0's SRAM leads run in every build, as in
   release 1.5.
 
-Release 1.6 is **signed off** revision by revision: `signoff run signoff/NAME.toml --record` gave
-SIGNOFF PASS on A0, A1, B0, C0 and D0, one run at a time, on the builds of commit `8fd1cd6`
-(`build/` linked outside the checkout, eight threads), with nothing pending and the lock check
-passing (9 locked files unchanged); the own checks of the same builds passed, with B0's and C0's
-utilisation missing as listed (see "Open"). Run record `runs/signoff_release_1_6.rst`, excerpts
-`runs/signoff_release_1_6_a0.txt`, `_a1.txt`, `_b0.txt`, `_c0.txt` and `_d0.txt`, views manifest
-`runs/views_release_1_6.tsv`. `make signoff` on a clean checkout of the record commit `aaa05bc`
-was started and has not finished at this commit. The picture above is A0's final GDS of the
-build of commit `8fd1cd6`.
+Release 1.6 is **signed off**: `make signoff` (`--release`) on a clean checkout of commit
+`aaa05bc`, with `build/` linked to an empty folder and an empty HOME, rebuilt all five revisions
+and passed 67 steps with none failing and the two listed misses (B0's and C0's utilisation, see
+"Open") in 135 minutes. It gave SIGNOFF PASS on A0, A1, B0, C0 and D0 with nothing pending,
+nothing left out, the lock check passing (9 locked files unchanged) and the record check passing
+against `runs/signoff.csv`; the five final DEFs equal those of the recorded builds. Those figures
+were recorded before it by `signoff run signoff/NAME.toml --record`, one whole sign-off at a
+time, on the builds of commit `8fd1cd6` in the working checkout. CI (`bash .ci/run`) on a clean
+checkout of commit `aaa05bc` passed 42 of 42 steps. Run record `runs/signoff_release_1_6.rst`,
+excerpts `runs/signoff_release_1_6_a0.txt`, `_a1.txt`, `_b0.txt`, `_c0.txt` and `_d0.txt` (of the
+recorded sign-offs), views manifest `runs/views_release_1_6.tsv`. The later commits change
+documents and run records only. The picture above is A0's final GDS of the build of commit
+`8fd1cd6`.
 
 ## Earlier releases
 
@@ -78,7 +82,8 @@ describe those layouts.
 
 "Recorded sign-off" figures come from the whole sign-offs with `--record` of release 1.6, one
 for each revision on the build of commit `8fd1cd6` (`runs/signoff_release_1_6.rst`, figures in
-`runs/signoff.csv`), and "own checks" from the project's own checks of the same builds (`make
+`runs/signoff.csv`; the release run of commit `aaa05bc` gave the same figures but for the control
+mutants of B0 and C0, see "Open"), and "own checks" from the project's own checks of the same builds (`make
 checks-final`, `make a1-checks`, `make b0-checks`, `make c0-checks`, `make d0-checks` and the
 utilisation checks). The IR drop is fed at the chip's TopMetal2 crossings (integration notes,
 section "Power"). The run table is `runs/README.rst`.
@@ -207,8 +212,6 @@ OpenROAD-flow-scripts platform for it, KLayout's Python module (`$PYTHON_EXE`) a
 
 ## Open
 
-- `make signoff` (with `--release`) on a clean checkout of commit `aaa05bc` has not finished at
-  this commit; release 1.6 rests on the recorded whole sign-offs of each revision until it does.
 - B0's utilisation is 60.2% in A1's outline (`make b0-utilisation`), against the 62% that the
   outline was sized for: the clock gates removed about 7,800 hold multiplexers, and the drop-in
   rule keeps the outline (design review, "Open: utilisation of B0 in A1's outline"). `make
@@ -262,16 +265,17 @@ OpenROAD-flow-scripts platform for it, KLayout's Python module (`$PYTHON_EXE`) a
   its RTL (`make c0-equivalence`) is complete.
 - Mutants surviving in release 1.6's draws, each listed with its reason in the design review:
   in A0 and A1 five (`core_up` never reset, a pipeline flop without reset, a store request level
-  while the LMS waits, a histogram count bit above 2,048, and `core_up` stuck at 1); in B0 four
+  while the LMS waits, a histogram count bit above 2,048, and `core_up` stuck at 1); in B0 four or five
   (`core_up`, `u_mgn1.tail_last_count` and `u_fir2.group[1].valid_s1_q` never reset, `core_up`
-  stuck at 1); in C0 four (`core_up`, `u_mgn1.tail_last_count` and `u_cap2.read_valid_1_q` never
-  reset, `core_up` stuck at 1); in D0 three (`core_up` and `u_mgn1.tail_last_count` never reset,
+  stuck at 1, and in the release run's control draw `u_cap2.read_valid_1_q` never reset); in C0
+  three or four (`core_up` and `u_mgn1.tail_last_count` never reset, `core_up` stuck at 1, and in
+  the recorded run's control draw `u_cap2.read_valid_1_q` never reset); in D0 three (`core_up` and `u_mgn1.tail_last_count` never reset,
   `core_up` stuck at 1). No better test was found for them: each is shown in the design review to
   behave as the design does at every port under the specification's clocks and resets.
 - The cross-revision proof holds only with the core reset's end at a clock edge not counting
   (`race: hold`), which the reset synchroniser gives, and needs B0's `scan_en` pin added to A1's
-  box of `u_in` (design review, DR-18). B0's cross-revision proof and C0's proof and its case ran
-  in CI of commit `d2e89df`; B0's failing case was not run on release 1.5.
+  box of `u_in` (design review, DR-18). Both proofs and both failing cases passed in the release
+  run of commit `aaa05bc`.
 - A1's ECO routes only the nets whose pins changed, but the router shifts short pieces of
   neighbouring signal nets to make room, none a clock net; sign-off counts them in
   `nets_rerouted` (design review, "Open: neighbouring nets moved by the router").
