@@ -222,13 +222,14 @@ OpenROAD-flow-scripts platform for it, KLayout's Python module (`$PYTHON_EXE`) a
   utilisation of C0 in A1's outline"). `make c0-utilisation` fails on it and `make signoff`
   shows it as a listed miss.
 - C0's `clk` insertion by sign-off is 2.45 ns (release 1.5: 3.03 ns, release 1.4: 2.28 ns) and
-  D0's 2.68 ns; nothing was changed in the tree stage for it, the new layouts simply came out
-  so. The SRAM leads of C0 and D0 are still those set on release 1.4's builds
-  (`c0/sram_leads.tcl`, `d0/sram_leads.tcl`): on release 1.6's builds the capture and store
-  SRAMs lead their read registers by 1.6 to 2.0 ns (C0) and up to 2.3 ns (D0) at the slow corner,
-  more than the leads of 0.60 and 0.65 ns that were chosen, while the worst SRAM slacks of the
-  project's report are +0.286 ns (C0) and +0.310 ns (D0) (`make c0-macro-clocks`, `make
-  d0-macro-clocks`); the leads were not balanced again.
+  D0's 2.68 ns; no tree setting was changed, so the difference comes with the new layouts (not
+  traced further). The SRAM leads of C0 and D0 are still those set toward the balance of each SRAM's read and
+  input setup on release 1.4's builds (`c0/sram_leads.tcl`, `d0/sram_leads.tcl`; design review,
+  DR-26). On release 1.6's builds they are 0.95 to 2.04 ns (C0) and 1.13 to 2.27 ns (D0) at the
+  slow corner, and the worst SRAM slacks of the project's report are +0.286 ns at slow (C0's
+  store, input setup) and +0.226 ns at fast (C0's `u_mgn3`, input hold), and +0.401 and
+  +0.310 ns in D0 (`make c0-macro-clocks`, `make d0-macro-clocks`); the balance was not set again
+  on these builds.
 - The view check with D0's fixed keep-out passed on D0's views but has not been seen to fail on a
   damaged copy of them; the damaged abstracts run on A0's views only.
 - On release 1.4's D0 build the hold stage's log read -0.114 ns at one capture SRAM's `A_MEN`
